@@ -1,0 +1,22 @@
+// Behavioural model of the 64x256 coefficient macro, read-first (a write returns the old word)
+module fakeram7_64x256 (
+    output reg [255:0] rd_out,
+    input      [5:0]   addr_in,
+    input              we_in,
+    input      [255:0] wd_in,
+    input              clk,
+    input              ce_in
+);
+
+    reg [255:0] memory [0:63];
+
+    always @(posedge clk) begin
+        if (ce_in) begin
+            rd_out <= memory[addr_in];
+            if (we_in) begin
+                memory[addr_in] <= wd_in;
+            end
+        end
+    end
+
+endmodule
