@@ -15,7 +15,10 @@ even). All examples below use 16.
 Ports
 -----
 
-Every input is sampled and every output is driven by a register directly behind the pin.
+Every functional input is sampled, and every functional output is driven, by a register directly behind
+the pin. The two response handshakes (``s_axil_bready``, ``s_axil_rready``) reach their response
+registers through one gate, since a registered ready would take a response twice. The scan ports
+go straight to the scan chains and clock gates.
 
 .. list-table::
    :header-rows: 1
@@ -155,8 +158,8 @@ Write side
 
 The frame buffer holds 2,048 words (6,144 symbols) in eight banks. A word is taken when
 ``s_axis_tvalid`` and ``s_axis_tready`` are both high. ``s_axis_tready`` is low while the core is in
-reset, while the buffer is full, and for a cycle in which the read side uses the bank that the
-next write needs (the read wins, because the output never stalls). In steady state the port takes
+reset, while the buffer is full, and for one to three cycles when the read side uses the bank that
+the next write needs (the read wins, because the output never stalls). In steady state the port takes
 one word a cycle.
 
 The write side frames the stream itself. While it expects a descriptor, it drops every word whose
@@ -588,7 +591,8 @@ superframe start. ``COMMIT_PENDING`` then reads 1 until that start. The copy tak
 superframe whose first symbol is at least 64 symbols ahead of lane 1's base when the commit is
 accepted. A commit accepted after the marked pair of a superframe takes effect at the following one
 at the latest, and in between either superframe is correct. The step then follows `Step change`_.
-While stopped, ``COMMIT`` has no effect.
+While stopped, ``COMMIT`` has no effect, and a commit still pending when the modulator stops is
+cleared.
 
 Writing ``ENABLE`` = 0 stops the modulator as described under `Symbol stream and stop`_. ``RUNNING``
 stays 1 until the last pair has left the port, and ``STOPPING`` is 1 from the write until then.
