@@ -1,0 +1,444 @@
+# Floorplan and settings check of the placed design
+#
+# Holds the placed database to the floorplan: utilization over the notched core, the outline and its
+# notch, keep-outs, pin sides, SRAM orientation and legality, routing layers, lane free area and
+# density, and the scan flops and chains. Every item prints PASS or FAIL; any FAIL ends with exit 1.
+set database $::env(CHECK_DB)
+set netlist $::env(NETLIST)
+read_db $database
+if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
+    source $::env(CHECK_EDIT)
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set failures 0
+proc verdict {ok item text} {
+    if {$ok} {
+        puts "PASS $item: $text"
+    } else {
+        puts "FAIL $item: $text"
+        incr ::failures
+    }
+}
+proc um {value} { expr {$value / double($::dbu)} }
+proc near {a b tolerance} { expr {abs($a - $b) <= $tolerance} }
+
+# Outline
+# The die is a 3:1 rectangle with its northeast corner notched, 30% of the width by 45% of the height.
+set die [$block getDieArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set points [[$block getDieAreaPolygon] getPoints]
+set notch_die_x {}
+foreach point $points {
+    lassign $point x y
+    if {$x > [$die xMin] && $x < [$die xMax]} {
+        set notch_die_x [um $x]
+        set notch_die_y [um $y]
+    }
+}
+verdict [expr {[llength $points] == 6 && $notch_die_x ne ""}] outline "[llength $points] corners"
+set notch_width [expr {$die_width - $notch_die_x}]
+set notch_height [expr {$die_height - $notch_die_y}]
+verdict [near [expr {$die_width / $die_height}] 3.0 0.01] aspect [format "%.3f x %.3f um, ratio %.4f" $die_width $die_height [expr {$die_width / $die_height}]]
+verdict [expr {[near $notch_width [expr {0.30 * $die_width}] 0.06] && [near $notch_height [expr {0.45 * $die_height}] 0.28]}] notch \
+    [format "%.3f x %.3f um, %.1f%% by %.1f%%" $notch_width $notch_height [expr {100 * $notch_width / $die_width}] [expr {100 * $notch_height / $die_height}]]
+
+# Core
+set core [$block getCoreArea]
+set margin [expr {[um [$core xMin]] - [um [$die xMin]]}]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+set notch_x [expr {$notch_die_x - $margin}]
+set notch_y [expr {$notch_die_y - $margin}]
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - ($core_x1 - $notch_x) * ($core_y1 - $notch_y)}]
+
+# Utilization
+# The outline is sized from the synthesized netlist: its cells and macros fill 62% of the notched core,
+# rounded down by whole rows. The placed figure counts scan, taps, buffers and the tree on top.
+set netlist_area 0.0
+set file [open $netlist]
+while {[gets $file line] >= 0} {
+    if {[regexp {^\s+(\S+)\s+\S+\s+\($} $line -> master_name]} {
+        set master [[ord::get_db] findMaster $master_name]
+        if {$master ne "NULL"} {
+            set netlist_area [expr {$netlist_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        }
+    }
+}
+close $file
+set netlist_utilization [expr {100 * $netlist_area / $core_area}]
+verdict [expr {$netlist_utilization > 61.0 && $netlist_utilization <= 62.0}] utilization \
+    [format "netlist %.1f um2 over the notched core of %.1f um2: %.2f%%" $netlist_area $core_area $netlist_utilization]
+set placed_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set placed_utilization [expr {100 * $placed_area / $core_area}]
+verdict [expr {$placed_utilization < 80.0}] placed_utilization [format "%.2f%% of the notched core (at most 80%%)" $placed_utilization]
+
+# Notch keep-out
+# No row, cell, pin or supply wire reaches into the notch, and every routing layer is blocked there.
+set notch_box [list [expr {round($notch_die_x * $dbu)}] [expr {round($notch_die_y * $dbu)}] [$die xMax] [$die yMax]]
+proc overlaps {box left bottom right top} {
+    lassign $box x0 y0 x1 y1
+    expr {$left < $x1 && $right > $x0 && $bottom < $y1 && $top > $y0}
+}
+set intruders 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[overlaps $notch_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} { incr intruders }
+}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[overlaps $notch_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} { incr intruders }
+}
+foreach term [$block getBTerms] {
+    foreach pin [$term getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[overlaps $notch_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} { incr intruders }
+        }
+    }
+}
+foreach net [$block getNets] {
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {[overlaps $notch_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} { incr intruders }
+        }
+    }
+}
+verdict [expr {$intruders == 0}] notch_keep_out "$intruders rows, cells, pins or supply wires in the notch"
+set blocked {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMin] <= [lindex $notch_box 0] + 250 && [$box yMin] <= [lindex $notch_box 1] + 250 &&
+        [$box xMax] >= [lindex $notch_box 2] && [$box yMax] >= [lindex $notch_box 3]} {
+        lappend blocked [[$box getTechLayer] getName]
+    }
+}
+set routing_layers [lmap layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    $layer getName
+}]
+set open_layers [lmap layer $routing_layers { if {$layer in $blocked} continue; set layer }]
+verdict [expr {![llength $open_layers]}] notch_blockage "open layers over the notch: [expr {[llength $open_layers] ? $open_layers : {none}}]"
+
+# Pin sides
+# Stream on the west edge; register port, clocks, resets and scan on the south edge; lane 0's samples and
+# the control outputs on the notch's south edge, lane 1's on its west edge, each within 0.1 um of the
+# edge; supplies on M9.
+proc side_of {term} {
+    set box [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+    set x0 [um [$box xMin]]
+    set y0 [um [$box yMin]]
+    set x1 [um [$box xMax]]
+    set y1 [um [$box yMax]]
+    if {$x0 <= [um [[[ord::get_db_block] getDieArea] xMin]] + 1e-3} { return west }
+    if {$y0 <= [um [[[ord::get_db_block] getDieArea] yMin]] + 1e-3} { return south }
+    if {[near $y1 $::notch_die_y 0.1] && $x0 >= $::notch_die_x} { return notch_south }
+    if {[near $x1 $::notch_die_x 0.1] && $y0 >= $::notch_die_y} { return notch_west }
+    return elsewhere
+}
+set expected {
+    s_axis_* west
+    s_axil_* south clk_* south rst_* south scan_* south
+    sample_i0* notch_south sample_q0* notch_south sample_valid notch_south sample_sf_start notch_south
+    sample_i1* notch_west sample_q1* notch_west
+}
+set misplaced {}
+set signal_pins 0
+foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} continue
+    incr signal_pins
+    set name [$term getName]
+    set want elsewhere
+    foreach {pattern side} $expected {
+        if {[string match $pattern $name]} { set want $side; break }
+    }
+    if {![llength [$term getBPins]]} {
+        lappend misplaced "$name unplaced"
+    } elseif {[set side [side_of $term]] ne $want} {
+        lappend misplaced "$name on $side"
+    }
+}
+verdict [expr {![llength $misplaced]}] pin_sides "$signal_pins signal pins, [llength $misplaced] off their edge [lrange $misplaced 0 4]"
+set supply_layers {}
+foreach net {VDD VSS} {
+    set term [$block findBTerm $net]
+    if {$term eq "NULL"} { lappend supply_layers "$net:none"; continue }
+    foreach pin [$term getBPins] {
+        foreach box [$pin getBoxes] { lappend supply_layers [[$box getTechLayer] getName] }
+    }
+}
+set supply_layers [lsort -unique $supply_layers]
+verdict [expr {$supply_layers eq "M9"}] supply_pins "supply pins on $supply_layers"
+
+# Routing layers
+set low [[[ord::get_db_tech] findRoutingLayer [$block getMinRoutingLayer]] getName]
+set high [[[ord::get_db_tech] findRoutingLayer [$block getMaxRoutingLayer]] getName]
+set high_pins 0
+foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} continue
+    foreach pin [$term getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > 7} { incr high_pins }
+        }
+    }
+}
+verdict [expr {$low eq "M2" && $high eq "M7" && $high_pins == 0}] routing_layers "signals on $low to $high, $high_pins signal pins above M7"
+
+# SRAMs
+# Each lies in the core, on the site grid, against a core edge or at least 14 um from it, and overlaps
+# no other. Frame-buffer banks face another bank's pins across a channel; lane 1's SRAM stands against
+# the north edge with its pins to the east, lane 0's in the southeast corner with its pins to the west.
+# A macro's pins are on its west side in R0 and MX, on its east side in MY and R180.
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+# A narrow gap between a macro and a core edge passes when a hard blockage fills it
+proc gap_filled {box side distance} {
+    switch $side {
+        west  { set gap [list [expr {[$box xMin] - $distance}] [$box yMin] [$box xMin] [$box yMax]] }
+        east  { set gap [list [$box xMax] [$box yMin] [expr {[$box xMax] + $distance}] [$box yMax]] }
+        south { set gap [list [$box xMin] [expr {[$box yMin] - $distance}] [$box xMax] [$box yMin]] }
+        north { set gap [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $distance}]] }
+    }
+    lassign $gap left bottom right top
+    foreach blockage [[ord::get_db_block] getBlockages] {
+        if {[$blockage isSoft]} continue
+        set cover [$blockage getBBox]
+        if {[$cover xMin] <= $left + 1 && [$cover yMin] <= $bottom + 1 && [$cover xMax] >= $right - 1 && [$cover yMax] >= $top - 1} {
+            return 1
+        }
+    }
+    return 0
+}
+proc pin_side {inst} { expr {[$inst getOrient] in {R0 MX} ? "west" : "east"} }
+set illegal {}
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach inst $macros {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend illegal "$name outside the core"
+    }
+    if {([$box xMin] - [$core xMin]) % $site != 0} { lappend illegal "$name off the site grid" }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend illegal "$name not fixed" }
+    foreach {side distance} [list west [expr {[$box xMin] - [$core xMin]}] south [expr {[$box yMin] - [$core yMin]}] \
+                                 east [expr {[$core xMax] - [$box xMax]}] north [expr {[$core yMax] - [$box yMax]}]] {
+        if {$side eq "north" && [$box xMax] > round($notch_x * $dbu)} {
+            set distance [expr {round($notch_y * $dbu) - [$box yMax]}]
+        }
+        if {[um $distance] > 0.3 && [um $distance] < 14.0 && ![gap_filled $box $side $distance]} {
+            lappend illegal [format "%s %.2f um from the %s edge" $name [um $distance] $side]
+        }
+    }
+    foreach other $macros {
+        if {$other eq $inst} continue
+        set obox [$other getBBox]
+        if {[overlaps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$obox xMin] [$obox yMin] [$obox xMax] [$obox yMax]]} {
+            lappend illegal "$name overlaps [$other getName]"
+        }
+    }
+}
+verdict [expr {![llength $illegal]}] macro_legality "[llength $macros] SRAMs, [llength $illegal] faults [lrange $illegal 0 3]"
+set wrong {}
+foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+        set facing 0
+        foreach other $macros {
+            if {[[$other getMaster] getName] ne "fakeram_256x64" || $other eq $inst} continue
+            set obox [$other getBBox]
+            if {[pin_side $inst] eq "east" && [pin_side $other] eq "west" && [$obox xMin] > [$box xMax]} {
+                set gap [um [expr {[$obox xMin] - [$box xMax]}]]
+                if {$gap >= 10.0 && $gap <= 20.0} { set facing 1 }
+            }
+            if {[pin_side $inst] eq "west" && [pin_side $other] eq "east" && [$obox xMax] < [$box xMin]} {
+                set gap [um [expr {[$box xMin] - [$obox xMax]}]]
+                if {$gap >= 10.0 && $gap <= 20.0} { set facing 1 }
+            }
+        }
+        if {!$facing} { lappend wrong "$name faces no channel" }
+    } elseif {[string match *u_lane1.* $name]} {
+        if {[pin_side $inst] ne "east" || [um [expr {[$core yMax] - [$box yMax]}]] > 0.3} { lappend wrong "$name not north with pins east" }
+    } elseif {[string match *u_lane0.* $name]} {
+        if {[pin_side $inst] ne "west" || [um [expr {[$core xMax] - [$box xMax]}]] > 0.3 || [um [expr {[$box yMin] - [$core yMin]}]] > 0.3} {
+            lappend wrong "$name not southeast with pins west"
+        }
+    }
+}
+verdict [expr {![llength $wrong]}] macro_orientation "[llength $wrong] faults [lrange $wrong 0 3]"
+
+# Halos and channel mouths
+set no_halo 0
+foreach inst $macros {
+    if {[$inst getHalo] eq "NULL"} { incr no_halo }
+}
+set soft 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} { incr soft }
+}
+verdict [expr {$no_halo == 0 && $soft >= 4}] macro_keep_outs "$no_halo SRAMs without a halo, $soft soft blockages at channel mouths"
+
+# Lanes
+# Both regions have the same free area after their SRAMs and halos, within 5%, and their placed cells
+# fill them to the same density, within 5%. No SRAM crosses a lane boundary.
+proc box_area {left bottom right top} { expr {max(0.0, [um [expr {$right - $left}]]) * max(0.0, [um [expr {$top - $bottom}]])} }
+proc overlap_area {a left bottom right top} {
+    lassign $a x0 y0 x1 y1
+    box_area [expr {max($x0, $left)}] [expr {max($y0, $bottom)}] [expr {min($x1, $right)}] [expr {min($y1, $top)}]
+}
+set crossing {}
+foreach lane {0 1} {
+    set region [$block findRegion lane$lane]
+    if {$region eq "NULL"} {
+        verdict 0 lane_regions "no region lane$lane"
+        continue
+    }
+    set boxes [lmap box [$region getBoundaries] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+    set area 0.0
+    foreach box $boxes { set area [expr {$area + [box_area {*}$box]}] }
+    set blocked 0.0
+    foreach inst $macros {
+        set mbox [$inst getBBox]
+        set halo [$inst getHalo]
+        set h [expr {$halo eq "NULL" ? 0 : [$halo xMin]}]
+        set inside 0.0
+        set haloed 0.0
+        foreach box $boxes {
+            set inside [expr {$inside + [overlap_area $box [$mbox xMin] [$mbox yMin] [$mbox xMax] [$mbox yMax]]}]
+            set haloed [expr {$haloed + [overlap_area $box [expr {[$mbox xMin] - $h}] [expr {[$mbox yMin] - $h}] [expr {[$mbox xMax] + $h}] [expr {[$mbox yMax] + $h}]]}]
+        }
+        set whole [box_area [$mbox xMin] [$mbox yMin] [$mbox xMax] [$mbox yMax]]
+        if {$inside > 0.01 && $inside < $whole - 0.01} { lappend crossing [$inst getName] }
+        set blocked [expr {$blocked + $haloed}]
+    }
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} continue
+        set cover [$blockage getBBox]
+        foreach box $boxes {
+            set blocked [expr {$blocked + [overlap_area $box [$cover xMin] [$cover yMin] [$cover xMax] [$cover yMax]]}]
+        }
+    }
+    set free($lane) [expr {$area - $blocked}]
+    set used 0.0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set ibox [$inst getBBox]
+        foreach box $boxes {
+            set used [expr {$used + [overlap_area $box [$ibox xMin] [$ibox yMin] [$ibox xMax] [$ibox yMax]]}]
+        }
+    }
+    set density($lane) [expr {$used / $free($lane)}]
+    puts [format "lane %d: region %.1f um2, free %.1f um2, placed %.1f um2, density %.1f%%" $lane $area $free($lane) $used [expr {100 * $density($lane)}]]
+}
+if {[info exists free(0)] && [info exists free(1)]} {
+    set free_gap [expr {abs($free(0) - $free(1)) / (($free(0) + $free(1)) / 2)}]
+    set density_gap [expr {abs($density(0) - $density(1)) / (($density(0) + $density(1)) / 2)}]
+    verdict [expr {$free_gap <= 0.05}] lane_free_area [format "%.1f and %.1f um2, %.1f%% apart" $free(0) $free(1) [expr {100 * $free_gap}]]
+    verdict [expr {$density_gap <= 0.05}] lane_density [format "%.1f%% and %.1f%%, %.1f%% apart" [expr {100 * $density(0)}] [expr {100 * $density(1)}] [expr {100 * $density_gap}]]
+    verdict [expr {![llength $crossing]}] lane_macros "SRAMs across a lane boundary: [expr {[llength $crossing] ? $crossing : {none}}]"
+}
+
+# Scan
+# Every rising-edge flop is a scan flop with its enable on scan_en. Before the chains are stitched each
+# scan input reads the flop's own output; once stitched, 16 chains run from scan_in to scan_out,
+# balanced within one flop, and none ends on a synchronizer's first stage.
+# The first driver of a net that is neither buffer nor inverter, as {kind object inverted}: kind is
+# port, cell or none
+proc source_of {net} {
+    set inverted 0
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+        foreach term [$net getBTerms] {
+            if {[$term getIoType] eq "INPUT"} { return [list port $term $inverted] }
+        }
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {![regexp {^(BUF|INV|CKINV|HB)} $master]} { return [list cell $driver $inverted] }
+        if {[regexp {^(INV|CKINV)} $master]} { set inverted [expr {!$inverted}] }
+        set net [[$driver findITerm A] getNet]
+    }
+    return [list none {} $inverted]
+}
+proc enable_source {net} {
+    if {![info exists ::enable_cache($net)]} {
+        lassign [source_of $net] kind object inverted
+        set ::enable_cache($net) [expr {$kind eq "port" && [$object getName] eq "scan_en" && !$inverted}]
+    }
+    return $::enable_cache($net)
+}
+set plain 0
+set scan_flops {}
+set loose 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match DFFHQN* $master]} { incr plain }
+    if {[string match SDFH* $master]} {
+        lappend scan_flops $inst
+        if {![enable_source [[$inst findITerm SE] getNet]]} { incr loose }
+    }
+}
+verdict [expr {$plain == 0 && $loose == 0 && [llength $scan_flops] > 0}] scan_flops \
+    "[llength $scan_flops] scan flops, $plain plain flops, $loose scan enables off scan_en"
+# A chain is walked from its scan_out back through scan inputs, lockup latches and the buffers between.
+set stitched 0
+for {set chain 0} {$chain < 16} {incr chain} {
+    set term [$block findBTerm "scan_out\[$chain\]"]
+    if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+        lassign [source_of [$term getNet]] kind object
+        if {$kind eq "cell" && [string match SDFH* [[$object getMaster] getName]]} { incr stitched }
+    }
+}
+if {$stitched == 0} {
+    set open 0
+    foreach inst $scan_flops {
+        if {[[$inst findITerm SI] getNet] eq "NULL"} { incr open }
+    }
+    verdict [expr {$open == 0}] scan_chains "not stitched yet; $open of [llength $scan_flops] scan inputs open"
+} else {
+    set lengths {}
+    set ends_on_sync 0
+    set wrong_start 0
+    for {set chain 0} {$chain < 16} {incr chain} {
+        set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+        set length 0
+        set seen {}
+        while 1 {
+            lassign [source_of $net] kind driver
+            if {$kind eq "port"} {
+                if {[$driver getName] ne "scan_in\[$chain\]"} { incr wrong_start }
+                break
+            }
+            if {$kind ne "cell" || $driver in $seen} { incr wrong_start; break }
+            lappend seen $driver
+            set master [[$driver getMaster] getName]
+            if {[string match DLL* $master]} {
+                set net [[$driver findITerm D] getNet]
+                continue
+            }
+            if {![string match SDFH* $master]} { incr wrong_start; break }
+            if {$length == 0 && [string match *stage1_q* [$driver getName]]} { incr ends_on_sync }
+            incr length
+            set net [[$driver findITerm SI] getNet]
+        }
+        lappend lengths $length
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+    set covered [tcl::mathop::+ {*}$lengths]
+    verdict [expr {$stitched == 16 && $spread <= 1 && $covered == [llength $scan_flops] && $ends_on_sync == 0 && $wrong_start == 0}] scan_chains \
+        "$stitched chains of [lsort -unique -integer $lengths] flops, $covered of [llength $scan_flops] flops, $ends_on_sync ending on a synchronizer, $wrong_start not starting at their scan_in"
+}
+
+puts "check_floorplan: $failures failed"
+exit [expr {$failures ? 1 : 0}]
