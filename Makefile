@@ -5,7 +5,7 @@ include tools/tools.mk
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR THREADS
 
-TAPS ?= 16
+TAPS ?= 18
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 SYNTH := build/synth
 FLOW := build/flow

@@ -1,6 +1,6 @@
 // Balsas-MOD, the DVB-S2X superframe modulator block.
 module balsas_mod #(
-    parameter TAPS = 16
+    parameter TAPS = 18
 ) (
     input  wire        clk_core,
     input  wire        clk_axi,

@@ -59,3 +59,13 @@ the working tree's, so the netlist is named by its cell count and the first digi
      - 16,518
      - 47,224
      - 40,702 cells, eca4ba208978
+   * - `005 <005-size.rst>`_
+     - detailed route and fill
+     - +23.2
+     - 0
+     - +7.5
+     - not read
+     - not read
+     - 17,113 (tree)
+     - 51,693
+     - 44,816 cells, TAPS = 18
