@@ -630,8 +630,8 @@ Collisions
      - a command whose write was taken is carried out in full with the row staged at that time; its
        response is lost
    * - a core reset during a coefficient command
-     - the row is written in full or not at all; the response is SLVERR if the core was in reset when the
-       command was taken
+     - the row is written in full or not at all; the response is OKAY only if the command was carried
+       out, and SLVERR if the core reset cut it short or the core was in reset when it was taken
 
 Resets
 ------

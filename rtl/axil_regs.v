@@ -216,7 +216,7 @@ module axil_regs #(
             if (write_now) begin
                 bresp_q <= write_response;
             end else if (command_finish) begin
-                bresp_q <= OKAY;
+                bresp_q <= command_done ? OKAY : SLVERR;
             end
             command_busy_q <= command_write | (command_busy_q & ~command_finish);
             command_pulse_q <= command_write;
