@@ -1,4 +1,4 @@
-# Balsas-MOD: synthesis and layout
+# Balsas-MOD: synthesis, layout, hand-off views and sign-off
 
 include tools/tools.mk
 
@@ -9,16 +9,35 @@ TAPS ?= 18
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 SYNTH := build/synth
 FLOW := build/flow
+VIEWS := build/views
+STAMPS := build/stamps
 NETLIST := $(SYNTH)/balsas_mod.v
 export FLOW_BUILD := $(FLOW)
 export NETLIST
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: synth floorplan place cts route final picture check-floorplan check-slices check-floorplan-bad check-slices-bad
+.PHONY: synth floorplan place cts route final eco gds views signoff picture check-floorplan check-slices \
+    check-floorplan-bad check-slices-bad FORCE
+
+# Stage stamps
+# A stage reruns when the content of its inputs changes, not their dates, because a new checkout gets
+# fresh dates while build/ keeps its own. Each stage's stamp lists the sha256 of its scripts and of the
+# stamp of the stage before, then its settings. It is rewritten only when that list changes, and the
+# stage's outputs depend on it: $(call stamp,NAME,FILES,SETTINGS,STAGE BEFORE)
+define stamp
+$(STAMPS)/$(1): $(if $(4),$(STAMPS)/$(4)) FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(2) $(if $(4),$(STAMPS)/$(4)) > $$@.new
+	@echo "$(3)" >> $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+FORCE:
 
 # Synthesis
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL_FILES) tools/synth.tcl constraints/balsas_mod.sdc
+$(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/balsas_mod.sdc,TAPS=$(TAPS)))
+$(NETLIST): $(STAMPS)/synth
 	mkdir -p $(SYNTH)
 	TAPS=$(TAPS) RTL_FILES="$(RTL_FILES)" SDC=constraints/balsas_mod.sdc REPORTS=$(SYNTH) NETLIST=$@ \
 	    $(SYNTHESIZE) > $(SYNTH)/synth.log 2>&1 || (tail -20 $(SYNTH)/synth.log; exit 1)
@@ -27,7 +46,7 @@ $(NETLIST): $(RTL_FILES) tools/synth.tcl constraints/balsas_mod.sdc
 # Layout stages
 # Each stage reads the database of the stage before and writes its own, with a DEF beside it, so that a
 # run starts again from the first stage whose script or input changed.
-FLOW_COMMON := flow/setup.tcl constraints/balsas_mod.sdc
+FLOW_COMMON := flow/setup.tcl constraints/balsas_mod.sdc tools/tools.mk tools/pnr_options.tcl
 
 define run_stage
 	mkdir -p $(FLOW)/logs
@@ -37,47 +56,100 @@ endef
 
 floorplan: $(FLOW)/7_regions.odb
 
-$(FLOW)/1_floorplan.odb: flow/floorplan.tcl $(NETLIST) $(FLOW_COMMON)
+$(eval $(call stamp,1_floorplan,flow/floorplan.tcl $(FLOW_COMMON),,synth))
+$(FLOW)/1_floorplan.odb: $(STAMPS)/1_floorplan $(NETLIST)
 	$(call run_stage,1_floorplan,floorplan)
-$(FLOW)/2_macros.odb: flow/macros.tcl $(FLOW)/1_floorplan.odb $(FLOW_COMMON)
+$(eval $(call stamp,2_macros,flow/macros.tcl $(FLOW_COMMON),,1_floorplan))
+$(FLOW)/2_macros.odb: $(STAMPS)/2_macros $(FLOW)/1_floorplan.odb
 	$(call run_stage,2_macros,macros)
-$(FLOW)/3_pins.odb: flow/pins.tcl $(FLOW)/2_macros.odb $(FLOW_COMMON)
+$(eval $(call stamp,3_pins,flow/pins.tcl $(FLOW_COMMON),,2_macros))
+$(FLOW)/3_pins.odb: $(STAMPS)/3_pins $(FLOW)/2_macros.odb
 	$(call run_stage,3_pins,pins)
-$(FLOW)/4_tapcell.odb: flow/tapcell.tcl $(FLOW)/3_pins.odb $(FLOW_COMMON)
+$(eval $(call stamp,4_tapcell,flow/tapcell.tcl $(FLOW_COMMON),,3_pins))
+$(FLOW)/4_tapcell.odb: $(STAMPS)/4_tapcell $(FLOW)/3_pins.odb
 	$(call run_stage,4_tapcell,tapcell)
-$(FLOW)/5_pdn.odb: flow/pdn.tcl $(FLOW)/4_tapcell.odb $(FLOW_COMMON)
+$(eval $(call stamp,5_pdn,flow/pdn.tcl $(FLOW_COMMON),,4_tapcell))
+$(FLOW)/5_pdn.odb: $(STAMPS)/5_pdn $(FLOW)/4_tapcell.odb
 	$(call run_stage,5_pdn,pdn)
-$(FLOW)/6_scan.odb: flow/scan.tcl $(FLOW)/5_pdn.odb $(FLOW_COMMON)
+$(eval $(call stamp,6_scan,flow/scan.tcl $(FLOW_COMMON),,5_pdn))
+$(FLOW)/6_scan.odb: $(STAMPS)/6_scan $(FLOW)/5_pdn.odb
 	$(call run_stage,6_scan,scan)
-$(FLOW)/7_regions.odb: flow/regions.tcl $(FLOW)/6_scan.odb $(FLOW_COMMON)
+$(eval $(call stamp,7_regions,flow/regions.tcl $(FLOW_COMMON),,6_scan))
+$(FLOW)/7_regions.odb: $(STAMPS)/7_regions $(FLOW)/6_scan.odb
 	$(call run_stage,7_regions,regions)
 
 place: $(FLOW)/12_detail_place.odb
 
-$(FLOW)/8_slices.odb: flow/slices.tcl flow/slice_plan.tcl $(FLOW)/7_regions.odb $(FLOW_COMMON)
+$(eval $(call stamp,8_slices,flow/slices.tcl flow/slice_plan.tcl $(FLOW_COMMON),,7_regions))
+$(FLOW)/8_slices.odb: $(STAMPS)/8_slices $(FLOW)/7_regions.odb
 	$(call run_stage,8_slices,slices)
-$(FLOW)/9_global_place.odb: flow/global_place.tcl $(FLOW)/8_slices.odb $(FLOW_COMMON)
+$(eval $(call stamp,9_global_place,flow/global_place.tcl $(FLOW_COMMON),,8_slices))
+$(FLOW)/9_global_place.odb: $(STAMPS)/9_global_place $(FLOW)/8_slices.odb
 	$(call run_stage,9_global_place,global_place)
-$(FLOW)/10_stitch.odb: flow/stitch.tcl $(FLOW)/9_global_place.odb $(FLOW_COMMON)
+$(eval $(call stamp,10_stitch,flow/stitch.tcl $(FLOW_COMMON),,9_global_place))
+$(FLOW)/10_stitch.odb: $(STAMPS)/10_stitch $(FLOW)/9_global_place.odb
 	$(call run_stage,10_stitch,stitch)
-$(FLOW)/11_repair.odb: flow/repair.tcl $(FLOW)/10_stitch.odb $(FLOW_COMMON)
+$(eval $(call stamp,11_repair,flow/repair.tcl $(FLOW_COMMON),,10_stitch))
+$(FLOW)/11_repair.odb: $(STAMPS)/11_repair $(FLOW)/10_stitch.odb
 	$(call run_stage,11_repair,repair)
-$(FLOW)/12_detail_place.odb: flow/detail_place.tcl $(FLOW)/11_repair.odb $(FLOW_COMMON)
+$(eval $(call stamp,12_detail_place,flow/detail_place.tcl $(FLOW_COMMON),,11_repair))
+$(FLOW)/12_detail_place.odb: $(STAMPS)/12_detail_place $(FLOW)/11_repair.odb
 	$(call run_stage,12_detail_place,detail_place)
 
 cts: $(FLOW)/13_cts.odb
 route: $(FLOW)/14_route.odb
-final: $(FLOW)/final.def
+final eco: $(FLOW)/final.def
 
-$(FLOW)/13_cts.odb: flow/cts.tcl $(FLOW)/12_detail_place.odb $(FLOW_COMMON)
+$(eval $(call stamp,13_cts,flow/cts.tcl $(FLOW_COMMON),,12_detail_place))
+$(FLOW)/13_cts.odb: $(STAMPS)/13_cts $(FLOW)/12_detail_place.odb
 	$(call run_stage,13_cts,cts)
-$(FLOW)/14_route.odb: flow/route.tcl $(FLOW)/13_cts.odb $(FLOW_COMMON)
+$(eval $(call stamp,14_route,flow/route.tcl $(FLOW_COMMON),,13_cts))
+$(FLOW)/14_route.odb: $(STAMPS)/14_route $(FLOW)/13_cts.odb
 	$(call run_stage,14_route,route)
-$(FLOW)/final.def: flow/final.tcl $(FLOW)/14_route.odb $(FLOW_COMMON)
+$(eval $(call stamp,15_final,flow/final.tcl $(FLOW_COMMON),,14_route))
+$(FLOW)/15_final.odb: $(STAMPS)/15_final $(FLOW)/14_route.odb
 	$(call run_stage,15_final,final)
 
-# Picture of the placed design
-picture: doc/images/balsas_mod_placed.png
+# ECO on the routed database: sizing and buffers for what timing or the limits still miss on extracted
+# wires, with incremental routing. It only copies the database when nothing misses. Targets in ps.
+ECO_SETUP_TARGET ?= 0
+ECO_HOLD_TARGET ?= 0
+export ECO_SETUP_TARGET ECO_HOLD_TARGET
+$(eval $(call stamp,16_eco,flow/eco.tcl $(FLOW_COMMON),setup $(ECO_SETUP_TARGET) hold $(ECO_HOLD_TARGET),15_final))
+$(FLOW)/final.def: $(STAMPS)/16_eco $(FLOW)/15_final.odb
+	$(call run_stage,16_eco,eco)
+
+# GDS
+# KLayout merges the kit's cell layouts into the final DEF.
+gds: $(FLOW)/final.gds
+
+$(eval $(call stamp,gds,flow/gds.py,,16_eco))
+$(FLOW)/final.gds: $(STAMPS)/gds $(FLOW)/final.def
+	GDS_DEF=$(FLOW)/final.def GDS_OUT=$@ $(KLAYOUT_PYTHON) flow/gds.py > $(FLOW)/logs/gds.log 2>&1 || (tail -20 $(FLOW)/logs/gds.log; exit 1)
+	grep -h "^gds:" $(FLOW)/logs/gds.log
+
+# Hand-off views
+# Each corner's timing model is written in a session that loads that corner alone, or the fast model
+# takes the slow clock-to-output. The models are written from the functional constraints without their
+# driving cells, which would else count into every arc.
+views: $(VIEWS)/balsas_mod.gds
+
+$(eval $(call stamp,views,flow/views.tcl flow/views_sdc.tcl constraints/balsas_mod.func.sdc $(FLOW_COMMON),,16_eco))
+$(VIEWS)/balsas_mod.gds: $(STAMPS)/views $(FLOW)/final.def $(FLOW)/final.gds
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/work
+	grep -v "^set_driving_cell" constraints/balsas_mod.func.sdc > $(VIEWS)/work/balsas_mod.func.sdc
+	grep -v "^set_driving_cell" constraints/balsas_mod.sdc > $(VIEWS)/work/balsas_mod.sdc
+	for corner in slow fast; do \
+	    VIEWS=$(VIEWS) FLOW_CORNER=$$corner $(PNR) flow/views.tcl > $(VIEWS)/work/$$corner.log 2>&1 || \
+	        { tail -20 $(VIEWS)/work/$$corner.log; exit 1; }; \
+	done
+	VIEWS=$(VIEWS) $(PNR) flow/views_sdc.tcl > $(VIEWS)/work/sdc.log 2>&1 || (tail -20 $(VIEWS)/work/sdc.log; exit 1)
+	cp $(FLOW)/final.gds $@
+	ls $(VIEWS)
+
+# Pictures of the placed and the routed design
+picture: doc/images/balsas_mod_placed.png doc/images/balsas_mod_routed.png
 
 # The picture is drawn large enough for the cells to show, then scaled down to a small file.
 doc/images/balsas_mod_placed.png: flow/picture.tcl $(FLOW)/12_detail_place.odb
@@ -85,6 +157,12 @@ doc/images/balsas_mod_placed.png: flow/picture.tcl $(FLOW)/12_detail_place.odb
 	PICTURE_DEF=$(FLOW)/12_detail_place.def PICTURE=$(FLOW)/placed_full.png $(PICTURE) flow/picture.tcl \
 	    > $(FLOW)/logs/picture.log 2>&1 || (tail -20 $(FLOW)/logs/picture.log; exit 1)
 	convert $(FLOW)/placed_full.png -resize 1200x -colors 32 $@
+
+doc/images/balsas_mod_routed.png: flow/picture.tcl $(FLOW)/final.def
+	mkdir -p doc/images
+	PICTURE_DEF=$(FLOW)/final.def PICTURE=$(FLOW)/routed_full.png $(PICTURE) flow/picture.tcl \
+	    > $(FLOW)/logs/picture_routed.log 2>&1 || (tail -20 $(FLOW)/logs/picture_routed.log; exit 1)
+	convert $(FLOW)/routed_full.png -resize 1200x -colors 32 $@
 
 # Checks of the placed design
 PLACED_DB := $(FLOW)/12_detail_place.odb
@@ -107,3 +185,33 @@ check-slices-bad: $(PLACED_DB)
 	! CHECK_DB=$(PLACED_DB) CHECK_EDIT=tests/cases/slice_register_moved.tcl $(PNR) scripts/check_slices.tcl \
 	    > $(FLOW)/logs/check_slices_bad.log 2>&1
 	grep -h "^outside\|^check_" $(FLOW)/logs/check_slices_bad.log
+
+# Sign-off command runs
+SIGNOFF_CONFIG := signoff/balsas_mod.toml
+SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG)
+
+.PHONY: bench early ci
+
+# Testbench on the RTL, with the lock and the design's portable forms
+bench:
+	$(SIGNOFF_RUN) --only lock,design,bench --out build/signoff/bench
+
+# Constraints and taps of the placed design in every mode and corner
+early: $(PLACED_DB)
+	$(SIGNOFF_RUN) --early $(FLOW)/12_detail_place.def --out build/signoff/early
+
+# Continuous integration: the testbench and its mutants, the flow through detailed routing, the placed
+# design's checks, the early sign-off and the routed design's layout and slack
+ci:
+	$(SIGNOFF_RUN) --only lock,design,bench,mutants --out build/signoff/ci_function
+	$(MAKE) final check-floorplan check-slices check-floorplan-bad check-slices-bad
+	$(SIGNOFF_RUN) --early $(FLOW)/12_detail_place.def --out build/signoff/ci_early
+	$(SIGNOFF_RUN) --only macros,grid,routing,slack,constrained --out build/signoff/ci_layout
+
+# Sign-off
+# The whole sign-off of the final layout and GDS, then the project's own checks. The sign-off command
+# exits 0 on an open verdict too, so the own checks run after it either way.
+-include scripts/checks.mk
+
+signoff: gds
+	$(SIGNOFF_RUN) --out build/signoff/full; status=$$?; $(MAKE) own-checks || status=1; exit $$status

@@ -104,9 +104,9 @@ foreach entry $sram_clocks {
         foreach iterm [$leaf getITerms] {
             if {[$iterm isOutputSignal]} { set parent [[[$iterm getInst] findITerm A] getNet] }
         }
-        set name "sram_clock_[incr sram_buffers]"
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
-        set wire [odb::dbNet_create $block $name]
+        incr sram_buffers
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] sram_clock_buffer_$sram_buffers]
+        set wire [odb::dbNet_create $block sram_clock_$sram_buffers]
         $wire setSigType CLOCK
         [$buffer findITerm A] connect $parent
         [$buffer findITerm Y] connect $wire

@@ -1,20 +1,21 @@
-# Fill, checks and the final database
+# Fill and checks of the routed design
 source flow/setup.tcl
 load_stage 14_route 1
 
-# Fill of each flavour, so that every gap takes the implant of its neighbours
-set fill {}
-foreach flavour {L R SL} {
-    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-        lappend fill ${cell}_ASAP7_75t_$flavour
-    }
-}
-filler_placement $fill
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# An instance and a net of one name cannot both stand in a Verilog netlist.
+set block [ord::get_db_block]
+set clashes {}
+foreach inst [$block getInsts] {
+    if {[$block findNet [$inst getName]] ne "NULL"} { lappend clashes [$inst getName] }
+}
+if {[llength $clashes]} {
+    error "final: [llength $clashes] instances share their name with a net, such as [lrange $clashes 0 4]"
+}
+
 estimate_parasitics -global_routing
 report_stage 15_final
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog $build/final.v
+save_stage 15_final

@@ -9,16 +9,22 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# M1 rails along the rows, M5 and M6 straps over the cells, and M7 to M9 straps that take the supply
-# from the chip's grid, with the block's supply pins on M9.
+# M1 and M2 rails along the rows, M5 and M6 straps over the cells, and M7 to M9 straps that take the
+# supply from the chip's grid, with the block's supply pins on M9. The M2 rail covers the rail's V1 cuts.
+# Without it the router, which does not know the kit's corner-to-corner V1 rule (30 nm), sets signal
+# vias diagonally next to the cuts under the M5 straps.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 2.0
-add_pdn_connect -grid core -layers {M1 M5}
+# M8 and M9 carry no signals, so each rail has a strap every 10.8 um there. At 21.6 um the M7 straps
+# between M8 crossings dropped 2.1% of the supply at the lane ends, against the 1.5% design target.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The kit's rules want the V6 and V8 cuts further apart than pdngen sets them by default.

@@ -19,10 +19,15 @@ foreach macro $macros {
 }
 
 # Timing views at the slow and fast corners
-# The SRAMs have a typical view only, which serves both corners under its own derate.
+# The SRAMs have a typical view only, which serves both corners under its own derate. A session that
+# writes a corner's timing view loads that corner alone (FLOW_CORNER).
 suppress_message STA 1212
-define_corners slow fast
-foreach {corner kit} {slow SS fast FF} {
+set corner_kits {slow SS fast FF}
+if {[info exists ::env(FLOW_CORNER)]} {
+    set corner_kits [list $::env(FLOW_CORNER) [dict get $corner_kits $::env(FLOW_CORNER)]]
+}
+define_corners {*}[dict keys $corner_kits]
+foreach {corner kit} $corner_kits {
     foreach flavour $flavours {
         foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
             read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${flavour}VT_${kit}_nldm_$release.lib.gz
@@ -40,6 +45,14 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 
 # Wire values
 source $platform/setRC.tcl
+
+# Fill of each flavour, so that every gap takes the implant of its neighbours
+set fill_cells {}
+foreach flavour $flavours {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
 
 # Options that the layout tool adds to OpenROAD's commands, from the make include
 set cts_options {}

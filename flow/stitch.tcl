@@ -78,7 +78,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             set latch [odb::dbInst_create $block $latch_master "scan_lockup_$chain"]
             [$latch findITerm D] connect $previous_net
             [$latch findITerm CLK] connect [[$previous_flop findITerm CLK] getNet]
-            set previous_net [odb::dbNet_create $block "scan_lockup_$chain"]
+            set previous_net [odb::dbNet_create $block "scan_lockup_${chain}_q"]
             [$latch findITerm Q] connect $previous_net
             lassign [$flop getLocation] x y
             $latch setLocation $x $y
