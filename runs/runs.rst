@@ -69,3 +69,13 @@ the working tree's, so the netlist is named by its cell count and the first digi
      - 17,113 (tree)
      - 51,693
      - 44,816 cells, TAPS = 18
+   * - `006 <006-signoff.rst>`_
+     - GDS, whole sign-off (PASS)
+     - +27.4 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - 64 gcell edges, resolved by rerouting
+     - 0
+     - 17,222
+     - 51,776
+     - 44,791 cells, commit acc7951
