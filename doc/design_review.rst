@@ -23,23 +23,23 @@ passed on the current design. Runs are described in ``tests/tb/README.rst`` and 
        edge and keep old samples through the reset.
      - serious
      - Every clock gate's enable includes its group's reset copy.
-     - ``stop_restart`` (reset after a stop), four-state simulation, gate-level runs from random starts
-     - open
+     - ``core_reset`` (core reset after a stop, once the lane gate has closed); sign-off gatesim from random starts
+     - passed (run 006); own four-state script not wired
    * - R2
      - With the modulator stopped, a coefficient load answers OKAY but no edge reaches the SRAM.
      - serious
      - The coefficient SRAMs and their pin registers have their own gate, enabled by running, a pending
        command or reset.
      - ``coef`` (load and readback after a fresh reset and after a stop, then samples compared)
-     - open
+     - passed (run 006)
    * - R3
      - A frame underruns at symbol 9,001 and is padded; the mapper's late words are then parsed as a
        descriptor. The same after a core reset in mid-frame.
      - serious
      - The write side frames by the descriptor's length and drops the unread rest of an underrun frame;
        after a core reset it drops words up to the next descriptor tag; a stop never cuts a data frame.
-     - ``underrun``, ``core_reset``, ``stop_restart``
-     - open
+     - ``underrun``, ``core_reset``, ``restart``
+     - passed (run 006)
    * - R4
      - ``scan_en`` held at 1 in shift gives every ICG a test enable of 1, so no shift path is timed, and
        clk_axi as a divided clock in shift is timed at 20 ns against a 10 ns tester clock.
@@ -47,21 +47,21 @@ passed on the current design. Runs are described in ``tests/tb/README.rst`` and 
      - ``scan_en`` is case 0 in func and a timed input in shift; the flow reads one SDC with ``scan_en``
        free; the shift SDC declares both clocks at 10 ns in phase.
      - sign-off timing in mode shift at SS and FF; ``signoff --early`` in both modes
-     - open
+     - passed (run 006: shift setup +639 ps, hold +8.2 ps)
    * - R5
      - Step 0 is committed: the superframe never ends, a stop never takes effect and every coefficient
        command is refused.
      - serious
      - The step resets to 2^31; a write below 2^24 answers SLVERR and has no effect.
-     - ``registers``
-     - open
+     - ``frames`` (configuration writes while a commit is pending)
+     - passed (run 006)
    * - R6
      - At step 0.6 x 2^32 lane 0's base moves by 1, 2, 1, 1, 1 while adv is 1, 1, 1, 2, 1, so a lane 0
        window stepped by adv is wrong at most symbol rates.
      - serious
      - Lane 1 advances by adv(k), lane 0 by c1(k-1) + c0(k); both selects are registered and replicated.
-     - ``steps`` (0.3 and 0.6 of 2^32, above 2^31)
-     - open
+     - ``steps`` (0.3 and 0.6 of 2^32, near 2^32), ``marker``
+     - passed (run 006)
    * - R7
      - Splitting the east region by box area puts lane 0's 46.8 um SRAM in a 29 um strip and gives the
        lanes 5,960 and 10,490 um2 of free area.
@@ -69,36 +69,36 @@ passed on the current design. Runs are described in ``tests/tb/README.rst`` and 
      - Lanes are split by free area after their SRAMs; lane 1's SRAM at its region's west end against
        the north edge, lane 0's in the southeast corner against the east edge.
      - floorplan check (lane free area within 5%, no macro across a lane boundary)
-     - open
+     - passed (5,017 and 5,010 um2, run 005)
    * - R8
      - The block's own grid drops under 1%, but the chip grid above adds 1.5 to 3%, and drops add.
      - serious
      - The specification's 3% per rail stays the sign-off limit; the design target is 1.5% at the block's
        pins, and one run with feed points at a 50 um bump pitch is reported in the integration notes.
      - sign-off ir check; bump-pitch run
-     - open
+     - ir passed at 0.83% (run 006); bump-pitch run not yet run
    * - R9
      - After the last superframe symbol about 28 samples are never made, or come out after the next
        enable.
      - minor
      - TAPS/2 + 2 zero symbols (rounded up to even) flush the window; the lane gate closes after the
        last pair leaves; enable clears the lanes.
-     - ``stop_restart``
-     - open
+     - ``restart``, ``steps``
+     - passed (run 006)
    * - R10
      - At step 2^30 a queue at 7 of 8 takes a pair and holds 9; writing one symbol instead slips the
        scrambler.
      - minor
      - Pairs only, 16 entries, and a credit count of pairs in flight (see S5).
-     - RTL queue assertions in every run; ``steps``, ``sf415``
-     - open
+     - RTL queue assertions in every run; ``steps``, ``workload``
+     - passed (run 006)
    * - R11
      - One 1,476-symbol unit leaves 756 symbols after SOSF and SFFI, which is not a whole number of
        capacity units.
      - minor
      - Each 1,476-symbol block is 16 capacity units and a 36-symbol superframe-aligned pilot field.
-     - ``sf1``, ``sf2``, ``sf415``
-     - open
+     - ``frames`` (one and two blocks), ``workload`` (415 blocks)
+     - passed (run 006)
    * - R12
      - ``sample_sf_start`` and the latency end point were undefined for an even number of taps and two
        lanes.
@@ -106,26 +106,26 @@ passed on the current design. Runs are described in ``tests/tb/README.rst`` and 
      - The marker is the first pair in which lane 0 holds the first SOSF symbol at tap TAPS/2 or older
        (see S1); stage R is the port register, 6 cycles after the window register.
      - every run checks the marker's pair; the latency script
-     - open
+     - marker passed (run 006); latency script not wired
    * - R13
      - The SRAMs' Liberty views are typical only.
      - minor
      - 10% derates early and late on both SRAM cells in every mode; SRAM-path figures are estimates.
      - sign-off sdc check
-     - open
+     - passed (run 006)
    * - R14
      - Every SRAM input needs about 50 ps of hold, about four buffers a pin.
      - minor
      - Room at each SRAM's pin edge; the buffers are counted in the cell estimate.
      - hold-buffer count per SRAM edge in the clock-tree run record
-     - open
+     - open: not yet counted per edge (run 003 counts hold buffers in total)
    * - S1
      - Step 2^31 + 2^20: lane 0 moves from tap 7 to tap 9 past the marked tap, so no pair is marked and
        the superframe has no start pulse.
      - serious
      - Mark the first pair with the symbol at tap TAPS/2 or any older tap.
-     - ``steps`` (a superframe in which lane 0 skips tap TAPS/2)
-     - open
+     - ``marker`` (a superframe in which lane 0 skips tap TAPS/2)
+     - passed (run 006)
    * - S2
      - The first frame after power-up, or after a core reset between frames, is accepted and dropped
        by the tlast-based resynchronization.
@@ -133,14 +133,14 @@ passed on the current design. Runs are described in ``tests/tb/README.rst`` and 
      - After a core reset the write side drops words only up to the next word with the descriptor tag
        ``0x8``, which no data word uses, and stores it.
      - ``core_reset`` (a whole frame after the reset is sent)
-     - open
+     - passed (run 006)
    * - S3
      - A step committed while running has no defined first sample: it depends on queue occupancy.
      - serious
      - The superframe mark travels with the symbols; the new step applies from pair m + 8 after the
        superframe's marked pair m.
-     - ``step_change``
-     - open
+     - ``marker`` (two step changes while running)
+     - passed (run 006)
    * - S4
      - After a core reset alone the active step returns to 2^31 while the shadow still reads 2^30; after a
        register-port reset alone the shadows return to reset values and a partial commit changes the step.
@@ -148,17 +148,17 @@ passed on the current design. Runs are described in ``tests/tb/README.rst`` and 
      - A core reset clears ENABLE and every start copies the shadows; a register-port reset loads the
        shadows from the active values.
      - ``core_reset``, ``axi_reset``
-     - open
+     - passed (run 006)
    * - S5
      - Reserving 2 entries for each register stage between the check and the write lets a 16-entry
        queue fall to 1 and underflow at step 0.95 x 2^32.
      - serious
      - The producer's credit counts pairs actually in flight.
-     - ``sf415`` at 0.95 x 2^32, RTL queue assertions
-     - open
+     - ``workload`` and ``underrun`` at 0.95 x 2^32, RTL queue assertions
+     - passed (run 006)
    * - S6
      - Shadow writes between a commit and the superframe start mix two configurations.
      - serious
      - While a commit is pending, configuration writes answer SLVERR; STATUS shows the pending state.
-     - ``registers``
-     - open
+     - ``frames`` (configuration writes while a commit is pending)
+     - passed (run 006)
