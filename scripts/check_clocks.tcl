@@ -1,0 +1,122 @@
+# Clock arrivals at the registers of the routed design, with extracted parasitics at SS and FF
+source flow/setup.tcl
+read_db $::env(CHECK_DB)
+if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
+    source $::env(CHECK_EDIT)
+}
+set ::clock_tree_built 1
+read_sdc constraints/balsas_mod.func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+set limit 30.0
+set block [ord::get_db_block]
+set failures 0
+
+proc is_flop {inst} {
+    regexp {^(SDFH|DFF)} [[$inst getMaster] getName]
+}
+
+# Arrival of the rising clock edge at a flop, midway between early and late, with its clock
+proc arrival {inst corner} {
+    set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+    if {![regexp {\((\S+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> clock early late]} {
+        error "no rising clock arrival at [$inst getName] at the $corner corner"
+    }
+    list $clock [expr {($early + $late) / 2.0}]
+}
+
+# Port registers: the flops behind each timed input, found through logic forward, and those ahead of
+# each timed output, found through logic backward. Clocks, scan ports and the resets are left out,
+# because the resets are bounded to their synchronizers by a delay that ignores clock latency.
+proc port_registers {} {
+    set found {}
+    foreach bterm [$::block getBTerms] {
+        if {[$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ni {INPUT OUTPUT}} continue
+        if {[regexp {^(clk_core|clk_axi|rst_core_n|rst_axi_n|scan_en|scan_in|scan_out)} [$bterm getName]]} continue
+        set nets [list [$bterm getNet]]
+        array unset seen
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            if {$net eq "NULL" || [info exists seen($net)]} continue
+            set seen($net) 1
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set output [$iterm isOutputSignal]
+                if {[$bterm getIoType] eq "INPUT" && $output || [$bterm getIoType] eq "OUTPUT" && !$output} continue
+                if {[is_flop $inst]} {
+                    if {$output || [[$iterm getMTerm] getName] eq "D"} { dict set found [$inst getName] $inst }
+                    continue
+                }
+                if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+                foreach other [$inst getITerms] {
+                    if {[$other isOutputSignal] != $output && [[$other getMTerm] getSigType] eq "SIGNAL"} {
+                        lappend nets [$other getNet]
+                    }
+                }
+            }
+        }
+    }
+    dict values $found
+}
+set ports [port_registers]
+if {![llength $ports]} {
+    puts "check_clocks: FAIL, no port register found"
+    exit 1
+}
+
+foreach corner {slow fast} {
+    # Insertion delay and skew of each clock over its flops
+    array unset arrivals
+    array unset clock_of
+    foreach inst [$block getInsts] {
+        if {![is_flop $inst]} continue
+        lassign [arrival $inst $corner] clock time
+        lappend arrivals($clock) $time
+        set clock_of($inst) [list $clock $time]
+    }
+    foreach clock {clk_core clk_axi} {
+        if {![info exists arrivals($clock)]} {
+            puts "clock $clock $corner: no flop found"
+            incr failures
+            continue
+        }
+        set times [lsort -real $arrivals($clock)]
+        set mean($clock) [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        puts [format "clock %s %s: %d flops, insertion %.1f ps mean, %.1f to %.1f, skew %.1f ps" $clock $corner \
+            [llength $times] $mean($clock) [lindex $times 0] [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}]]
+    }
+    if {![info exists mean(clk_core)] || ![info exists mean(clk_axi)]} continue
+
+    # clk_axi against clk_core
+    set offset [expr {$mean(clk_axi) - $mean(clk_core)}]
+    puts [format "clk_axi_offset %s %+.1f ps" $corner $offset]
+    if {abs($offset) > $limit} {
+        puts "clk_axi_offset $corner: over $limit ps"
+        incr failures
+    }
+
+    # Port registers against their clock's mean
+    set worst {0.0 none}
+    set outside 0
+    foreach inst $ports {
+        lassign $clock_of($inst) clock time
+        set gap [expr {$time - $mean($clock)}]
+        if {abs($gap) > abs([lindex $worst 0])} { set worst [list $gap [$inst getName]] }
+        if {abs($gap) > $limit} {
+            if {$outside < 10} { puts [format "port register %s %s: %+.1f ps from the %s mean" [$inst getName] $corner $gap $clock] }
+            incr outside
+        }
+    }
+    lassign $worst gap name
+    puts [format "port_register_offset %s %+.1f ps, the worst of %d (%s)" $corner $gap [llength $ports] $name]
+    if {$outside} {
+        puts "port registers $corner: $outside over $limit ps"
+        incr failures
+    }
+}
+
+puts "check_clocks: [expr {$failures ? "FAIL" : "pass"}]"
+exit [expr {$failures ? 1 : 0}]

@@ -1,0 +1,105 @@
+#!/usr/bin/env python3
+"""Scan shift check: traces every chain of a netlist from its scan_out back to its scan_in, then shifts a
+pattern through all of them in simulation and compares each scan_out after the chain's length."""
+
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from simulation import edited_copies, model_files, simulate
+
+CHAINS = 16
+OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "rd_out"}
+KEYWORDS = {"module", "input", "output", "wire", "inout", "assign", "endmodule"}
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--netlist", required=True)
+parser.add_argument("--edit", help="sed edit applied to a copy of the netlist")
+parser.add_argument("--out", required=True)
+args = parser.parse_args()
+
+os.makedirs(args.out, exist_ok=True)
+netlist = args.netlist
+if args.edit:
+    netlist = edited_copies([netlist], args.edit, os.path.join(args.out, "netlist"))[0]
+
+# Instances and the driver of each net
+text = open(netlist).read()
+pins = {}
+cells = {}
+driver = {}
+for cell, name, body in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
+    if cell in KEYWORDS:
+        continue
+    connections = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
+    pins[name] = connections
+    cells[name] = cell
+    for pin, net in connections.items():
+        if pin in OUTPUT_PINS:
+            driver[net] = name
+scan_flops = sum(1 for cell in cells.values() if cell.startswith("SDFH"))
+if not scan_flops:
+    sys.exit(f"check_scan: no scan flop in {netlist}")
+
+# Each chain, from its output back through buffers, inverters, scan flops and lockup latches
+table = []
+broken = 0
+in_chains = 0
+for chain in range(CHAINS):
+    net = f"scan_out[{chain}]"
+    flops = 0
+    inverting = 0
+    latches = 0
+    stop = None
+    while net != f"scan_in[{chain}]":
+        name = driver.get(net)
+        cell = cells.get(name, "")
+        if name is None:
+            stop = f"{net} has no driver"
+        elif cell.startswith(("BUF", "HB")):
+            net = pins[name].get("A")
+        elif cell.startswith("INV"):
+            net = pins[name].get("A")
+            inverting ^= 1
+        elif cell.startswith("SDFH"):
+            net = pins[name].get("SI")
+            inverting ^= 1
+            flops += 1
+        elif cell.startswith("DLL"):
+            net = pins[name].get("D")
+            latches += 1
+        else:
+            stop = f"{net} is driven by {cell} {name}"
+        if stop or net is None or flops > scan_flops:
+            stop = stop or f"the chain loops or ends open after {flops} flops"
+            break
+    in_chains += flops
+    if stop:
+        broken += 1
+        print(f"chain {chain}: broken, {flops} flops back from scan_out[{chain}], then {stop}")
+    table.append(f"{inverting << 16 | flops:08x}")
+    print(f"chain {chain}: {flops} flops, {latches} lockup latches, {'inverting' if inverting else 'not inverting'}")
+
+lengths = [int(entry, 16) & 0xFFFF for entry in table]
+print(f"scan_chains {CHAINS}, {min(lengths)} to {max(lengths)} flops, {in_chains} of {scan_flops} scan flops")
+with open(os.path.join(args.out, "chains.hex"), "w") as out:
+    out.write("\n".join(table) + "\n")
+
+# Shift simulation
+libraries = model_files(os.environ["PLATFORM_DIR"], os.path.join(args.out, "models"))
+log = os.path.join(args.out, "shift.log")
+status, output = simulate("scan_shift_tb", ["scripts/scan_shift_tb.sv", netlist], libraries,
+                          [f"+chains={os.path.join(args.out, 'chains.hex')}"], log)
+lines = output.splitlines()
+results = [line for line in lines if line.startswith("chain ") and "bits wrong" in line]
+wrong = [line for line in results if not re.search(r", 0 of \d+ bits wrong", line)]
+for line in wrong[:CHAINS]:
+    print(f"shift: {line}")
+shifted = status == 0 and "SCAN PASS" in lines and len(results) == CHAINS and not wrong
+print(f"scan_shift {len(results) - len(wrong)} of {CHAINS} chains deliver the pattern ({log})")
+
+passed = shifted and not broken and in_chains == scan_flops
+print(f"check_scan: {'pass' if passed else 'FAIL'}")
+sys.exit(0 if passed else 1)
