@@ -68,5 +68,9 @@ Power and IR drop
 
 The specification's static IR-drop limit is 3% per rail for the block and the chip grid above it
 together. The block is designed for 1.5% at its own M9 supply pins, which leaves the rest for the
-chip grid. The figures from the sign-off run, and from one run with feed points at a 50 um bump
-pitch, are entered here once they have been run.
+chip grid. Sign-off's static analysis with the grid fed over the block's own M9 pins reads 0.80% on
+VDD and 0.83% on VSS (runs/008). Fed instead at one point of each bump on a 50 um bump pitch
+(``signoff/balsas_mod-bumps.toml``) it reads 4.34% on VDD and 4.89% on VSS, over the limit; the worst
+point is frame-buffer bank 1 at the west edge, 37 um from the nearest VSS bump. The one-point figure
+is an upper bound (about 2.5% and 3.2% with each bump spread over a 16 um pad, an estimate), so the
+chip's bumps over the block must be spread across their pads or set closer than 50 um.

@@ -79,3 +79,33 @@ the working tree's, so the netlist is named by its cell count and the first digi
      - 17,222
      - 51,776
      - 44,791 cells, commit acc7951
+   * - `007 <007-names-and-rails.rst>`_
+     - GDS, whole sign-off (FAIL: names, V1.S.3)
+     - +36.0 (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     - not read
+     - 131 (V1.S.3, 69 of 341 windows)
+     - 17,126
+     - 51,693
+     - 44,816 cells, commit f5f5bd8
+   * - `008 <008-ir-grid.rst>`_
+     - GDS, whole sign-off (IR 2.13%), then PASS but record
+     - +36.1 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - 8 gcell edges, all with free tracks
+     - 0
+     - 17,123
+     - 51,621
+     - 44,816 cells, RTL of acc7951
+   * - `009 <009-eco-and-views.rst>`_
+     - ECO (nothing to fix) and hand-off views
+     - +20.9 (flow extraction)
+     - 0
+     - +9.4 (flow extraction)
+     - as run 006
+     - 0
+     - 17,222
+     - 51,776
+     - 44,791 cells, commit acc7951
