@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
-"""Scan shift check: traces every chain of a netlist from its scan_out back to its scan_in, then shifts a
-pattern through all of them in simulation and compares each scan_out after the chain's length."""
+"""Scan shift check: every chain traced in the netlist, then a pattern shifted through all of them."""
 
 import argparse
 import os
 import re
 import sys
 
+sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from simulation import edited_copies, model_files, simulate
 
@@ -57,7 +57,7 @@ for chain in range(CHAINS):
         name = driver.get(net)
         cell = cells.get(name, "")
         if name is None:
-            stop = f"{net} has no driver"
+            stop = f"{net} is a constant" if re.match(r"\d+'[bh]", net) else f"{net} has no driver"
         elif cell.startswith(("BUF", "HB")):
             net = pins[name].get("A")
         elif cell.startswith("INV"):

@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Four-state run from power-up: both resets, a coefficient load, an enable and one short frame
+// Four-state run from power-up, with a little traffic after both resets
 module unknowns_tb;
 
     localparam real PERIOD = 0.7407;

@@ -1,0 +1,113 @@
+# The project's own checks on the final design, each also run on its bad input from tests/cases/
+
+# The file is read once, whether the Makefile includes it or make is given it with -f.
+ifndef own_checks_read
+own_checks_read := 1
+
+CHECKS := build/checks
+FINAL_NETLIST := $(FLOW)/final.v
+FINAL_DB := $(FLOW)/final.odb
+CHECK_LOGS := $(CHECKS)/logs
+SIMULATION_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SIMULATE="$(SIMULATE)" SIMULATE_LIBRARY="$(SIMULATE_LIBRARY)" \
+    SIMULATE_SECONDS=$(SIMULATE_SECONDS)
+EQUIV_ENV = EQUIV_REFERENCE="$(EQUIV_REFERENCE)" EQUIV_PROVE="$(EQUIV_PROVE)" EQUIV_SECONDS=$(EQUIV_SECONDS)
+export EQUIV_JOB_RTL EQUIV_JOB_LAYOUT
+
+OWN_CHECKS := check-unknowns check-scan check-latency check-vt check-clocks check-equivalence check-slices-final
+OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS))
+
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(OWN_CHECKS_BAD)
+
+# Every check runs, and the target fails if any of them failed
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do \
+	    echo "== $$check"; $(MAKE) --no-print-directory -f Makefile -f scripts/checks.mk $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; echo "own-checks: pass"
+
+# Every check must fail on its bad input
+own-checks-bad:
+	@missed=""; for check in $(OWN_CHECKS_BAD); do \
+	    echo "== $$check"; $(MAKE) --no-print-directory -f Makefile -f scripts/checks.mk $$check || missed="$$missed $$check"; \
+	done; \
+	if [ -n "$$missed" ]; then echo "own-checks-bad: passed a bad input:$$missed"; exit 1; fi; \
+	echo "own-checks-bad: every check failed on its bad input"
+
+# A check's output goes to its log, and its figures to the terminal. A check that runs past its time
+# is stopped and fails.
+CHECK_SECONDS := 900
+
+define check_run
+	@mkdir -p $(CHECK_LOGS)
+	@timeout $(CHECK_SECONDS) env $(2) > $(CHECK_LOGS)/$(1).log 2>&1; status=$$?; grep -h "$(3)" $(CHECK_LOGS)/$(1).log; \
+	    exit $$status
+endef
+
+# A bad-input run passes only if the check fails
+define check_bad
+	@mkdir -p $(CHECK_LOGS)
+	@if timeout $(CHECK_SECONDS) env $(2) > $(CHECK_LOGS)/$(1).log 2>&1; then grep -h "$(3)" $(CHECK_LOGS)/$(1).log; \
+	    echo "$(1): the check passed its bad input"; exit 1; fi; grep -h "$(3)" $(CHECK_LOGS)/$(1).log
+endef
+
+# Four-state simulation after both resets, on the RTL and the final netlist
+check-unknowns:
+	$(call check_run,unknowns,$(SIMULATION_ENV) python3 scripts/check_unknowns.py --rtl --netlist $(FINAL_NETLIST) \
+	    --out $(CHECKS)/unknowns,^rtl\|^netlist)
+
+check-unknowns-bad:
+	$(call check_bad,unknowns_bad_rtl,$(SIMULATION_ENV) python3 scripts/check_unknowns.py \
+	    --rtl-edit tests/cases/axi_reset_removed_rtl.sed --out $(CHECKS)/unknowns_bad_rtl,^rtl\|^netlist\|changes nothing)
+	$(call check_bad,unknowns_bad_netlist,$(SIMULATION_ENV) python3 scripts/check_unknowns.py --netlist $(FINAL_NETLIST) \
+	    --netlist-edit tests/cases/axi_reset_removed_netlist.sed --out $(CHECKS)/unknowns_bad_netlist,^rtl\|^netlist\|changes nothing)
+
+# Scan shift through every chain of the final netlist
+check-scan:
+	$(call check_run,scan,$(SIMULATION_ENV) python3 scripts/check_scan.py --netlist $(FINAL_NETLIST) \
+	    --out $(CHECKS)/scan,^scan_\|broken\|^shift\|^check_scan)
+
+check-scan-bad:
+	$(call check_bad,scan_bad,$(SIMULATION_ENV) python3 scripts/check_scan.py --netlist $(FINAL_NETLIST) \
+	    --edit tests/cases/scan_chain_cut.sed --out $(CHECKS)/scan_bad,^scan_\|broken\|^shift\|^check_scan\|changes nothing)
+
+# Window-to-output latency of the shaper on the final netlist
+check-latency:
+	$(call check_run,latency,CHECK_NETLIST=$(FINAL_NETLIST) $(PNR) scripts/check_latency.tcl,^lane\|^latency\|^check_)
+
+check-latency-bad:
+	$(call check_bad,latency_bad,CHECK_NETLIST=$(FINAL_NETLIST) CHECK_EDIT=tests/cases/latency_extra_stage.tcl \
+	    $(PNR) scripts/check_latency.tcl,^lane\|^latency\|^check_\|rror)
+
+# SLVT share of the final database
+check-vt:
+	$(call check_run,vt,CHECK_DB=$(FINAL_DB) $(PNR) scripts/check_vt.tcl,^cells\|^slvt\|^check_)
+
+check-vt-bad:
+	$(call check_bad,vt_bad,CHECK_DB=$(FINAL_DB) CHECK_EDIT=tests/cases/vt_all_slvt.tcl $(PNR) scripts/check_vt.tcl,^cells\|^slvt\|^check_\|rror)
+
+# Clock insertion, skew and port registers of the routed database, extracted, at SS and FF
+check-clocks:
+	$(call check_run,clocks,CHECK_DB=$(FINAL_DB) $(PNR) scripts/check_clocks.tcl,^clock\|^clk_axi\|^port\|^check_)
+
+check-clocks-bad:
+	$(call check_bad,clocks_bad,CHECK_DB=$(FINAL_DB) CHECK_EDIT=tests/cases/clock_port_register_late.tcl \
+	    $(PNR) scripts/check_clocks.tcl,^clock\|^clk_axi\|^port\|^check_\|rror)
+
+# Equivalence of the final netlist with the RTL
+check-equivalence:
+	$(call check_run,equivalence,$(EQUIV_ENV) python3 scripts/check_equivalence.py --synthesized $(NETLIST) --final $(FINAL_NETLIST) \
+	    --out $(CHECKS)/equivalence,^netlist\|^equivalence\|^check_)
+
+check-equivalence-bad:
+	$(call check_bad,equivalence_bad,$(EQUIV_ENV) python3 scripts/check_equivalence.py --synthesized $(NETLIST) --final $(FINAL_NETLIST) \
+	    --edit tests/cases/equivalence_gate_changed.sed --out $(CHECKS)/equivalence_bad,^netlist\|^equivalence\|^check_\|changes nothing)
+
+# Slice registers of the routed database
+check-slices-final:
+	$(call check_run,slices_final,CHECK_DB=$(FINAL_DB) $(PNR) scripts/check_slices.tcl,^outside\|^check_)
+
+check-slices-final-bad:
+	$(call check_bad,slices_final_bad,CHECK_DB=$(FINAL_DB) CHECK_EDIT=tests/cases/slice_register_moved.tcl \
+	    $(PNR) scripts/check_slices.tcl,^outside\|^check_\|rror)
+
+endif
