@@ -17,7 +17,7 @@ export NETLIST
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: synth floorplan place cts route final eco gds views signoff picture check-floorplan check-slices \
-    check-floorplan-bad check-slices-bad FORCE
+    check-floorplan-bad check-slices-bad hold-report FORCE
 
 # Stage stamps
 # A stage reruns when the content of its inputs changes, not their dates, because a new checkout gets
@@ -164,6 +164,16 @@ doc/images/balsas_mod_routed.png: flow/picture.tcl $(FLOW)/final.def
 	    > $(FLOW)/logs/picture_routed.log 2>&1 || (tail -20 $(FLOW)/logs/picture_routed.log; exit 1)
 	convert $(FLOW)/routed_full.png -resize 1200x -colors 32 $@
 
+# Hold buffers at the SRAM inputs of the final database, per SRAM and pin edge
+hold-report: $(FLOW)/reports/sram_hold.txt
+
+$(FLOW)/reports/sram_hold.txt: flow/report_hold.tcl $(FLOW)/final.def
+	mkdir -p $(FLOW)/reports
+	REPORT_DB=$(FLOW)/final.odb $(PNR) flow/report_hold.tcl > $(FLOW)/logs/report_hold.log 2>&1 || \
+	    (tail -20 $(FLOW)/logs/report_hold.log; exit 1)
+	sed -n '/^sram /,$$p' $(FLOW)/logs/report_hold.log > $@
+	cat $@
+
 # Checks of the placed design
 PLACED_DB := $(FLOW)/12_detail_place.odb
 
@@ -200,11 +210,14 @@ bench:
 early: $(PLACED_DB)
 	$(SIGNOFF_RUN) --early $(FLOW)/12_detail_place.def --out build/signoff/early
 
-# Continuous integration: the testbench and its mutants, the flow through detailed routing, the placed
-# design's checks, the early sign-off and the routed design's layout and slack
+# Continuous integration: the testbench with its coverage and mutants, the flow through detailed
+# routing, the placed design's checks, the project's own checks on the routed design (equivalence of
+# its netlist with the RTL among them) and on their bad inputs, the early sign-off and the routed
+# design's layout and slack
 ci:
-	$(SIGNOFF_RUN) --only lock,design,bench,mutants --out build/signoff/ci_function
-	$(MAKE) final check-floorplan check-slices check-floorplan-bad check-slices-bad
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+	$(MAKE) final hold-report check-floorplan check-slices check-floorplan-bad check-slices-bad
+	$(MAKE) own-checks own-checks-bad
 	$(SIGNOFF_RUN) --early $(FLOW)/12_detail_place.def --out build/signoff/ci_early
 	$(SIGNOFF_RUN) --only macros,grid,routing,slack,constrained --out build/signoff/ci_layout
 

@@ -19,27 +19,18 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Outline
-# A 3:1 rectangle with its northeast corner notched out for the JESD204C block. The die is sized so that
-# cells and macros fill 62% of the notched core, in whole rows and sites.
-set utilization 0.62
-set aspect 3.0
-set notch_width_share 0.30
-set notch_height_share 0.45
-set margin 1.08
+# A 3:1 rectangle with its northeast corner notched out for the JESD204C block. The outline is fixed at
+# RTL freeze: it was sized from the frozen netlist (TAPS = 18) so that cells and macros fill 62% of the
+# notched core, in whole rows and sites, and the notch takes 30% of the width and 45% of the height.
+# Die 302.130 x 100.710 um (5595 sites, 373 rows), notch 90.666 x 45.360 um (1679 sites, 168 rows).
 set site_width 0.054
 set row_height 0.27
-
-set target [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {int(ceil(sqrt($target / ($aspect * (1 - $notch_width_share * $notch_height_share))) / $row_height))}]
-while 1 {
-    set height [expr {$rows * $row_height}]
-    set width [expr {round($aspect * $height / $site_width) * $site_width}]
-    set notch_width [expr {round($notch_width_share * $width / $site_width) * $site_width}]
-    set notch_height [expr {round($notch_height_share * $height / $row_height) * $row_height}]
-    set core [expr {($width - 2 * $margin) * ($height - 2 * $margin) - $notch_width * $notch_height}]
-    if {$core >= $target} break
-    incr rows
-}
+set margin 1.08
+set width [expr {5595 * $site_width}]
+set height [expr {373 * $row_height}]
+set notch_width [expr {1679 * $site_width}]
+set notch_height [expr {168 * $row_height}]
+set core [expr {($width - 2 * $margin) * ($height - 2 * $margin) - $notch_width * $notch_height}]
 set notch_x [expr {$width - $notch_width}]
 set notch_y [expr {$height - $notch_height}]
 set die [list 0 0 $width 0 $width $notch_y $notch_x $notch_y $notch_x $height 0 $height]
