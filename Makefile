@@ -228,3 +228,12 @@ ci:
 
 signoff: gds
 	$(SIGNOFF_RUN) --out build/signoff/full; status=$$?; $(MAKE) own-checks || status=1; exit $$status
+
+# IR drop with the block fed at a 50 um bump pitch, for the integration notes. The feed points come
+# from the final DEF's M9 straps (scripts/bump_sources.py); bumps-config rewrites the committed file.
+.PHONY: bumps bumps-config
+bumps-config: $(FLOW)/final.def
+	python3 scripts/bump_sources.py $(FLOW)/final.def --out signoff/balsas_mod-bumps.toml
+
+bumps: gds
+	signoff run signoff/balsas_mod-bumps.toml --only power,ir --out build/signoff/bumps

@@ -66,11 +66,31 @@ Port timing
 Power and IR drop
 -----------------
 
-The specification's static IR-drop limit is 3% per rail for the block and the chip grid above it
-together. The block is designed for 1.5% at its own M9 supply pins, which leaves the rest for the
-chip grid. Sign-off's static analysis with the grid fed over the block's own M9 pins reads 0.80% on
-VDD and 0.83% on VSS (runs/008). Fed instead at one point of each bump on a 50 um bump pitch
-(``signoff/balsas_mod-bumps.toml``) it reads 4.34% on VDD and 4.89% on VSS, over the limit; the worst
-point is frame-buffer bank 1 at the west edge, 37 um from the nearest VSS bump. The one-point figure
-is an upper bound (about 2.5% and 3.2% with each bump spread over a 16 um pad, an estimate), so the
-chip's bumps over the block must be spread across their pads or set closer than 50 um.
+The specification's static IR-drop limit is 3% per rail. The block is designed for 1.5% at its own
+M9 supply pins, which leaves the rest of the 3% for the chip grid above it. The table gives the
+static drop at the workload's power (115 mW, SRAMs at the specification's 2 and 4 mW) with three ways
+of feeding the grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feed
+     - VDD
+     - VSS
+     - Run
+   * - over the block's M9 pins (sign-off's measure)
+     - 0.80%
+     - 0.83%
+     - runs/010
+   * - 50 um bump pitch, each bump's 16 um pad on the M9 straps beneath it
+     - 1.64%
+     - 2.78%
+     - runs/011
+   * - 50 um bump pitch, one point a bump (upper bound)
+     - 4.34%
+     - 4.89%
+     - runs/008
+
+The bump runs place each rail's bumps on a 50 um grid, the two rails 25 um apart along x, and none
+over the notch. The worst VSS point is frame-buffer bank 1 at the west edge, 40 um from the nearest
+VSS bump. A bump plan that lands pads over the block's west edge, or a finer pitch, lowers it.
