@@ -184,6 +184,30 @@ The outline is a 3:1 rectangle with its northeast corner notched out (30% of the
 height) for the JESD204C transmit block. Utilization is 62% of the notched core at RTL freeze, and the
 outline is fixed from then on.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at TAPS = 18 as of commit ``acc7951`` (``rtl/``, ``models/`` and ``design.json``
+unchanged since). From here on a change to the design is an ECO on the frozen database, as the
+requirements' sign-off paragraph describes. The outline, sized from the frozen netlist for 62%
+utilization over the notched core, is fixed in ``flow/floorplan.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - die width x height
+     - 302.130 x 100.710 um (5,595 sites x 373 rows)
+   * - notch (northeast corner)
+     - 90.666 x 45.360 um (1,679 sites x 168 rows)
+   * - bounding-box die area
+     - 30,427.5 um2
+   * - notched core (1.08 um margin)
+     - 25,449.4 um2
+   * - cells and SRAMs over the notched core
+     - 61.75% (6,985.7 um2 of cells and 8,730.1 um2 of SRAMs from the netlist)
+
 - West: the eight frame-buffer SRAMs (16.72 x 42 um) in four columns of two, one against the south edge
   and one against the north edge in each column. Columns are mirrored in pairs so that each pair's
   pins face one logic channel, which holds that pair's bank logic. The stream input registers sit at
@@ -208,5 +232,5 @@ analysis each 256x64 SRAM is taken as 2 mW and each 64x256 SRAM as 4 mW. The spe
 3% per rail. Because the chip grid above adds its own drop, the design target is 1.5% at the block's
 pins.
 
-The outline's figures come from the synthesized netlist and are given in ``runs/``, with the run
-that made them.
+The outline's figures above come from the frozen netlist (floorplan log of run 010); ``runs/`` gives
+each run's figures.

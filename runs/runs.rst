@@ -109,3 +109,23 @@ the working tree's, so the netlist is named by its cell count and the first digi
      - 17,222
      - 51,776
      - 44,791 cells, commit acc7951
+   * - `010 <010-freeze.rst>`_
+     - clean rebuild to GDS, whole sign-off (PASS) and own checks
+     - +27.4 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - as run 006
+     - 0
+     - 17,222
+     - 51,776
+     - 44,791 cells, commit bed5d09
+   * - `011 <011-bump-pitch.rst>`_
+     - power and IR at a 50 um bump pitch
+     - as run 010
+     - 0
+     - as run 010
+     - as run 006
+     - 0
+     - 17,222
+     - 51,776
+     - 44,791 cells, commit bed5d09

@@ -11,30 +11,43 @@ outline's notch. An AXI4-Lite port on the half-rate clock configures it.
 
 ## Status
 
-The block is signed off: the whole run of the sign-off command on the routed layout and GDS
-(run [006](runs/006-signoff.rst), RTL of commit `acc7951`, layout scripts of `a696acc`) ended in
-`SIGNOFF PASS balsas_mod: 28 passed`. The project's own scripts are written but not yet wired into
-`make own-checks`, so `make signoff` does not pass yet; `signoff/pending` lists what is open.
-The RTL is not frozen yet.
+The block is signed off and its RTL is frozen. `make signoff` in a clean checkout of commit
+`bed5d09` rebuilt synthesis, layout and GDS from the committed files in 14 minutes and ran the
+sign-off command in full, in modes func and shift at every corner: `SIGNOFF PASS balsas_mod:
+29 passed` (run [010](runs/010-freeze.rst)). The project's own checks then passed. `signoff/pending`
+is empty. The design is one flat level, so its flat timing is the level's own timing.
+
+RTL freeze is at commit `acc7951` with TAPS = 18 (see doc/plan.rst, "RTL freeze"). The outline is
+fixed in `flow/floorplan.tcl`: die 302.130 x 100.710 um, notch 90.666 x 45.360 um at the northeast
+corner, bounding-box die area 30,427.5 um2, 61.75% utilization over the notched core.
 
 | Target (the specification's) | Measured | Source |
 |---|---|---|
-| clk_core 740.7 ps, setup met at SS and FF, both modes, 5% OCV | +27.4 ps worst (func SS) | run 006, sign-off slack |
-| hold met at SS and FF, both modes | +8.2 ps worst (func FF) | run 006, sign-off slack |
-| two samples every cycle | 2.0 samples per cycle | run 006, bench workload |
-| bit-exact against the reference model | every pair of 10 runs | run 006, sign-off bench |
-| shaper window-to-output latency at most 9 cycles | 6 cycles by design (W to R) | doc/plan.rst; own script not wired |
-| SLVT at most 28% of cells | 7.1% | run 006, flow report |
-| static IR drop at most 3% per rail | 0.83% (5.8 mV) at the block's M9 pins | run 006, sign-off ir |
-| input delay 300 ps on the stream, output 260 ps on samples, 815 ps on AXI4-Lite | met | run 006, sign-off sdc and slack |
-| about 83,000 placed cells, TAPS 8 to 18 | 51,776 placed at TAPS = 18 (the top of the range) | runs 005 and 006 |
-| 3:1 notched outline at 62% utilization | 302.13 x 100.71 um, notch 90.67 x 45.36 um, 61.75% | run 006, floorplan check |
-| slice registers outside their slice: 0 | 0 of 6,152 (placed database) | floorplan and slice checks |
-| DRC and LVS | clean (DRC on the deck's drawn windows) | run 006, sign-off drc and lvs |
-| coverage 90% of lines and branches | 99.6% and 99.1% | run 006, sign-off coverage |
-| mutants 85% and 70% caught | 93.3% and 100% | run 006, sign-off mutants |
+| clk_core 740.7 ps, setup met at SS and FF, both modes, 5% OCV | +27.4 ps worst (func SS), shift +639 ps | run 010, sign-off slack |
+| hold met at SS and FF, both modes | +8.2 ps worst (func and shift FF) | run 010, sign-off slack |
+| two samples every cycle | 2.0 samples per cycle | run 010, bench workload |
+| bit-exact against the reference model | every pair of 10 runs | run 010, sign-off bench and gatesim |
+| shaper window-to-output latency at most 9 cycles | 6 cycles, both lanes | run 010, latency check |
+| SLVT at most 28% of cells | 7.1% | run 010, SLVT check |
+| static IR drop at most 3% per rail | 0.83% at the block's M9 pins; 2.78% at a 50 um bump pitch | runs 010 and 011 |
+| port registers within 30 ps of their clock's mean arrival | 6.1 ps worst | run 010, clock check |
+| clk_axi balanced to clk_core within 30 ps | +2.6 ps (SS), +2.2 ps (FF) | run 010, clock check |
+| input delay 300 ps on the stream, output 260 ps on samples, 815 ps on AXI4-Lite | met | run 010, sign-off sdc and slack |
+| about 83,000 placed cells, TAPS 8 to 18 | 51,776 placed at TAPS = 18 (the top of the range) | runs 005 and 010 |
+| 3:1 notched outline at 62% utilization | 61.75% | run 010, floorplan check |
+| slice registers outside their slice: 0 | 0 of 6,152 (placed and routed databases) | run 010 |
+| 16 scan chains, every chain shifts | 16 of 16, 620 to 621 flops | run 010, scan check |
+| no control output unknown after reset | 0 (RTL and final netlist) | run 010, four-state check |
+| final netlist equal to the RTL | proved in two steps | run 010, sign-off equiv and own check |
+| DRC and LVS | clean (DRC on the deck's drawn windows) | run 010, sign-off drc and lvs |
+| coverage 90% of lines and branches | 99.6% and 99.1% | run 010, sign-off coverage |
+| mutants 85% and 70% caught | 93.3% and 100% | run 010, sign-off mutants |
 
-Figures on SRAM paths are estimates, since the SRAM timing views are typical only.
+Figures on SRAM paths are estimates, since the SRAM timing views are typical only, and so are the
+IR-drop figures, whose SRAM powers are the specification's. Known weaknesses of the testbench,
+including the two surviving mutants, are listed in `tests/tb/README.rst`. Proved directly against
+the RTL, the final netlist was left open when the prover's time ran out, so equivalence is proved
+through the synthesized netlist (`tools/tools.mk`).
 
 ## Tools
 
@@ -42,15 +55,20 @@ The project needs the installed sign-off command `signoff`, the ASAP7 platform o
 OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Verilator, KLayout with its Python module
 (`$PYTHON_EXE`), Python 3 with NumPy, and the team's synthesis, layout, simulation and
 equivalence tools, which `tools/README.rst` names with their versions and the steps they run.
+The sign-off command is the project's sign-off, and only its verdict `SIGNOFF PASS` counts as
+signed off.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench and mutants, the flow through detailed routing, the floorplan and slice checks (and their bad inputs), the early sign-off of the placed design, and sign-off's layout and slack checks of the routed one |
+| `make ci` | the test command: testbench, coverage and mutants, the flow through detailed routing, the floorplan and slice checks, the project's own checks on the routed design (and every check on its bad input), the early sign-off of the placed design, and sign-off's layout and slack checks of the routed one; about 15 minutes |
 | `make final` / `make gds` | synthesis and every layout stage to the final database, and the GDS |
 | `make views` | GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC in build/views/ |
-| `make signoff` | the whole sign-off and the project's own scripts |
+| `make signoff` | GDS, the whole sign-off and the project's own checks |
+| `make own-checks` / `make own-checks-bad` | the project's own checks on the final design, and each on its bad input |
+| `make hold-report` | hold buffers at each SRAM's inputs, by pin edge |
+| `make bumps` | power and IR drop with the block fed at a 50 um bump pitch (`signoff/balsas_mod-bumps.toml`) |
 | `python3 model/make_cases.py` | regenerates the testbench's cases from the reference model |
 
 `build/` holds every result; `make` rebuilds it from the committed files, and a stage reruns when
