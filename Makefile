@@ -212,14 +212,14 @@ early: $(PLACED_DB)
 
 # Continuous integration: the testbench with its coverage and mutants, the flow through detailed
 # routing, the placed design's checks, the project's own checks on the routed design (equivalence of
-# its netlist with the RTL among them) and on their bad inputs, the early sign-off and the routed
-# design's layout and slack
+# its netlist with the RTL among them) and on their bad inputs, the early sign-off, and the routed
+# design's macros, supplies, routing, slack, unconstrained endpoints and exceptions that match nothing
 ci:
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) final hold-report check-floorplan check-slices check-floorplan-bad check-slices-bad
 	$(MAKE) own-checks own-checks-bad
 	$(SIGNOFF_RUN) --early $(FLOW)/12_detail_place.def --out build/signoff/ci_early
-	$(SIGNOFF_RUN) --only macros,grid,routing,slack,constrained --out build/signoff/ci_layout
+	$(SIGNOFF_RUN) --only macros,grid,routing,slack,constrained,exceptions --out build/signoff/ci_layout
 
 # Sign-off
 # The whole sign-off of the final layout and GDS, then the project's own checks. The sign-off command
