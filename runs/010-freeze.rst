@@ -40,7 +40,10 @@ checks, in 14 minutes::
      - not wired
      - every one passed
 
-The layout is the same as run 006's, so sign-off's figures are too. The design is one flat level,
+The layout is the same as run 006's, so sign-off's figures are too. The sign-off command's release
+run (``signoff run signoff/balsas_mod.toml --release``, in which nothing may be open) then ran on the
+same layout in the working tree at commit ``072241e`` and also ended in
+``SIGNOFF PASS balsas_mod: 29 passed``. The design is one flat level,
 so its flat timing is the level's own timing.
 
 Own checks

@@ -15,7 +15,8 @@ The block is signed off and its RTL is frozen. `make signoff` in a clean checkou
 `bed5d09` rebuilt synthesis, layout and GDS from the committed files in 14 minutes and ran the
 sign-off command in full, in modes func and shift at every corner: `SIGNOFF PASS balsas_mod:
 29 passed` (run [010](runs/010-freeze.rst)). The project's own checks then passed. `signoff/pending`
-is empty. The design is one flat level, so its flat timing is the level's own timing.
+is empty, and the command's release run (`--release`) on the same layout at commit `072241e` also
+passed. The design is one flat level, so its flat timing is the level's own timing.
 
 RTL freeze is at commit `acc7951` with TAPS = 18 (see doc/plan.rst, "RTL freeze"). The outline is
 fixed in `flow/floorplan.tcl`: die 302.130 x 100.710 um, notch 90.666 x 45.360 um at the northeast
