@@ -63,7 +63,7 @@ signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage and mutants, the flow through detailed routing, the floorplan and slice checks, the project's own checks on the routed design (and every check on its bad input), the early sign-off of the placed design, and sign-off's layout and slack checks of the routed one; about 15 minutes |
+| `make ci` | the test command: testbench, coverage and mutants, the flow through detailed routing, the floorplan and slice checks, the project's own checks on the routed design (and every check on its bad input), the early sign-off of the placed design, and sign-off's layout, slack, constraint and exception checks of the routed one; 11 minutes at commit `072241e` in a fresh clone |
 | `make final` / `make gds` | synthesis and every layout stage to the final database, and the GDS |
 | `make views` | GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC in build/views/ |
 | `make signoff` | GDS, the whole sign-off and the project's own checks |
