@@ -26,8 +26,13 @@ foreach macro $macros {
 # Cells kept out
 # The smallest drive strengths crowd the pins. Scan flops come in after the floorplan, and DFFHQx4 and
 # DFFLQx4 have no scan twin. RVT is left to the layout's repairs: given RVT, synthesis takes it for
-# nearly nine cells in ten, and LVT is to be the main flavour.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_* *_ASAP7_75t_R}
+# nearly nine cells in ten, and LVT is to be the main flavour. SYNTH_ALLOW_RVT=1 lets it in, for a
+# netlist of another cell mix that the layout must take as well as this one.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_*}
+if {![info exists ::env(SYNTH_ALLOW_RVT)] || $::env(SYNTH_ALLOW_RVT) ne "1"} {
+    lappend dont_use *_ASAP7_75t_R
+}
+set_dont_use $dont_use
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 set_thread_count $::env(THREADS)
 
@@ -39,7 +44,10 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Each lane stays a module of its own, so that its cells carry the lane's name into the layout.
-set_keep_hierarchy shaper_lane
+# SYNTH_FLATTEN_LANES=1 flattens them, and their gates then take plain numbered names.
+if {![info exists ::env(SYNTH_FLATTEN_LANES)] || $::env(SYNTH_FLATTEN_LANES) ne "1"} {
+    set_keep_hierarchy shaper_lane
+}
 
 read_rtl -top balsas_mod -parameter TAPS=$::env(TAPS) {*}$::env(RTL_FILES)
 link_design balsas_mod
