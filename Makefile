@@ -34,12 +34,17 @@ endef
 FORCE:
 
 # Synthesis
+# SYNTH_FLATTEN_LANES=1 and SYNTH_ALLOW_RVT=1 give a second netlist of the same RTL, with other gate
+# names and another cell mix, on which the layout scripts are tried (slice-rerun). Neither is set for
+# the frozen netlist.
 synth: $(NETLIST)
 
-$(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/balsas_mod.sdc,TAPS=$(TAPS)))
+SYNTH_VARIANT := $(strip $(if $(filter 1,$(SYNTH_FLATTEN_LANES)),SYNTH_FLATTEN_LANES=1) \
+    $(if $(filter 1,$(SYNTH_ALLOW_RVT)),SYNTH_ALLOW_RVT=1))
+$(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/balsas_mod.sdc,TAPS=$(TAPS)$(if $(SYNTH_VARIANT), $(SYNTH_VARIANT))))
 $(NETLIST): $(STAMPS)/synth
 	mkdir -p $(SYNTH)
-	TAPS=$(TAPS) RTL_FILES="$(RTL_FILES)" SDC=constraints/balsas_mod.sdc REPORTS=$(SYNTH) NETLIST=$@ \
+	TAPS=$(TAPS) $(SYNTH_VARIANT) RTL_FILES="$(RTL_FILES)" SDC=constraints/balsas_mod.sdc REPORTS=$(SYNTH) NETLIST=$@ \
 	    $(SYNTHESIZE) > $(SYNTH)/synth.log 2>&1 || (tail -20 $(SYNTH)/synth.log; exit 1)
 	$(SYNTH_SUMMARY) $(SYNTH)/synth.log
 
@@ -195,6 +200,15 @@ check-slices-bad: $(PLACED_DB)
 	! CHECK_DB=$(PLACED_DB) CHECK_EDIT=tests/cases/slice_register_moved.tcl $(PNR) scripts/check_slices.tcl \
 	    > $(FLOW)/logs/check_slices_bad.log 2>&1
 	grep -h "^outside\|^check_" $(FLOW)/logs/check_slices_bad.log
+
+# Slice placement from a second netlist
+# The RTL is synthesized again with the lanes flattened and RVT allowed, then placed and given the slice
+# and floorplan checks in build/slice_rerun/, apart from the frozen build.
+RERUN := build/slice_rerun
+.PHONY: slice-rerun
+slice-rerun:
+	$(MAKE) place check-slices check-floorplan SYNTH=$(RERUN)/synth FLOW=$(RERUN)/flow STAMPS=$(RERUN)/stamps \
+	    SYNTH_FLATTEN_LANES=1 SYNTH_ALLOW_RVT=1
 
 # Sign-off command runs
 SIGNOFF_CONFIG := signoff/balsas_mod.toml

@@ -220,11 +220,8 @@ utilization over the notched core, is fixed in ``flow/floorplan.tcl``:
   the region under the notch and the south strip west of it, so it bends around the notch corner and
   ends at the notch's south edge. Its coefficient SRAM stands in the southeast corner against the east
   edge, pins facing west.
-- Within a lane, tap k's slice holds its window symbol, coefficient copy, two multipliers and product
-  registers. Slices are ordered by tap from west to east, register bits by bit position, and the sum
-  tree sits at the lane's east end beside the output registers. The slice placement script places
-  these registers from a netlist query and the rest of the logic is placed around them. A flow check
-  counts slice registers outside their slice, which must be zero.
+- Within a lane, the registers of the tap window, products and sums stand in bit-ordered slices,
+  one for each tap from west to east and one for the sum tree at the east end (see "Slice placement").
 
 Routing uses M1 to M7. The power grid has M1 followpins, M5 and M6 straps, and M7, M8 and M9 straps,
 with the block's supply pins on M9. M5 straps cross each SRAM to reach its M4 supply pins. For IR
@@ -234,3 +231,84 @@ pins.
 
 The outline's figures above come from the frozen netlist (floorplan log of run 010); ``runs/`` gives
 each run's figures.
+
+Slice placement
+---------------
+
+The slice stage (``flow/slices.tcl``) places every register of the shaper's tap window, product and
+sum stages before global placement and fixes it there. Each lane has one slice for each tap and one
+for its sum tree, so 19 at TAPS = 18. The slice check (``make check-slices``) counts slice registers
+outside their slice, and that count must be zero.
+
+Slice registers
+~~~~~~~~~~~~~~~
+
+The script asks the database for every sequential cell and sorts it into a slice by its name
+(``flow/slice_plan.tcl``). Synthesis keeps the RTL's register names, and these three forms name the
+slice registers (L is the lane, t the tap and b the bit):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register name
+     - Slice
+     - Registers in a lane at TAPS = 18
+   * - ``u_engine.u_laneL.u_window.g_tap[t].sym_i_q[b]``, ``sym_q_q[b]``
+     - tap t
+     - 360, 10 bits each of I and Q a tap
+   * - ``u_engine.u_laneL.g_tap[t].u_mult.*[b]``
+     - tap t
+     - 2,376, a tap holding the coefficient copy (12), partial sums (2 x 21), carries (2 x 17) and
+       products (2 x 22)
+   * - ``u_engine.u_laneL.u_sum.*[b]``
+     - sum
+     - 340, in S1 (188), S2 (98) and S3 (54)
+
+That makes 3,076 registers a lane and 6,152 in all. The registers are chosen by these names alone,
+so the gates' names and the cell mix of a netlist do not matter. Run 013 placed a second netlist, with the
+lanes flattened and mostly RVT cells, and every slice register landed on the same site as from the
+frozen netlist.
+
+Slices along the lanes
+~~~~~~~~~~~~~~~~~~~~~~
+
+The slices of a lane follow one path through its region, from its west end to its east end. Lane 1's
+path is a single leg from its SRAM to the notch's west edge, over the whole height of the region.
+Lane 0's path has two legs. It runs east along the south strip to below the notch's west edge, then
+turns under the notch and ends short of its own SRAM. Both paths keep 6 um clear at the SRAM's pin
+edge, outside the halo, for the pin registers and the hold buffers of the SRAM's inputs.
+
+The path is shared out by register count, tap 0 first and the sum slice last, and each slice lies
+wholly in the leg in which its middle falls. That is how lane 0 bends around the notch's corner. On
+the frozen layout its taps 0 to 8 stand in the strip (9.8 x 23.2 um each), and taps 9 to 17 and the
+sum slice under the notch (4.5 x 53.2 um each, the sum slice 10.0 um wide). Lane 1's slices are
+2.4 x 75.3 um, and its sum slice ends at the notch's west edge beside lane 1's sample pins, as lane
+0's ends below the notch's south edge beside its own. Each slice's box is saved in the database
+(property ``slice lane0 3`` for lane 0, tap 3), where the check reads it.
+
+Bit order
+~~~~~~~~~
+
+Within a slice each bus has a column, and the columns follow the data flow from west to east: window
+symbol, coefficient copy, partial sums, carries and products in a tap slice, then the S1 rows, S2 rows
+and S3 in the sum slice. The I and Q bits of a bus share its column, with I in the lower half and Q
+in the upper half. The coefficient copy feeds both, so it spans the whole height. Bits rise with their
+weight from south to north. Each register takes the free site nearest its target within its slice.
+For example, ``u_engine.u_lane0.g_tap[3].u_mult.prod_q_q[5]`` goes into the last of the five columns of
+lane 0's tap 3 slice, 5.5/22 of the way up its upper half.
+
+The rest of the logic
+~~~~~~~~~~~~~~~~~~~~~
+
+The region stage holds every cell of a lane inside that lane's region, and global placement, which
+is timing-driven, places the rest of the logic around the fixed slice registers, which draws each
+multiplier's gates in between its own registers. Buffers that repair and the clock tree add
+inside a lane join its group before legalization.
+
+The lane cells are found by query as well. Registers and SRAMs carry their lane's path in their
+names (``u_engine.u_lane0.``). Gates carry it only where synthesis kept the lane modules. In a netlist
+that flattened them, a gate belongs to a lane when every register, SRAM and port that its output
+reaches through other gates belongs to that lane. The SRAM stage sizes the lanes from the same set.
+Cells outside the lanes that serve one lane alone, such as its sample port registers, join it too.
+If a lane's path has no room, as when the lanes come out too narrow for their SRAMs, the slice stage
+stops with an error.

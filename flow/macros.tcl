@@ -67,6 +67,7 @@ set coef_height 46.8
 set cell_area 0.0
 set lane_area 0.0
 set macro_area 0.0
+set lane_cells [lane_cells]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
@@ -75,7 +76,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set cell_area [expr {$cell_area + $area}]
-    if {[string match {u_engine.u_lane[01].*} [$inst getName]]} {
+    if {[dict exists $lane_cells $inst]} {
         set lane_area [expr {$lane_area + $area}]
     }
 }

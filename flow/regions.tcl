@@ -57,6 +57,7 @@ puts [format "regions: lanes from x = %.3f um, strip top at y = %.3f um" $lane_w
 proc micro {value} { expr {round($value * [[ord::get_db_block] getDefUnits])} }
 set boxes(0) [list [list $lane_west $y0 $notch_x $strip] [list $notch_x $y0 $x1 $notch_y]]
 set boxes(1) [list [list $lane_west $strip $notch_x $y1]]
+set lane_cells [lane_cells]
 foreach lane {0 1} {
     set region [odb::dbRegion_create $block lane$lane]
     $region setRegionType INCLUSIVE
@@ -65,10 +66,8 @@ foreach lane {0 1} {
         odb::dbBox_create $region [micro $left] [micro $bottom] [micro $right] [micro $top]
     }
     set group [odb::dbGroup_create $region lane$lane]
-    foreach inst [$block getInsts] {
-        if {[string match "u_engine.u_lane$lane.*" [$inst getName]] && ![[$inst getMaster] isBlock]} {
-            $group addInst $inst
-        }
+    dict for {inst cell_lane} $lane_cells {
+        if {$cell_lane == $lane} { $group addInst $inst }
     }
     set group_of($lane) $group
 }

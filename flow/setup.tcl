@@ -142,6 +142,65 @@ proc report_stage {name} {
     puts "$name: [exec head -4 $report | tr \n { }] $share"
 }
 
+# Cells of the lanes, as a dict of instance and lane
+# Registers and SRAMs keep the RTL's names, so each carries its lane's path (u_engine.u_lane0.). The
+# gates carry it only where synthesis kept the lane modules. Where it flattened them, the gates have
+# made-up names, and a gate then belongs to a lane when every register, SRAM and port that its output
+# reaches through other gates belongs to that lane.
+proc lane_of_name {name} {
+    if {[regexp {^u_engine\.u_lane([01])\.} $name -> lane]} { return $lane }
+    return none
+}
+
+proc lanes_reached {inst} {
+    upvar #0 lanes_reached_by memo
+    if {[info exists memo($inst)]} { return $memo($inst) }
+    set memo($inst) {0 1}
+    set lanes {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+        if {[$net getBTermCount]} { lappend lanes none }
+        foreach sink [$net getITerms] {
+            set other [$sink getInst]
+            if {$other eq $inst || [$sink getIoType] eq "OUTPUT"} continue
+            set master [$other getMaster]
+            if {[$master isSequential] || [$master isBlock]} {
+                lappend lanes [lane_of_name [$other getName]]
+            } else {
+                lappend lanes {*}[lanes_reached $other]
+            }
+            set lanes [lsort -unique $lanes]
+            if {[llength $lanes] > 1} break
+        }
+        if {[llength $lanes] > 1} break
+    }
+    set memo($inst) $lanes
+}
+
+proc lane_cells {} {
+    set block [ord::get_db_block]
+    set cells {}
+    set named_gates 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set lane [lane_of_name [$inst getName]]
+        if {$lane eq "none"} continue
+        dict set cells $inst $lane
+        if {![$master isSequential]} { incr named_gates }
+    }
+    if {$named_gates} { return $cells }
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isSequential] || [dict exists $cells $inst]} continue
+        set lanes [lanes_reached $inst]
+        if {[llength $lanes] == 1 && [lindex $lanes 0] in {0 1}} { dict set cells $inst [lindex $lanes 0] }
+    }
+    puts "lanes: gates found by what they drive, [dict size $cells] lane cells in all"
+    return $cells
+}
+
 # Buffers that repair and the clock tree add join no group. Those that stand in a lane's region, or
 # within a micron of it, join its group before legalization, which else moves them out of the region.
 proc adopt_lane_cells {} {

@@ -35,6 +35,18 @@ foreach box $boxes(0) {
     lappend path(0) [list $left $bottom $right $top]
 }
 
+# A leg without room stops the stage, since the search below would find no leg for a slice and never end.
+# That happens when the lanes come out too narrow for their SRAMs.
+foreach lane {0 1} {
+    foreach leg $path($lane) {
+        lassign $leg left bottom right top
+        if {$right <= $left || $top <= $bottom} {
+            set microns [lmap value $leg { expr {$value / double($dbu)} }]
+            error [format "slices: no room in lane %d's path at %.3f %.3f %.3f %.3f um" $lane {*}$microns]
+        }
+    }
+}
+
 # Slices along a path
 # A slice's share of its path follows its register count. Each slice lies wholly in one leg of the
 # path: the leg in which its middle falls.

@@ -129,3 +129,13 @@ the working tree's, so the netlist is named by its cell count and the first digi
      - 17,222
      - 51,776
      - 44,791 cells, commit bed5d09
+   * - `013 <013-slice-rerun.rst>`_
+     - detailed placement of a second netlist (lanes flattened, RVT allowed)
+     - +45.9
+     - 0
+     - -6.5
+     - not routed
+     - not routed
+     - 16,799
+     - 47,390
+     - 44,632 cells, RTL of acc7951
