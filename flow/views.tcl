@@ -20,6 +20,51 @@ read_spef $views/balsas_mod_$kit.spef
 
 write_timing_model -library_name balsas_mod_$kit -corner $corner $views/balsas_mod_$kit.lib
 
+# Reset arcs
+# Each reset is bounded to its synchronizer by a delay that ignores clock latency, an exception that the
+# model leaves out. The model then times the reset as a single-cycle input, with the synchronizer's
+# clock latency taken off its arcs. That latency, at an ideal clock slew, is added back in every row,
+# so that each arc is the delay from the pin to the synchronizer with its setup time, the figure that a
+# max-delay bound in the chip's timing run needs.
+set file [open $views/balsas_mod_$kit.lib]
+set model [read $file]
+close $file
+foreach reset {rst_core_n rst_axi_n} {
+    set stage [get_fanout -from [get_ports $reset] -endpoints_only]
+    if {[llength $stage] != 1} { error "views: $reset reaches [llength $stage] endpoints, not its synchronizer alone" }
+    set clock_pin [get_pins [regsub {/[^/]+$} [get_full_name $stage] /CLK]]
+    with_output_to_variable text [list report_arrival -digits 6 $clock_pin]
+    if {![regexp {\(\S+ \^\) r (-?[0-9.]+):} $text -> latency]} { error "views: no clock arrival at $reset's synchronizer" }
+
+    set start [string first "pin(\"$reset\") \{" $model]
+    if {$start < 0} { error "views: no pin $reset in the model" }
+    set depth 0
+    for {set end $start} {$end < [string length $model]} {incr end} {
+        set char [string index $model $end]
+        if {$char eq "\{"} { incr depth }
+        if {$char eq "\}" && [incr depth -1] == 0} break
+    }
+    set group [string range $model $start $end]
+    if {[regexp -all {timing_type :} $group] != [regexp -all {timing_type : setup_rising;} $group]} {
+        error "views: $reset has arcs other than setup in the model"
+    }
+    set edited ""
+    set at 0
+    while {[regexp -start $at -indices {values\(([^)]*)\)} $group whole rows]} {
+        set rows [regexp -all -inline {"[^"]*"} [string range $group {*}$rows]]
+        set first [lmap value [split [string trim [lindex $rows 0] \"] ,] { format %.2f [expr {$value + $latency}] }]
+        append edited [string range $group $at [expr {[lindex $whole 0] - 1}]]
+        append edited "values([join [lrepeat [llength $rows] "\"[join $first ,]\""] ",\\\n "])"
+        set at [expr {[lindex $whole 1] + 1}]
+    }
+    append edited [string range $group $at end]
+    set model [string replace $model $start $end $edited]
+    puts [format "views: %s arcs to the synchronizer, %.2f ps of clock latency added" $reset $latency]
+}
+set file [open $views/balsas_mod_$kit.lib w]
+puts -nonewline $file $model
+close $file
+
 # The abstract and the netlist do not depend on the corner, so the slow session writes them.
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/balsas_mod.lef
@@ -45,6 +90,35 @@ if {$corner eq "slow"} {
     set outline [format "RECT  0 0 %g %g ;\n     RECT  0 %g %g %g ;" $width $notch_y $notch_y $notch_x $height]
     set cut [string map [list $whole $outline] $text]
     if {$cut eq $text} { error "views: no rectangle of the die's size in the abstract" }
+
+    # Above M7 the abstract shows only the block's supply: its M8 straps as obstructions and its M9
+    # straps as the supply pins. The chip's grid can then cross the block on M8 and M9, and its bumps
+    # and pad wires can stand above it.
+    set straps ""
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} continue
+        foreach wire [$net getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"} continue
+                append straps [format "     RECT  %g %g %g %g ;\n" [expr {[$box xMin] / double($dbu)}] \
+                    [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+            }
+        }
+    }
+    if {![regsub {(\n    LAYER M8 ;\n)(     RECT [^\n]*\n)+} $cut "\\1$straps" cut]} {
+        error "views: no M8 obstruction in the abstract"
+    }
+    if {[regsub -all {\n    LAYER (M9|Pad) ;(\n     RECT [^\n]*)+} $cut "" cut] != 2} {
+        error "views: no M9 or Pad obstruction in the abstract"
+    }
+
+    # Clock pins
+    # The clock nets are plain signal nets in the database, so the abstract marks their pins USE SIGNAL.
+    foreach clock {clk_core clk_axi} {
+        if {![regsub "(\n  PIN $clock\n    DIRECTION INPUT ;\n    USE )SIGNAL" $cut {\1CLOCK} cut]} {
+            error "views: no input pin $clock in the abstract"
+        }
+    }
     set file [open $views/balsas_mod.lef w]
     puts -nonewline $file $cut
     close $file

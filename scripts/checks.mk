@@ -13,7 +13,8 @@ SIMULATION_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SIMULATE="$(SIMULATE)" SIMULATE_LI
 EQUIV_ENV = EQUIV_REFERENCE="$(EQUIV_REFERENCE)" EQUIV_PROVE="$(EQUIV_PROVE)" EQUIV_SECONDS=$(EQUIV_SECONDS)
 export EQUIV_JOB_RTL EQUIV_JOB_LAYOUT
 
-OWN_CHECKS := check-unknowns check-scan check-latency check-vt check-clocks check-equivalence check-slices-final
+OWN_CHECKS := check-unknowns check-scan check-latency check-vt check-clocks check-equivalence check-slices-final \
+    check-views
 OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS))
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(OWN_CHECKS_BAD)
@@ -109,5 +110,22 @@ check-slices-final:
 check-slices-final-bad:
 	$(call check_bad,slices_final_bad,CHECK_DB=$(FINAL_DB) CHECK_EDIT=tests/cases/slice_register_moved.tcl \
 	    $(PNR) scripts/check_slices.tcl,^outside\|^check_\|rror)
+
+# Hand-off views against the routed block: the abstract against the layout and the floorplan's pin
+# edges, and each corner's timing model against flat timing at that corner. Views older than their
+# inputs are made again first.
+VIEWS_CHECK := build/views_check
+VIEWS_ENV = TIMER="$(PNR)"
+check-views check-views-bad: CHECK_LOGS := $(VIEWS_CHECK)/logs
+
+check-views: $(VIEWS)/balsas_mod.gds
+	$(call check_run,views,$(VIEWS_ENV) python3 scripts/check_views.py --views $(VIEWS) --def $(FLOW)/final.def \
+	    --out $(VIEWS_CHECK)/views,^lef\|^liberty\|^timing\|^check_views)
+
+check-views-bad: $(VIEWS)/balsas_mod.gds
+	$(call check_bad,views_bad_lef,$(VIEWS_ENV) python3 scripts/check_views.py --views $(VIEWS) --def $(FLOW)/final.def \
+	    --lef-edit tests/cases/views_pin_moved.sed --out $(VIEWS_CHECK)/bad_lef,FAIL\|^lef pin\|changes nothing)
+	$(call check_bad,views_bad_liberty,$(VIEWS_ENV) python3 scripts/check_views.py --views $(VIEWS) --def $(FLOW)/final.def \
+	    --liberty-edit tests/cases/views_arc_changed.sed --out $(VIEWS_CHECK)/bad_liberty,FAIL\|changes nothing)
 
 endif
