@@ -240,8 +240,10 @@ ci:
 # exits 0 on an open verdict too, so the own checks run after it either way.
 -include scripts/checks.mk
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: gds
-	$(SIGNOFF_RUN) --out build/signoff/full; status=$$?; $(MAKE) own-checks || status=1; exit $$status
+	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out build/signoff/full; status=$$?; $(MAKE) own-checks || status=1; exit $$status
 
 # IR drop with the block fed at a 50 um bump pitch, for the integration notes. The feed points come
 # from the final DEF's M9 straps (scripts/bump_sources.py); bumps-config rewrites the committed file.
@@ -251,3 +253,18 @@ bumps-config: $(FLOW)/final.def
 
 bumps: gds
 	signoff run signoff/balsas_mod-bumps.toml --only power,ir --out build/signoff/bumps
+
+# The same at the bump grid's worst and best offsets against the block, DX,DY in um (runs/012). Each
+# offset's configuration is written to build/bumps/, and the target fails if any run fails.
+BUMP_OFFSETS := 0,0 0,26 25,26 0,24 25,24 9.4,0 34.4,0 9.4,24 34.4,24
+.PHONY: bumps-offsets
+bumps-offsets: gds
+	@mkdir -p build/bumps
+	@failed=""; for offset in $(BUMP_OFFSETS); do \
+	    dx=$${offset%,*}; dy=$${offset#*,}; name=balsas_mod-bumps-x$${dx}_y$${dy}; \
+	    python3 scripts/bump_sources.py $(FLOW)/final.def --offset $$dx $$dy --out build/bumps/$$name.toml || exit 1; \
+	    signoff run build/bumps/$$name.toml --only power,ir -v --out build/signoff/$$name > build/bumps/$$name.log 2>&1 \
+	        || failed="$$failed $$offset"; \
+	    grep -h "drop/" build/bumps/$$name.log | sed "s/^/$$offset /"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bumps-offsets: FAIL at$$failed"; exit 1; fi

@@ -19,10 +19,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
-# M8 and M9 carry no signals, so each rail has a strap every 10.8 um there. At 21.6 um the M7 straps
-# between M8 crossings dropped 2.1% of the supply at the lane ends, against the 1.5% design target.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+# M8 and M9 carry no signals, so each rail has a strap every 5.4 um there, 1.1 um from the other
+# rail's. The chip's bumps can fall anywhere over the block, so the grid must carry a bump's current
+# 50 um sideways. With a strap every 10.8 um the worst bump offset dropped 4.6% at the frame buffer's
+# west column, against the specification's 3%, and a 16 um pad could land on a single strap of its rail.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -129,6 +129,16 @@ the working tree's, so the netlist is named by its cell count and the first digi
      - 17,222
      - 51,776
      - 44,791 cells, commit bed5d09
+   * - `012 <012-bump-offsets.rst>`_
+     - IR at nine bump offsets, then M8 and M9 straps every 5.4 um, rebuilt to GDS (ECO estimates)
+     - +28.2 (flow extraction)
+     - 0
+     - +8.5 (flow extraction)
+     - as run 006
+     - 0
+     - 17,210
+     - 51,601
+     - 44,791 cells, commit e5229bd with the new grid
    * - `013 <013-slice-rerun.rst>`_
      - detailed placement of a second netlist (lanes flattened, RVT allowed)
      - +45.9
