@@ -12,7 +12,8 @@ rising edge of ``clk_core`` at the block's pins. The block times every transfer 
 domains as a single-cycle path and has no synchronizer between them, so a clock with any other
 relation breaks it. The block's clk_axi tree is balanced to its clk_core insertion delay, so the
 chip's two clock roots must arrive at the pins within the skew that the chip's timing run allows
-between them.
+between them. In run 014 the mean insertion delay was 216.0 ps on clk_core and 231.7 ps on clk_axi
+at SS, and 125.0 and 135.5 ps at FF.
 
 In scan shift both clocks run at 100 MHz in phase and ``scan_en`` is 1.
 
@@ -38,8 +39,55 @@ Bring-up
 Beam hopping
 ------------
 
-``sample_sf_start`` marks one pair in each superframe, defined in ``doc/interface.rst``. The shaper's
-window-to-output latency is 6 clk_core cycles and fixed.
+``sample_sf_start`` marks one pair in each superframe, as the interface specification defines it
+(section "Shaper"). The shaper's window-to-output latency is 6 clk_core cycles and fixed.
+
+Pin map
+-------
+
+Signal pins are on M4 along the west edge and the notch's west edge, and on M5 along the south edge
+and the notch's south edge, each centred on a routing track. Positions run along the edge, in um from
+the south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Position (um)
+   * - ``s_axis_tdata[63:0]``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tready``
+     - west
+     - M4
+     - y = 45.2 to 55.6
+   * - ``sample_i1[11:0]``, ``sample_q1[11:0]``
+     - notch west (x = 211.464)
+     - M4
+     - y = 58.2 to 97.8
+   * - ``sample_i0[11:0]``, ``sample_q0[11:0]``, ``sample_valid``, ``sample_sf_start``
+     - notch south (y = 55.350)
+     - M5
+     - x = 214.5 to 264.8
+   * - ``s_axil_aw*``, ``s_axil_w*``, ``s_axil_b*``
+     - south
+     - M5
+     - x = 94.2 to 107.2
+   * - ``rst_axi_n``, ``clk_axi``, ``clk_core``, ``rst_core_n``
+     - south
+     - M5
+     - x = 107.4 to 108.1
+   * - ``s_axil_ar*``, ``s_axil_r*``
+     - south
+     - M5
+     - x = 108.4 to 119.9
+   * - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - south
+     - M5
+     - x = 125.3 to 208.2
+
+The supply pins are the M9 straps, 1.6 um wide, one of each rail every 5.4 um (55 on VDD and 56 on
+VSS). The abstract shows the M8 straps as obstructions and leaves the rest of M8 and M9 free for the
+chip's grid and bumps.
 
 Port timing
 -----------
@@ -63,13 +111,162 @@ Port timing
      - 3 ns input and output delay at 10 ns
      - shift
 
+The hand-off timing models give each port group's worst arc below, at SS and FF, next to the same
+arc in flat timing of the routed block and the bound that the budget sets. ``make check-views``
+wrote these figures in the sign-off run of commit ``4a29c76`` (run 014), and it fails when an arc
+differs from flat timing by more than 2 ps or 1%, or misses its bound. Setup, hold and late
+clock-to-output must stay at or below the bound, and early clock-to-output at or above it. A bound
+is the budget taken from the period with the clock's uncertainty (25 ps setup, 8 ps hold) and its
+arrival at the port registers, for example stream setup at SS, 740.7 - 25 - 300 - 203.4 = 212.3 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Arc
+     - SS model (ps)
+     - SS flat (ps)
+     - SS bound (ps)
+     - FF model (ps)
+     - FF flat (ps)
+     - FF bound (ps)
+   * - stream in
+     - setup
+     - 5.5
+     - 5.6
+     - 212.3
+     - -23.5
+     - -23.5
+     - 290.6
+   * - stream in
+     - hold
+     - 91.9
+     - 91.9
+     - 165.0
+     - 74.1
+     - 74.1
+     - 98.7
+   * - AXI4-Lite in
+     - setup
+     - -47.6
+     - -47.6
+     - 398.7
+     - -44.1
+     - -44.1
+     - 499.6
+   * - AXI4-Lite in
+     - hold
+     - 170.9
+     - 170.9
+     - 201.9
+     - 107.0
+     - 107.0
+     - 115.2
+   * - s_axis_tready
+     - clock to output, late
+     - 381.3
+     - 381.4
+     - 588.7
+     - 212.4
+     - 212.4
+     - 522.4
+   * - s_axis_tready
+     - clock to output, early
+     - 320.0
+     - 320.7
+     - 211.4
+     - 180.6
+     - 180.8
+     - 133.1
+   * - samples
+     - clock to output, late
+     - 374.3
+     - 374.9
+     - 628.7
+     - 200.7
+     - 200.8
+     - 562.4
+   * - samples
+     - clock to output, early
+     - 294.0
+     - 294.3
+     - 211.4
+     - 162.3
+     - 162.6
+     - 133.1
+   * - AXI4-Lite out
+     - clock to output, late
+     - 485.0
+     - 485.2
+     - 851.3
+     - 248.4
+     - 248.3
+     - 764.6
+   * - AXI4-Lite out
+     - clock to output, early
+     - 350.2
+     - 351.2
+     - 250.7
+     - 192.0
+     - 192.5
+     - 149.8
+   * - rst_core_n
+     - delay to synchronizer
+     - 88.5
+     - 88.5
+     - 740.7
+     - 41.5
+     - 41.6
+     - 740.7
+   * - rst_axi_n
+     - delay to synchronizer
+     - 61.8
+     - 61.8
+     - 740.7
+     - 30.4
+     - 30.5
+     - 740.7
+
+The models' setup and hold arcs already carry the block's 5% derate, but their clock-to-output arcs
+carry none, so the chip's timing run must apply its 5% cell derate to them. The model column above
+has that derate applied. Each reset arc is the delay from the pin to the reset's synchronizer with
+its setup time. The chip should bound it with ``set_max_delay 740.7 -ignore_clock_latency`` to the
+pin, since the block's SDC bounds it that way. ``s_axil_awaddr[1:0]`` and ``s_axil_araddr[1:0]``
+drive nothing (every register is a 32-bit word), so they have no arc.
+
+Scan
+----
+
+Scan shift runs at 100 MHz on both clocks, in phase, with ``scan_en`` at 1. There are 16 chains
+from ``scan_in[k]`` to ``scan_out[k]``, 620 or 621 flops each, 9,925 flops in all, stitched by
+location after global placement. The 636 clk_axi flops come first: chain 0 holds 620 of them and
+chain 1 the other 16, after which chain 1 passes to clk_core flops through the block's one lockup
+latch (``scan_lockup_1``). The scan flops have only an inverting output, so chains 3, 6, 9, 12 and 15
+deliver the shifted pattern inverted. Every chain delivered its pattern
+in the scan shift simulation of run 014. Hold ``rst_core_n`` and ``rst_axi_n`` released during
+shift, so that the synchronizers shift like every other flop.
+
+SRAM models
+-----------
+
+The frame buffer uses the kit's ``fakeram_256x64`` and the shaper the kit's ``fakeram7_64x256``. Both
+come with a typical timing view only, which the block uses at the slow and the fast corner with a
+10% derate on the SRAM cells instead of 5%. The kit ships no simulation model of the 64x256 SRAM, so
+the block's own behavioural model (``models/fakeram7_64x256.v``, read-first) stands in for it in
+simulation and equivalence. Neither view carries power, so IR analysis takes 2 mW for each 256x64
+SRAM and 4 mW for each 64x256 SRAM. Every timing figure on an SRAM path, and every power and IR
+figure, is therefore an estimate.
+
 Power and IR drop
 -----------------
 
-The specification's static IR-drop limit is 3% per rail. The block is designed for 1.5% at its own
-M9 supply pins, which leaves the rest of the 3% for the chip grid above it. The table gives the
-static drop at the workload's power (115 mW, SRAMs at the specification's 2 and 4 mW) with three ways
-of feeding the grid.
+The block draws 115 mW in the workload run (SRAMs at the specification's 2 and 4 mW). The
+specification's static IR-drop limit is 3% per rail. The block is designed for 1.5% at its own M9
+supply pins, which leaves the rest of the 3% for the chip grid above it. The chip can place the block
+anywhere under its 50 um bump grid, so the drop was also taken with the grid's bumps as the only
+feeds, at nine offsets chosen as the worst and best for each rail (run 012, ``make bumps-offsets``).
+Each bump's 16 um pad feeds the M9 straps of its rail beneath it, and a bump over the notch or off
+the die feeds nothing.
 
 .. list-table::
    :header-rows: 1
@@ -79,18 +276,28 @@ of feeding the grid.
      - VSS
      - Run
    * - over the block's M9 pins (sign-off's measure)
-     - 0.80%
-     - 0.83%
-     - runs/010
-   * - 50 um bump pitch, each bump's 16 um pad on the M9 straps beneath it
-     - 1.64%
-     - 2.78%
-     - runs/011
-   * - 50 um bump pitch, one point a bump (upper bound)
-     - 4.34%
-     - 4.89%
-     - runs/008
+     - 0.73%
+     - 0.72%
+     - 014
+   * - 50 um bump grid, VDD's first column at x = 25 um and rows at y = 25 and 75 um
+     - 1.21%
+     - 1.71%
+     - 012
+   * - 50 um bump grid, range over the nine offsets
+     - 1.01% to 2.26%
+     - 1.09% to 2.21%
+     - 012
 
-The bump runs place each rail's bumps on a 50 um grid, the two rails 25 um apart along x, and none
-over the notch. The worst VSS point is frame-buffer bank 1 at the west edge, 40 um from the nearest
-VSS bump. A bump plan that lands pads over the block's west edge, or a finer pitch, lowers it.
+The worst offsets put a rail's first bump column 50 um in from the west edge and a bump row at the
+die's south or north edge. The worst point is then a frame-buffer SRAM at the west edge. Runs 008
+and 011 took the earlier grid, with a strap of each rail every 10.8 um on M8 and M9, on which the
+worst offset read 4.58% on VDD.
+
+Hand-off views
+--------------
+
+``make views`` builds every view from the committed files into ``build/views/``: GDS, LEF abstract,
+SS and FF Liberty, netlist, SPEF for each corner and the functional SDC as the timer reads it. Each
+corner's model is written in a session that loads that corner alone, from the functional constraints
+without their driving cells. ``make check-views`` then checks the views against the routed block as
+above. The views are not committed.

@@ -6,7 +6,8 @@ copies, one for each RF output, and each feeds a 2.7 GS/s DAC through the chip's
 block. The block takes mapped symbols from the mapper, holds them in a frame buffer, builds DVB-S2X
 Annex E superframes around them, scrambles them and resamples them through a polyphase shaper into
 two complex samples in every clk_core cycle. It is hardened as one flat ASAP7 block, ``balsas_mod``,
-at 1.35 GHz. What is seen at the ports and registers is specified in ``doc/interface.rst``.
+at 1.35 GHz. What is seen at the ports and registers is specified in the Balsas-MOD interface
+specification.
 
 Units and data flow
 -------------------
@@ -227,7 +228,10 @@ Routing uses M1 to M7. The power grid has M1 followpins, M5 and M6 straps, and M
 with the block's supply pins on M9. M5 straps cross each SRAM to reach its M4 supply pins. For IR
 analysis each 256x64 SRAM is taken as 2 mW and each 64x256 SRAM as 4 mW. The specification's limit is
 3% per rail. Because the chip grid above adds its own drop, the design target is 1.5% at the block's
-pins.
+pins. The chip's 50 um bump grid can fall anywhere over the block, so M8 and M9, which carry no
+signals, have a 1.6 um strap of each rail every 5.4 um. That carries a bump's current 50 um sideways
+to the frame buffer at the west edge and to lane 0's SRAM at the east edge. With a strap every 10.8 um
+the worst of nine bump offsets read 4.6% (run 012).
 
 The outline's figures above come from the frozen netlist (floorplan log of run 010); ``runs/`` gives
 each run's figures.

@@ -149,3 +149,13 @@ the working tree's, so the netlist is named by its cell count and the first digi
      - 16,799
      - 47,390
      - 44,632 cells, RTL of acc7951
+   * - `014 <014-signoff-grid.rst>`_
+     - clean rebuild to GDS with the new grid, whole sign-off (PASS), release run (PASS) and own checks
+     - +34.0 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     - as run 006
+     - 0
+     - 17,210
+     - 51,601
+     - 44,791 cells, commit 4a29c76
