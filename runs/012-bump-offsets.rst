@@ -28,8 +28,8 @@ offset's feed points as ``power.sources``.
 Frozen grid
 -----------
 
-On the layout of run 010 (commit ``e5229bd``, the same layout as ``bed5d09``), four offsets went over
-the specification's 3%::
+On the layout of run 010 (commit ``e5229bd``, the same layout as ``bed5d09``), six offsets went over
+the specification's 3% on one rail or both. The worst two were::
 
     FAIL  ir  drop/VDD: 4.5819 % (at most 3), 32.1 mV at u_frame_buffer.g_bank[1].u_bank.u_macro (9.44, 78.456)   [25, 26]
     FAIL  ir  drop/VSS: 3.8573 % (at most 3), 27 mV at u_frame_buffer.g_bank[0].u_bank.u_macro (9.44, 21.888)     [0, 24]
