@@ -188,10 +188,13 @@ outline is fixed from then on.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at TAPS = 18 as of commit ``acc7951`` (``rtl/``, ``models/`` and ``design.json``
-unchanged since). From here on a change to the design is an ECO on the frozen database, as the
-requirements' sign-off paragraph describes. The outline, sized from the frozen netlist for 62%
-utilization over the notched core, is fixed in ``flow/floorplan.tcl``:
+The RTL was frozen at TAPS = 18 as of commit ``acc7951`` for release 1.0. Release 1.1 changes it
+once, for the frame-buffer bank clock gates (see "Release 1.1: bank clock gating and early SRAM
+clocks"), and is a new freeze. That change moves eight clock gates, the tree tap of every SRAM and
+most hold buffers, so release 1.1 is synthesized and laid out again in the same outline rather than
+patched into the 1.0 database. Release 1.0 stays the layout of commit ``4a29c76``, which rebuilds
+it. After the 1.1 freeze, a change to the design is an ECO on its database. The outline, sized from
+the 1.0 netlist for 62% utilization over the notched core, is fixed in ``flow/floorplan.tcl``:
 
 .. list-table::
    :header-rows: 1
@@ -316,3 +319,117 @@ reaches through other gates belongs to that lane. The SRAM stage sizes the lanes
 Cells outside the lanes that serve one lane alone, such as its sample port registers, join it too.
 If a lane's path has no room, as when the lanes come out too narrow for their SRAMs, the slice stage
 stops with an error.
+
+Release 1.1: bank clock gating and early SRAM clocks
+----------------------------------------------------
+
+Release 1.0 is the layout of commit ``4a29c76``. Release 1.1 keeps its outline, limits and function,
+and recovers power and hold buffers with two changes. The reason is sign-off's power report of the
+1.0 layout, split by part in run 015.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (release 1.0, workload at TT)
+     - mW
+   * - SRAM clock pins, charged at every edge whether the SRAM is enabled or not
+     - 37.9
+   * - the specification's per-macro figures (2 mW a 256x64, 4 mW a 64x256)
+     - 24.0
+   * - registers
+     - 23.9
+   * - combinational cells
+     - 22.0
+   * - clock tree and gates
+     - 7.3
+   * - total
+     - 115.2
+
+Every frame-buffer bank is clocked in every cycle, so each draws as much clock-pin power as a
+coefficient SRAM that is read in every cycle (3.64 mW, 29.1 mW for the eight). Every word is written
+once and read once, and in the workload run (52 frames, about 187,000 words in about 324,000 cycles)
+the banks see about 1.16 accesses per cycle between them.
+
+Bank clock gating
+~~~~~~~~~~~~~~~~~
+
+Each bank gets its own ``clock_gate``, enabled by the register that drives the bank's chip enable
+(``enable_q``), ORed with the frame buffer's reset copy, and with ``scan_en`` as its test enable, like
+every other gate of the block. The register is loaded at edge n with the access decided in cycle n-1
+and gates edge n+1, which is exactly the edge at which the SRAM takes the access. The read-wins rule
+allows at most one access per bank per cycle, so a bank needs no more than that edge. With the chip
+enable low the SRAM does nothing at an edge, and the read register takes a bank's data only at the
+edge after that bank's read (``read_valid_2_q``), so the gate changes no output. In reset every bank
+gets edges with its chip enable low, and in shift every bank is clocked. The gate stands beside its
+bank's clock pin in a strong size, as the coefficient SRAMs' gates already do.
+
+With the clock-pin energy spent only on accesses, the eight banks should fall from 29.1 mW to about
+4.2 mW in the workload, and the block to about 90 mW (93.3 mW if every cycle had a read and a write).
+
+Early SRAM clocks
+~~~~~~~~~~~~~~~~~
+
+The SRAM models ask for 50 ps of hold on every input at every corner, and in release 1.0 every SRAM
+was clocked at its registers' depth in the tree or one gate later. Hold repair then put 1,282 buffers
+on the ten SRAMs' 1,120 inputs, up to six on one pin. In release 1.1 each SRAM's clock pin is clocked
+early against the registers that drive its inputs, by that SRAM's own hold need.
+
+The clock-tree stage builds the register tree with the SRAM clock pins taken off, as before, and hangs
+each pin on the cell beside it that drives it: the SRAM's own clock gate, or a new buffer where an
+SRAM has none (no SRAM of release 1.1 needs one). That cell is the SRAM's tap on the tree
+(``flow/sram_clocks.tcl``). For each SRAM found in the database the stage reads the worst hold slack
+over its inputs, before any hold repair, with the model's hold, the 5% OCV, the 8 ps hold
+uncertainty and the gate's delay in it. The SRAMs' 10% derate is on their cell delays, so it enters
+the paths out of the SRAMs and not the input check. The tap then climbs the tree one buffer at a time
+until that slack reaches 15 ps. The climb passes only buffers, so every SRAM keeps its gating, and a
+level that would take the setup slack of the SRAM's inputs or of its gate's enables under 60 ps is
+not taken. The routing stage reads the slacks again on global-route wires and climbs further where an
+SRAM has fallen under 10 ps, since placement estimates of long data wires can be off by 20 ps or more.
+
+Taps move by whole tree levels, so the shift overshoots the need. At SS a level is 40 to 50 ps and
+the SRAMs moved by 85 to 135 ps, against 160 to 230 ps of setup slack on their inputs before the
+shift. The shift comes back on the paths out of the SRAM for setup and is lost there for hold, which
+is tightest at SS because the SRAM's clock-to-output does not scale with the corner and the shift
+does. ``make sram-clock-report`` gives each SRAM's clock arrival, its lead on the registers' mean
+arrival, and its worst input hold and setup, gate enable setup, and output setup and hold at SS and
+FF, beside its hold buffers.
+
+The scan-input hold buffers (845 chain ends in release 1.0) stay. They sit between neighbouring flops
+that mostly share a clock-tree leaf already, where the shortfall is clock-to-output against the scan
+input's hold, the 8 ps uncertainty and the repair margin, and no chain order removes it. The chains
+therefore stay in location order.
+
+Hold-repair margins
+~~~~~~~~~~~~~~~~~~~
+
+The flow repairs hold at the clock-tree stage (to 5 ps), at global route (to 7 ps) and in the ECO
+stage on extracted wires (to 7 ps, wherever an end is under the goal's 6 ps). Only ends that miss
+the margin are buffered. The ECO stage times the same extracted wires as sign-off, whose hold figure
+read 0.1 ps under the ECO stage's in run 014, while the global-route figure can be several
+picoseconds off after detailed routing. The run record counts the buffers that each stage adds.
+
+Targets
+~~~~~~~
+
+Beside every limit and goal of release 1.0, release 1.1 has these targets, set as goals in the
+sign-off configuration or counted by ``make hold-report`` and the own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - power in the workload at TT (sign-off)
+     - at most 95 mW
+   * - setup slack, func at SS
+     - at least +15 ps
+   * - hold slack at FF
+     - at least +6 ps
+   * - hold buffers on SRAM inputs
+     - at most 300
+   * - hold buffers in the design
+     - at most 1,600
+
+The release also updates the integration notes (clocks, SRAMs, power), the review table, the run
+record with its before-and-after figures, and the README's table of targets and releases, and its
+views carry each clock pin's minimum period and pulse widths.

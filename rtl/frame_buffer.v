@@ -220,8 +220,22 @@ module frame_buffer (
                 address_q <= read_here ? read_pointer_q[10:3] : write_pointer_q[10:3];
             end
 
+            // The bank's clock runs only in the cycles in which its chip enable is asserted. The enable
+            // is the chip-enable register, launched one edge before the bank's edge that it lets pass.
+            // With the chip enable low the SRAM does nothing at an edge, and the read register takes
+            // the bank's data only at the edge after a read, so the gate changes no output; it saves
+            // the SRAM's clock-pin energy in every idle cycle.
+            wire bank_clock;
+
+            clock_gate u_bank_gate (
+                .clk         (clk),
+                .enable      (enable_q | rst),
+                .test_enable (scan_en),
+                .gated_clk   (bank_clock)
+            );
+
             sram_256x64 u_bank (
-                .clk        (clk),
+                .clk        (bank_clock),
                 .enable     (enable_q),
                 .write      (write_q),
                 .address    (address_q),
