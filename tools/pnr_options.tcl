@@ -8,3 +8,7 @@ set cts_options {-max_skew 20 -max_slew 70}
 
 # Global placement times the ports against the clock tree still to come.
 set global_place_options {-virtual_cts}
+
+# Hold repair buffers only the ends that miss its margin. By default laypnr also pads ends that meet
+# the margin narrowly, which put over a thousand buffers on scan inputs.
+set hold_repair_options {-hold_missed_only}
