@@ -105,10 +105,10 @@ cts: $(FLOW)/13_cts.odb
 route: $(FLOW)/14_route.odb
 final eco: $(FLOW)/final.def
 
-$(eval $(call stamp,13_cts,flow/cts.tcl $(FLOW_COMMON),,12_detail_place))
+$(eval $(call stamp,13_cts,flow/cts.tcl flow/sram_clocks.tcl $(FLOW_COMMON),,12_detail_place))
 $(FLOW)/13_cts.odb: $(STAMPS)/13_cts $(FLOW)/12_detail_place.odb
 	$(call run_stage,13_cts,cts)
-$(eval $(call stamp,14_route,flow/route.tcl $(FLOW_COMMON),,13_cts))
+$(eval $(call stamp,14_route,flow/route.tcl flow/sram_clocks.tcl $(FLOW_COMMON),,13_cts))
 $(FLOW)/14_route.odb: $(STAMPS)/14_route $(FLOW)/13_cts.odb
 	$(call run_stage,14_route,route)
 $(eval $(call stamp,15_final,flow/final.tcl $(FLOW_COMMON),,14_route))
@@ -117,8 +117,8 @@ $(FLOW)/15_final.odb: $(STAMPS)/15_final $(FLOW)/14_route.odb
 
 # ECO on the routed database: sizing and buffers for what timing or the limits still miss on extracted
 # wires, with incremental routing. It only copies the database when nothing misses. Targets in ps.
-ECO_SETUP_TARGET ?= 0
-ECO_HOLD_TARGET ?= 0
+ECO_SETUP_TARGET ?= 15
+ECO_HOLD_TARGET ?= 6
 export ECO_SETUP_TARGET ECO_HOLD_TARGET
 $(eval $(call stamp,16_eco,flow/eco.tcl $(FLOW_COMMON),setup $(ECO_SETUP_TARGET) hold $(ECO_HOLD_TARGET),15_final))
 $(FLOW)/final.def: $(STAMPS)/16_eco $(FLOW)/15_final.odb
@@ -177,6 +177,21 @@ $(FLOW)/reports/sram_hold.txt: flow/report_hold.tcl $(FLOW)/final.def
 	REPORT_DB=$(FLOW)/final.odb $(PNR) flow/report_hold.tcl > $(FLOW)/logs/report_hold.log 2>&1 || \
 	    (tail -20 $(FLOW)/logs/report_hold.log; exit 1)
 	sed -n '/^sram /,$$p' $(FLOW)/logs/report_hold.log > $@
+	cat $@
+
+# Clock arrival and slack of each SRAM at SS and FF, beside the hold buffers of its inputs
+.PHONY: sram-clock-report
+sram-clock-report: $(FLOW)/reports/sram_clocks.txt
+
+$(FLOW)/reports/sram_clocks.txt: flow/report_sram_clocks.tcl $(FLOW)/final.def $(FLOW)/reports/sram_hold.txt
+	mkdir -p $(FLOW)/reports
+	for corner in slow fast; do \
+	    FLOW_CORNER=$$corner $(PNR) flow/report_sram_clocks.tcl > $(FLOW)/logs/report_sram_clocks_$$corner.log 2>&1 || \
+	        { tail -20 $(FLOW)/logs/report_sram_clocks_$$corner.log; exit 1; }; \
+	done
+	for corner in slow fast; do sed -n '/^corner /,$$p' $(FLOW)/logs/report_sram_clocks_$$corner.log; echo; done > $@.new
+	cat $(FLOW)/reports/sram_hold.txt >> $@.new
+	mv $@.new $@
 	cat $@
 
 # Checks of the placed design

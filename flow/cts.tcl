@@ -45,13 +45,21 @@ puts "cts: $moved SRAM clock gates moved beside their SRAMs"
 
 # SRAM clock pins
 # The tree builder would put the SRAMs on a tree of their own, clocked well ahead of the registers
-# around them, which costs hold buffers on every SRAM input. Their clock pins leave the tree while it
-# is built and are hung on the register tree afterwards.
+# around them. Their clock pins leave the tree while it is built, and each is driven afterwards by a
+# cell beside the pin. Where a clock gate drives SRAMs alone, that cell is the gate.
 set sram_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pin [$inst findITerm clk]
-    lappend sram_clocks [list $inst [$pin getNet]]
+    set net [$pin getNet]
+    set gate {}
+    set only_macros 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+        if {![$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} { set only_macros 0 }
+    }
+    set gated [expr {$gate ne "" && [string match ICG* [[$gate getMaster] getName]] && $only_macros}]
+    lappend sram_clocks [list $inst $net $gated]
     $pin disconnect
 }
 
@@ -62,11 +70,9 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_max_diameter 25 -sink_clustering_size 24 {*}$cts_options
 
-# Each SRAM clock pin gets a buffer of its own beside the pin, fed from the net that drives the leaf
-# buffer of the nearest register on its own clock. The SRAM is then clocked at its registers' depth
-# while its load stays off their tree. Behind a gate that drives SRAMs alone, the pin joins the gate's
-# output again.
-set sram_buffers 0
+# A gated SRAM's pin joins its gate's output again, and the gate's clock input becomes the SRAM's tap
+# on the tree. An SRAM without a gate of its own gets a buffer beside its pin, fed from the net that
+# drives the leaf buffer of the nearest register on its clock.
 proc clock_leaves {net} {
     set leaves {}
     set pending [list $net]
@@ -85,9 +91,14 @@ proc clock_leaves {net} {
     }
     return $leaves
 }
+set sram_buffers 0
 foreach entry $sram_clocks {
-    lassign $entry inst net
+    lassign $entry inst net gated
     set pin [$inst findITerm clk]
+    if {$gated} {
+        $pin connect $net
+        continue
+    }
     set pin_box [$pin getBBox]
     set best {}
     foreach leaf [clock_leaves $net] {
@@ -98,32 +109,30 @@ foreach entry $sram_clocks {
             if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $leaf] }
         }
     }
-    if {[llength $best]} {
-        set leaf [lindex $best 1]
-        set parent $leaf
-        foreach iterm [$leaf getITerms] {
-            if {[$iterm isOutputSignal]} { set parent [[[$iterm getInst] findITerm A] getNet] }
-        }
-        incr sram_buffers
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] sram_clock_buffer_$sram_buffers]
-        set wire [odb::dbNet_create $block sram_clock_$sram_buffers]
-        $wire setSigType CLOCK
-        [$buffer findITerm A] connect $parent
-        [$buffer findITerm Y] connect $wire
-        $pin connect $wire
-        set halo [[$inst getHalo] xMin]
-        set box [$inst getBBox]
-        if {[$pin_box xMin] <= [$box xMin]} {
-            set x [expr {[$box xMin] - $halo - [[$buffer getMaster] getWidth] - $dbu}]
-        } else {
-            set x [expr {[$box xMax] + $halo + $dbu}]
-        }
-        $buffer setLocation $x [expr {min([$pin_box yMin], [$box yMax] - 2 * $dbu)}]
-        $buffer setPlacementStatus PLACED
-    } else {
-        $pin connect $net
+    if {![llength $best]} { error "cts: no register leaf on the clock of [$inst getName]" }
+    set leaf [lindex $best 1]
+    set parent $leaf
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} { set parent [[[$iterm getInst] findITerm A] getNet] }
     }
+    incr sram_buffers
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] sram_clock_buffer_$sram_buffers]
+    set wire [odb::dbNet_create $block sram_clock_$sram_buffers]
+    $wire setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $wire
+    $pin connect $wire
+    set halo [[$inst getHalo] xMin]
+    set box [$inst getBBox]
+    if {[$pin_box xMin] <= [$box xMin]} {
+        set x [expr {[$box xMin] - $halo - [[$buffer getMaster] getWidth] - $dbu}]
+    } else {
+        set x [expr {[$box xMax] + $halo + $dbu}]
+    }
+    $buffer setLocation $x [expr {min([$pin_box yMin], [$box yMax] - 2 * $dbu)}]
+    $buffer setPlacementStatus PLACED
 }
+puts "cts: [llength $sram_clocks] SRAM clock pins hung again, $sram_buffers new buffers"
 global_connect
 
 # Timing behind the tree
@@ -149,8 +158,15 @@ while 1 {
 puts [format "cts: %d buffers at clk_axi, mean arrivals %.1f and %.1f ps" $added \
     [mean_clock_arrival clk_core slow] [mean_clock_arrival clk_axi slow]]
 read_sdc constraints/balsas_mod.sdc
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
+estimate_parasitics -placement
+
+# SRAM clock arrival (flow/sram_clocks.tcl)
+source flow/sram_clocks.tcl
+climb_sram_taps cts 15 60 {estimate_parasitics -placement}
+
+# Repair
+repair_timing -setup -setup_margin 20
+repair_timing -hold -hold_margin 5 {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 

@@ -4,13 +4,15 @@ load_stage 15_final 1
 set block [ord::get_db_block]
 
 # Targets in ps. A violation is an end under its target, or a broken slew, load or fanout limit. The
-# repairs aim a little past the targets, because sign-off extracts the wires afresh.
-set setup_target 0
-set hold_target 0
+# targets are the release's slack goals at sign-off (+15 ps setup, +6 ps hold), and the repairs aim a
+# little past them, because sign-off extracts the wires afresh (its hold read 0.1 ps under this stage's
+# in run 014).
+set setup_target 15
+set hold_target 6
 if {[info exists ::env(ECO_SETUP_TARGET)]} { set setup_target $::env(ECO_SETUP_TARGET) }
 if {[info exists ::env(ECO_HOLD_TARGET)]} { set hold_target $::env(ECO_HOLD_TARGET) }
 set setup_margin [expr {$setup_target + 5}]
-set hold_margin [expr {$hold_target + 3}]
+set hold_margin [expr {$hold_target + 1}]
 
 proc read_routed_parasitics {} {
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
@@ -56,7 +58,12 @@ if {![violations]} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin
+
+    # Hold is repaired only where it misses its target, and to 1 ps past it. The scan inputs' slacks
+    # crowd just above the routing stage's margin, and a repair to 9 ps buffered 800 more of them.
+    if {[sta::worst_slack -min] < $hold_target} {
+        repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+    }
 
     # Only new and resized cells are placed; every other cell keeps its place.
     set held {}

@@ -56,6 +56,7 @@ foreach flavour $flavours {
 
 # Options that the layout tool adds to OpenROAD's commands, from the make include
 set cts_options {}
+set hold_repair_options {}
 set global_place_options {}
 if {[info exists ::env(PNR_OPTIONS)]} {
     source $::env(PNR_OPTIONS)
