@@ -20,6 +20,17 @@ read_spef $views/balsas_mod_$kit.spef
 
 write_timing_model -library_name balsas_mod_$kit -corner $corner $views/balsas_mod_$kit.lib
 
+# Closing brace of the model's group that opens at or after start
+proc group_end {text start} {
+    set depth 0
+    for {set end $start} {$end < [string length $text]} {incr end} {
+        set char [string index $text $end]
+        if {$char eq "\{"} { incr depth }
+        if {$char eq "\}" && [incr depth -1] == 0} { return $end }
+    }
+    error "views: group at $start of the model has no end"
+}
+
 # Reset arcs
 # Each reset is bounded to its synchronizer by a delay that ignores clock latency, an exception that the
 # model leaves out. The model then times the reset as a single-cycle input, with the synchronizer's
@@ -38,12 +49,7 @@ foreach reset {rst_core_n rst_axi_n} {
 
     set start [string first "pin(\"$reset\") \{" $model]
     if {$start < 0} { error "views: no pin $reset in the model" }
-    set depth 0
-    for {set end $start} {$end < [string length $model]} {incr end} {
-        set char [string index $model $end]
-        if {$char eq "\{"} { incr depth }
-        if {$char eq "\}" && [incr depth -1] == 0} break
-    }
+    set end [group_end $model $start]
     set group [string range $model $start $end]
     if {[regexp -all {timing_type :} $group] != [regexp -all {timing_type : setup_rising;} $group]} {
         error "views: $reset has arcs other than setup in the model"
@@ -61,6 +67,62 @@ foreach reset {rst_core_n rst_axi_n} {
     set model [string replace $model $start $end $edited]
     puts [format "views: %s arcs to the synchronizer, %.2f ps of clock latency added" $reset $latency]
 }
+
+# Clock pin limits
+# The model gives clk_core a minimum_period group that holds its least register-to-register period at
+# this corner, below the period that sign-off timed, and gives both clocks pulse width groups without
+# the clock reconvergence credit. OpenSTA takes such a period group ahead of a min_period attribute,
+# so the groups are replaced by pin attributes. The period is the one that the block's timing was
+# closed at, not a measured limit. Each pulse width is what the most demanding clock sink needs at the
+# port: its own minimum pulse width and the pulse's shrink from the port to it, which is the ideal
+# pulse less the sink's slack.
+if {![regexp {\n  time_unit : "1ps";} $model]} { error "views: the model's time unit is not 1ps" }
+with_output_to_variable report {report_check_types -min_pulse_width -verbose -max_count 1000000 -digits 3}
+set widest {}
+foreach line [split $report \n] {
+    if {[regexp {^Pin: (\S+)} $line -> sink]} { set edges {} }
+    if {[regexp {^\s*\S+\s+(-?[0-9.]+)\s+clock (\S+) \((rise|fall) edge\)$} $line -> time clock]} { lappend edges $time }
+    regexp {required pulse width \((high|low)\)} $line -> sense
+    if {[regexp {^\s*(-?[0-9.]+)\s+slack} $line -> slack]} {
+        if {[llength $edges] != 2} { error "views: pulse width check at $sink not understood" }
+        set width [expr {[lindex $edges 1] - [lindex $edges 0] - $slack}]
+        if {![dict exists $widest $clock $sense] || $width > [lindex [dict get $widest $clock $sense] 0]} {
+            dict set widest $clock $sense [list $width $sink]
+        }
+    }
+}
+foreach clock {clk_core clk_axi} {
+    set start [string first "pin(\"$clock\") \{" $model]
+    if {$start < 0} { error "views: no pin $clock in the model" }
+    set end [group_end $model $start]
+    set group [string range $model $start $end]
+
+    set at 0
+    set dropped {}
+    while {[regexp -start $at -indices {\n\s*timing\(\) \{} $group found]} {
+        set close [group_end $group [lindex $found 0]]
+        if {[regexp {timing_type : (min_pulse_width|minimum_period);} [string range $group [lindex $found 0] $close] -> type]} {
+            lappend dropped $type
+            set group [string replace $group [lindex $found 0] $close]
+            set at [lindex $found 0]
+        } else {
+            set at [expr {$close + 1}]
+        }
+    }
+
+    set period [get_property [get_clocks $clock] period]
+    set limits [format "\n      min_period : %.2f;" $period]
+    foreach sense {high low} {
+        if {![dict exists $widest $clock $sense]} { error "views: no $sense pulse width check on $clock" }
+        lassign [dict get $widest $clock $sense] width sink
+        append limits [format "\n      min_pulse_width_%s : %.2f;" $sense $width]
+        puts [format "views: %s min_pulse_width_%s %.2f ps, set by %s" $clock $sense $width $sink]
+    }
+    if {![regsub {\n\s*clock : true;} $group "&$limits" group]} { error "views: $clock is not a clock pin in the model" }
+    set model [string replace $model $start $end $group]
+    puts [format "views: %s min_period %.2f ps, the model's groups replaced: %s" $clock $period [lsort $dropped]]
+}
+
 set file [open $views/balsas_mod_$kit.lib w]
 puts -nonewline $file $model
 close $file

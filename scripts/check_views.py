@@ -56,6 +56,14 @@ RESET_BOUND = 740.7
 CLOCKS = ["clk_core", "clk_axi"]
 SCAN_PORTS = r"scan_"
 
+# Each clock pin carries the period that the block was signed off at and the pulse widths that its
+# clock sinks need at the port, which come from the same timer and inputs as the flat run, so they
+# agree to within their rounding. No period or pulse width group may stand beside them, because
+# OpenSTA takes a minimum_period group ahead of the min_period attribute.
+CLOCK_LIMITS = ["min_period", "min_pulse_width_high", "min_pulse_width_low"]
+LIMIT_GROUPS = {"minimum_period", "min_pulse_width"}
+PULSE_TOLERANCE = 0.02
+
 CORNERS = [("SS", "slow", "ss"), ("FF", "fast", "ff")]
 
 failures = []
@@ -469,16 +477,40 @@ def arc_values(pin, templates, kind, clock, load, transition):
     return min(found) if kind == "min" else max(found)
 
 
+def read_pulse_widths(path):
+    """Widest pulse that any clock sink needs at the port, by clock and sense: the ideal pulse less the
+    sink's slack, from the timer's verbose pulse width report."""
+    widest = {}
+    for block in re.split(r"^Pin: ", open(path).read(), flags=re.M)[1:]:
+        sink = block.split("\n")[0].strip()
+        edges = re.findall(r"^\s*\S+\s+(-?[\d.]+)\s+clock (\S+) \((?:rise|fall) edge\)$", block, re.M)
+        sense = re.search(r"required pulse width \((high|low)\)", block)
+        slack = re.search(r"^\s*(-?[\d.]+)\s+slack", block, re.M)
+        if len(edges) != 2 or edges[0][1] != edges[1][1] or not sense or not slack:
+            raise SystemExit(f"check_views: FAIL, pulse width check at {sink} not understood")
+        clock = edges[0][1]
+        width = float(edges[1][0]) - float(edges[0][0]) - float(slack.group(1))
+        key = (clock, sense.group(1))
+        if key not in widest or width > widest[key][0]:
+            widest[key] = (width, sink)
+    return widest
+
+
 def run_flat(corner, kit, views, out):
-    """Flat timing of the routed block at one corner, with the views' constraints and parasitics."""
-    command = ["env"] + shlex.split(os.environ["TIMER"]) + ["scripts/port_timing.tcl"]
+    """Flat timing of the routed block at one corner, with the views' constraints and parasitics, and the
+    pulse width checks of every clock sink."""
     prefix = os.path.join(out, f"flat_{kit}")
+    with open(prefix + ".tcl", "w") as script:
+        script.write(f"source scripts/port_timing.tcl\n"
+                     f"report_check_types -min_pulse_width -verbose -max_count 1000000 -digits 3 > {prefix}.pulse\n"
+                     f"puts \"pulse_width: {corner} done\"\n")
+    command = ["env"] + shlex.split(os.environ["TIMER"]) + [prefix + ".tcl"]
     env = dict(os.environ, FLOW_CORNER=corner, TIMING_SDC=os.path.join(views, "work", "balsas_mod.func.sdc"),
                TIMING_SPEF=os.path.join(views, f"balsas_mod_{kit}.spef"), TIMING_OUT=prefix)
     with open(prefix + ".log", "w") as log:
         status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, env=env).returncode
     text = open(prefix + ".log").read()
-    if status or f"port_timing: {corner} done" not in text:
+    if status or f"port_timing: {corner} done" not in text or f"pulse_width: {corner} done" not in text:
         raise SystemExit(f"check_views: FAIL, flat timing at {corner} did not finish (exit {status}, {prefix}.log)")
     flat = {"input": {}, "output": {}, "reference": {}}
     for line in text.splitlines():
@@ -497,6 +529,7 @@ def run_flat(corner, kit, views, out):
         for port in ports.split():
             loads[port] = float(value)
     flat["loads"] = loads
+    flat["pulse"] = read_pulse_widths(prefix + ".pulse")
     return flat
 
 
@@ -521,6 +554,26 @@ def check_liberty(path, label, corner, kit, layout, views, out, rows):
            clock_pins == sorted(CLOCKS) and trees)
 
     flat = run_flat(corner, kit, views, out)
+
+    # Clock pin limits
+    for clock in CLOCKS:
+        pin = pins.get(clock, {"attrs": {}, "groups": []})
+        missing = [name for name in CLOCK_LIMITS if name not in pin["attrs"]]
+        groups = sorted({t["attrs"].get("timing_type") for t in pin["groups"] if t["type"] == "timing"} & LIMIT_GROUPS)
+        if missing or groups:
+            report("liberty", f"{label} {clock}: {' '.join(missing) or 'no limit'} missing, "
+                   f"{' '.join(groups) or 'no'} groups beside the limits", False)
+            continue
+        period = PERIODS[clock]
+        value = float(pin["attrs"]["min_period"])
+        report("liberty", f"{label} {clock} min_period {value:.2f} ps against the period {period:g} ps", abs(value - period) < 0.005)
+        for sense in ("high", "low"):
+            value = float(pin["attrs"][f"min_pulse_width_{sense}"])
+            figure, sink = flat["pulse"].get((clock, sense), (None, "no sink"))
+            report("liberty", f"{label} {clock} min_pulse_width_{sense} {value:.2f} ps, between 0 and {period / 2:g} ps, "
+                   f"flat {'none' if figure is None else f'{figure:.2f}'} ps at {sink}",
+                   figure is not None and 0 < value < period / 2 and abs(value - figure) <= PULSE_TOLERANCE)
+
     ports = {"input": [], "output": []}
     for name, (direction, use, _) in layout["pins"].items():
         if use != "SIGNAL" or name in CLOCKS or name in RESETS or re.match(SCAN_PORTS, name):

@@ -14,7 +14,7 @@ EQUIV_ENV = EQUIV_REFERENCE="$(EQUIV_REFERENCE)" EQUIV_PROVE="$(EQUIV_PROVE)" EQ
 export EQUIV_JOB_RTL EQUIV_JOB_LAYOUT
 
 OWN_CHECKS := check-unknowns check-scan check-latency check-vt check-clocks check-equivalence check-slices-final \
-    check-views
+    check-views check-hold-buffers
 OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS))
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(OWN_CHECKS_BAD)
@@ -44,11 +44,14 @@ define check_run
 	    exit $$status
 endef
 
-# A bad-input run passes only if the check fails
+# A bad-input run passes only if the check fails on the edited input. An edit that changes nothing
+# stops the check too, and counts as a miss.
 define check_bad
 	@mkdir -p $(CHECK_LOGS)
 	@if timeout $(CHECK_SECONDS) env $(2) > $(CHECK_LOGS)/$(1).log 2>&1; then grep -h "$(3)" $(CHECK_LOGS)/$(1).log; \
-	    echo "$(1): the check passed its bad input"; exit 1; fi; grep -h "$(3)" $(CHECK_LOGS)/$(1).log
+	    echo "$(1): the check passed its bad input"; exit 1; fi; \
+	    if grep -q "changes nothing" $(CHECK_LOGS)/$(1).log; then grep -h "changes nothing" $(CHECK_LOGS)/$(1).log; \
+	    echo "$(1): the bad input was not applied"; exit 1; fi; grep -h "$(3)" $(CHECK_LOGS)/$(1).log
 endef
 
 # Four-state simulation after both resets, on the RTL and the final netlist
@@ -111,9 +114,18 @@ check-slices-final-bad:
 	$(call check_bad,slices_final_bad,CHECK_DB=$(FINAL_DB) CHECK_EDIT=tests/cases/slice_register_moved.tcl \
 	    $(PNR) scripts/check_slices.tcl,^outside\|^check_\|rror)
 
+# Hold buffers of the routed database against the release's counts, from make hold-report
+check-hold-buffers: $(FLOW)/reports/sram_hold.txt
+	$(call check_run,hold_buffers,python3 scripts/check_hold_buffers.py --report $(FLOW)/reports/sram_hold.txt \
+	    --out $(CHECKS)/hold_buffers,^hold_buffers\|^check_)
+
+check-hold-buffers-bad: $(FLOW)/reports/sram_hold.txt
+	$(call check_bad,hold_buffers_bad,python3 scripts/check_hold_buffers.py --report $(FLOW)/reports/sram_hold.txt \
+	    --edit tests/cases/hold_buffers_over.sed --out $(CHECKS)/hold_buffers_bad,^hold_buffers\|^check_\|changes nothing)
+
 # Hand-off views against the routed block: the abstract against the layout and the floorplan's pin
-# edges, and each corner's timing model against flat timing at that corner. Views older than their
-# inputs are made again first.
+# edges, and each corner's timing model, its clock pins' limits included, against flat timing at that
+# corner. Views older than their inputs are made again first.
 VIEWS_CHECK := build/views_check
 VIEWS_ENV = TIMER="$(PNR)"
 check-views check-views-bad: CHECK_LOGS := $(VIEWS_CHECK)/logs
@@ -127,5 +139,7 @@ check-views-bad: $(VIEWS)/balsas_mod.gds
 	    --lef-edit tests/cases/views_pin_moved.sed --out $(VIEWS_CHECK)/bad_lef,FAIL\|^lef pin\|changes nothing)
 	$(call check_bad,views_bad_liberty,$(VIEWS_ENV) python3 scripts/check_views.py --views $(VIEWS) --def $(FLOW)/final.def \
 	    --liberty-edit tests/cases/views_arc_changed.sed --out $(VIEWS_CHECK)/bad_liberty,FAIL\|changes nothing)
+	$(call check_bad,views_bad_pulse,$(VIEWS_ENV) python3 scripts/check_views.py --views $(VIEWS) --def $(FLOW)/final.def \
+	    --liberty-edit tests/cases/views_pulse_narrowed.sed --out $(VIEWS_CHECK)/bad_pulse,FAIL\|changes nothing)
 
 endif

@@ -60,3 +60,18 @@ reason = "in scan shift the tester holds both resets released, and the synchroni
 
 [power]
 workload = "test=workload"
+
+# Release 1.1 targets (the plan, section "Release 1.1: bank clock gating and early SRAM clocks")
+# Power in the workload at TT, and the slack kept for the chip's flat timing. The hold-buffer counts
+# are measured by make hold-report and judged by the own checks.
+[[goal]]
+figure = "power_mw"
+max = 95
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.015
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
