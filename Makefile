@@ -118,7 +118,7 @@ $(FLOW)/15_final.odb: $(STAMPS)/15_final $(FLOW)/14_route.odb
 # ECO on the routed database: sizing and buffers for what timing or the limits still miss on extracted
 # wires, with incremental routing. It only copies the database when nothing misses. Targets in ps.
 ECO_SETUP_TARGET ?= 15
-ECO_HOLD_TARGET ?= 6
+ECO_HOLD_TARGET ?= 10
 export ECO_SETUP_TARGET ECO_HOLD_TARGET
 $(eval $(call stamp,16_eco,flow/eco.tcl $(FLOW_COMMON),setup $(ECO_SETUP_TARGET) hold $(ECO_HOLD_TARGET),15_final))
 $(FLOW)/final.def: $(STAMPS)/16_eco $(FLOW)/15_final.odb
@@ -270,16 +270,23 @@ bumps: gds
 	signoff run signoff/balsas_mod-bumps.toml --only power,ir --out build/signoff/bumps
 
 # The same at the bump grid's worst and best offsets against the block, DX,DY in um (runs/012). Each
-# offset's configuration is written to build/bumps/, and the target fails if any run fails.
+# offset is a target of its own (build/bumps/NAME.log), so that make -j runs them side by side, and
+# bumps-offsets fails if any of them failed.
 BUMP_OFFSETS := 0,0 0,26 25,26 0,24 25,24 9.4,0 34.4,0 9.4,24 34.4,24
+bump_comma := ,
+BUMP_LOGS := $(foreach offset,$(BUMP_OFFSETS),build/bumps/balsas_mod-bumps-x$(subst $(bump_comma),_y,$(offset)).log)
 .PHONY: bumps-offsets
-bumps-offsets: gds
-	@mkdir -p build/bumps
-	@failed=""; for offset in $(BUMP_OFFSETS); do \
-	    dx=$${offset%,*}; dy=$${offset#*,}; name=balsas_mod-bumps-x$${dx}_y$${dy}; \
-	    python3 scripts/bump_sources.py $(FLOW)/final.def --offset $$dx $$dy --out build/bumps/$$name.toml || exit 1; \
-	    signoff run build/bumps/$$name.toml --only power,ir -v --out build/signoff/$$name > build/bumps/$$name.log 2>&1 \
-	        || failed="$$failed $$offset"; \
-	    grep -h "drop/" build/bumps/$$name.log | sed "s/^/$$offset /"; \
+bumps-offsets: $(BUMP_LOGS)
+	@failed=""; for log in $(BUMP_LOGS); do \
+	    offset=$$(basename $$log .log | sed 's/^balsas_mod-bumps-x//; s/_y/,/'); \
+	    grep -h "drop/" $$log | sed "s/^/$$offset /"; \
+	    grep -q "^SIGNOFF PARTIAL" $$log || failed="$$failed $$offset"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "bumps-offsets: FAIL at$$failed"; exit 1; fi
+
+build/bumps/balsas_mod-bumps-x%.log: gds
+	@mkdir -p build/bumps
+	dx=$$(echo $* | sed 's/_y.*//'); dy=$$(echo $* | sed 's/.*_y//'); name=balsas_mod-bumps-x$*; \
+	python3 scripts/bump_sources.py $(FLOW)/final.def --offset $$dx $$dy --out build/bumps/$$name.toml && \
+	signoff run build/bumps/$$name.toml --only power,ir -v --out build/signoff/$$name > $@.new 2>&1; \
+	status=$$?; mv $@.new $@; exit $$status

@@ -4,15 +4,16 @@ load_stage 15_final 1
 set block [ord::get_db_block]
 
 # Targets in ps. A violation is an end under its target, or a broken slew, load or fanout limit. The
-# targets are the release's slack goals at sign-off (+15 ps setup, +6 ps hold), and the repairs aim a
-# little past them, because sign-off extracts the wires afresh (its hold read 0.1 ps under this stage's
-# in run 014).
+# targets come from the release's slack goals at sign-off (+15 ps setup, +6 ps hold). Sign-off extracts
+# the wires with another extractor and times one corner at a time, and on the 1.1 layout its hold at FF
+# read up to 3.4 ps under this stage's figure at the same end (0.35 ps at the median), so hold aims at
+# 10 ps here. Setup read better at sign-off than here.
 set setup_target 15
-set hold_target 6
+set hold_target 10
 if {[info exists ::env(ECO_SETUP_TARGET)]} { set setup_target $::env(ECO_SETUP_TARGET) }
 if {[info exists ::env(ECO_HOLD_TARGET)]} { set hold_target $::env(ECO_HOLD_TARGET) }
 set setup_margin [expr {$setup_target + 5}]
-set hold_margin [expr {$hold_target + 1}]
+set hold_margin $hold_target
 
 proc read_routed_parasitics {} {
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
@@ -59,8 +60,8 @@ if {![violations]} {
     repair_design
     repair_timing -setup -setup_margin $setup_margin
 
-    # Hold is repaired only where it misses its target, and to 1 ps past it. The scan inputs' slacks
-    # crowd just above the routing stage's margin, and a repair to 9 ps buffered 800 more of them.
+    # Hold is repaired only where it misses its target. The scan inputs' slacks crowd just above the
+    # routing stage's margin, so every picosecond of margin here buffers a hundred or more of them.
     if {[sta::worst_slack -min] < $hold_target} {
         repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
     }
