@@ -163,3 +163,113 @@ passed on the current design. Runs are described in ``tests/tb/README.rst`` and 
      - While a commit is pending, configuration writes answer SLVERR; STATUS shows the pending state.
      - ``frames`` (configuration writes while a commit is pending)
      - passed (run 010)
+
+Release 1.1
+-----------
+
+The plan's section "Release 1.1: bank clock gating and early SRAM clocks" changes the frame buffer's
+clocking, so it was reviewed the same way before the release was built, by a reviewer who had no part
+in it and had the requirements, the plan and the released design's files. The reviewer worked bank
+accesses cycle by cycle through the gate (a write and then a read of one bank, read-wins, an abandon
+after an underrun, the first access after reset), held read data with a stopped bank clock, reset and
+scan shift through the new gates, the gate enable's setup and hold against an early clock, and the
+clock-pin power, and found no fault in those. The findings below (T1 to T8) were worked against the
+plan and a first build of it. C1 to C3 are cases that the release itself asks to be kept in this
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - T1
+     - The plan said that every change after RTL freeze is an ECO on the frozen database, yet release
+       1.1 changes the RTL and the clock-tree, routing and ECO stages and is rebuilt from synthesis, so
+       make at the new commit no longer rebuilds release 1.0.
+     - serious
+     - Release 1.1 is a new freeze in the same outline, with its reason in the plan ("RTL freeze").
+       Release 1.0 stays the layout of ``4a29c76``, rebuilt from that commit (run 015), and the README
+       names each release by its commit.
+     - ``make signoff`` in a clean checkout of each release's commit
+     - passed (run 016 at ``ea04192``; release 1.0 rebuilt from ``327308b`` in run 015)
+   * - T2
+     - Of 2,574 hold buffers in release 1.0, 1,292 are off the SRAM inputs, so a total of 1,600 leaves
+       8 buffers of room while the plan raises the hold-repair margins. A first build with margins of
+       8, 8 and 9 ps gave 1,864 and then 2,949 buffers, with 1,061 and then 1,877 on scan inputs.
+     - medium
+     - Hold repair buffers only the ends that miss its margin; by default the router's repair also
+       padded ends that met it narrowly. Margins of 5 ps at the clock tree and 7 ps at global route,
+       and the ECO stage's target set from the measured gap to sign-off (C3).
+     - ``make hold-report`` and the hold-buffer own check
+     - passed (run 016: 975 hold buffers, none on SRAM inputs)
+   * - T3
+     - The plan set no limit on the setup cost of an early SRAM clock and understated it: taps move by
+       whole tree levels and overshoot the need (85 to 135 ps at SS against the plan's 95 ps).
+     - medium
+     - The 60 ps setup floor over the SRAM's inputs and its gate's enables is in the plan, with the
+       measured shifts.
+     - ``make sram-clock-report``; sign-off setup at SS
+     - passed (run 016: SRAM inputs +235.2 ps and bank gate enables +206.3 ps of setup at SS)
+   * - T4
+     - The shift was chosen once, from placement estimates. Lane 0's coefficient SRAM read +31.9 ps of
+       input hold at the clock-tree stage, was not moved, and ended with 214 hold buffers (110 in
+       release 1.0).
+     - medium
+     - The routing stage reads every SRAM's input hold again on global-route wires and climbs further
+       under 10 ps. Lane 0's SRAM read +2.4 ps there and climbed one level.
+     - route log; ``make hold-report`` per SRAM
+     - passed (run 016: no hold buffer on any SRAM input)
+   * - T5
+     - The power estimate took two thirds of a bank access per cycle, but the workload runs at 1.9
+       symbols a cycle and about 1.16 accesses a cycle (about 4.2 mW in the banks, 90 mW in all).
+     - low
+     - The plan's estimate is corrected and says where it comes from.
+     - sign-off power and its 95 mW goal
+     - passed (run 016: 89.65 mW, 0.66 mW a bank)
+   * - T6
+     - The plan said that the SRAM input hold slack holds the SRAMs' 10% derate, but the SDC derates
+       their cell delays only, so it enters the paths out of the SRAM and not the input check.
+     - low
+     - Wording of the plan and the clock-tree script corrected.
+     - none needed
+     - fixed
+   * - T7
+     - The plan listed none of the documents and records that the change moves (integration notes at
+       115 mW, the README's targets, this table, a run record, the views).
+     - low
+     - The release section lists them.
+     - the release's run record and ``make check-views``
+     - done (run 016; views check passes)
+   * - T8
+     - An early SRAM clock takes the whole shift off the hold margin of the paths out of the SRAM,
+       tightest at SS, and the plan did not mention it (about +40 ps for a bank, estimated).
+     - low
+     - The plan says so, and ``make sram-clock-report`` prints the output hold of each SRAM at SS and FF.
+     - ``make sram-clock-report``; sign-off hold
+     - passed (run 016: at least +149.8 ps of hold out of the SRAMs at SS)
+   * - C1
+     - Hold buffers by class before and after the release.
+     - case
+     - Counted on release 1.0 (run 015) and on release 1.1.
+     - run record of release 1.1
+     - recorded (run 016: 2,574 to 975 in all, 1,282 to 0 on SRAM inputs)
+   * - C2
+     - The scan chains are left in location order, because the scan-input buffers sit between
+       neighbours on one clock-tree leaf, where no chain order helps.
+     - case
+     - No change to the chains; the scan-input count before and after is in the run record.
+     - run record of release 1.1; scan check
+     - recorded (run 016: 845 to 570 chain ends on scan inputs; every chain shifts)
+   * - C3
+     - The flow's hold-repair margins against sign-off's hold figure: an end that the flow leaves just
+       above its margin can read under +6 ps at sign-off.
+     - case
+     - On the first 1.1 layout the ECO stage read +6.7 ps and sign-off +4.5 ps. At one end the flow
+       read up to 3.4 ps above sign-off (median 0.35 ps), so the ECO stage aims hold at 10 ps.
+     - sign-off's ``hold_slack_ns`` goal (at least 0.006)
+     - passed (run 016: +7.0 ps at sign-off)

@@ -12,8 +12,8 @@ rising edge of ``clk_core`` at the block's pins. The block times every transfer 
 domains as a single-cycle path and has no synchronizer between them, so a clock with any other
 relation breaks it. The block's clk_axi tree is balanced to its clk_core insertion delay, so the
 chip's two clock roots must arrive at the pins within the skew that the chip's timing run allows
-between them. In run 014 the mean insertion delay was 216.0 ps on clk_core and 231.7 ps on clk_axi
-at SS, and 125.0 and 135.5 ps at FF.
+between them. In run 016 the mean insertion delay was 230.5 ps on clk_core and 232.5 ps on clk_axi
+at SS, and 133.4 and 135.9 ps at FF.
 
 In scan shift both clocks run at 100 MHz in phase and ``scan_en`` is 1.
 
@@ -257,14 +257,26 @@ simulation and equivalence. Neither view carries power, so IR analysis takes 2 m
 SRAM and 4 mW for each 64x256 SRAM. Every timing figure on an SRAM path, and every power and IR
 figure, is therefore an estimate.
 
+Each SRAM is clocked through a clock gate of its own that stands beside its clock pin. A frame-buffer
+bank's gate is enabled by the bank's chip-enable register, so a bank takes a clock edge only in a
+cycle in which it is read or written, and in every cycle of reset and scan shift. A coefficient SRAM's
+gate is open while the modulator runs, while a coefficient command is pending and in reset. Each
+SRAM's clock is taken from a point of the tree early enough that the models' 50 ps of input hold is
+met without hold buffers (``make sram-clock-report`` gives each SRAM's figures). In run 016 the banks
+were clocked up to 45 ps ahead of the mean arrival at clk_core's registers at SS, and the paths out of
+the SRAMs kept at least 150 ps of hold at SS and 164 ps at FF. For the chip's timing run these are
+latencies inside the block's models.
+
 Power and IR drop
 -----------------
 
-The block draws 115 mW in the workload run (SRAMs at the specification's 2 and 4 mW). The
-specification's static IR-drop limit is 3% per rail. The block is designed for 1.5% at its own M9
+The block draws 89.7 mW in the workload run (run 016, SRAMs at the specification's 2 and 4 mW). It
+drew 115 mW in release 1.0, before the banks' clocks were gated. The specification's static IR-drop
+limit is 3% per rail. The block is designed for 1.5% at its own M9
 supply pins, which leaves the rest of the 3% for the chip grid above it. The chip can place the block
 anywhere under its 50 um bump grid, so the drop was also taken with the grid's bumps as the only
-feeds, at nine offsets chosen as the worst and best for each rail (run 012, ``make bumps-offsets``).
+feeds, at nine offsets chosen as the worst and best for each rail (run 012, ``make bumps-offsets``),
+and taken again on the layout of release 1.1.
 Each bump's 16 um pad feeds the M9 straps of its rail beneath it, and a bump over the notch or off
 the die feeds nothing.
 
@@ -276,22 +288,23 @@ the die feeds nothing.
      - VSS
      - Run
    * - over the block's M9 pins (sign-off's measure)
-     - 0.73%
-     - 0.72%
-     - 014
+     - 0.79%
+     - 0.71%
+     - 016
    * - 50 um bump grid, VDD's first column at x = 25 um and rows at y = 25 and 75 um
-     - 1.21%
-     - 1.71%
-     - 012
+     - 1.30%
+     - 0.92%
+     - 016
    * - 50 um bump grid, range over the nine offsets
-     - 1.01% to 2.26%
-     - 1.09% to 2.21%
-     - 012
+     - 1.01% to 1.79%
+     - 0.92% to 1.61%
+     - 016
 
-The worst offsets put a rail's first bump column 50 um in from the west edge and a bump row at the
-die's south or north edge. The worst point is then a frame-buffer SRAM at the west edge. Runs 008
-and 011 took the earlier grid, with a strap of each rail every 10.8 um on M8 and M9, on which the
-worst offset read 4.58% on VDD.
+The worst offsets move the bump rows to y = 49 and 99 um, which leaves the south edge 49 um from the
+nearest row. The worst point is then in lane 0 near the south edge. In release 1.0, whose frame buffer drew 25 mW more,
+it was a frame-buffer SRAM at the west edge, and the range was 1.01% to 2.26% on VDD and 1.09% to
+2.21% on VSS (run 012). Runs 008 and 011 took the earlier grid, with a strap of each rail every
+10.8 um on M8 and M9, on which the worst offset read 4.58% on VDD.
 
 Hand-off views
 --------------
@@ -301,3 +314,51 @@ SS and FF Liberty, netlist, SPEF for each corner and the functional SDC as the t
 corner's model is written in a session that loads that corner alone, from the functional constraints
 without their driving cells. ``make check-views`` then checks the views against the routed block as
 above. The views are not committed.
+
+Each timing model gives ``clk_core`` and ``clk_axi`` a minimum period and minimum high and low pulse
+widths, as the pin attributes ``min_period``, ``min_pulse_width_high`` and ``min_pulse_width_low``.
+The minimum period is the period at which the block's timing was closed, at both corners. It is not a
+measured limit, and the block was not timed at any shorter period. A pulse width is what the most
+demanding clock sink needs at the block's pin: the sink's own minimum pulse width from its library
+plus the narrowing of the pulse by the routed tree between the pin and that sink, with the block's 5%
+OCV and the reconvergence credit. It is half the period less the worst pulse width slack of the clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Minimum period (ps)
+     - High pulse (ps)
+     - Low pulse (ps)
+   * - clk_core
+     - SS
+     - 740.7
+     - 116.41
+     - 116.75
+   * - clk_axi
+     - SS
+     - 1,481.4
+     - 63.33
+     - 112.98
+   * - clk_core
+     - FF
+     - 740.7
+     - 51.33
+     - 62.24
+   * - clk_axi
+     - FF
+     - 1,481.4
+     - 37.19
+     - 47.34
+
+The figures are from run 016 and hold for a sharp edge at the pin. A slower edge widens the low pulse
+that the sinks need by up to 6 ps at an 80 ps slew. The SRAM views carry no pulse width limit, so the
+SRAM clock pins add nothing to the figures. The model that the layout tool writes has a minimum period
+group on ``clk_core`` alone, which holds the shortest register-to-register period at its corner (at FF far
+below the period that sign-off timed), and pulse width groups without the reconvergence
+credit. The views script replaces them with
+the attributes, because OpenSTA reads such a period group ahead of the attribute. ``make
+check-views`` fails when a clock pin lacks one of the three attributes or still has such a group, when
+its period is not the specification's, or when a pulse width is not between zero and half the period
+or differs by more than 0.02 ps from the check's own pulse width run on the routed block.

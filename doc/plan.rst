@@ -403,10 +403,12 @@ Hold-repair margins
 ~~~~~~~~~~~~~~~~~~~
 
 The flow repairs hold at the clock-tree stage (to 5 ps), at global route (to 7 ps) and in the ECO
-stage on extracted wires (to 7 ps, wherever an end is under the goal's 6 ps). Only ends that miss
-the margin are buffered. The ECO stage times the same extracted wires as sign-off, whose hold figure
-read 0.1 ps under the ECO stage's in run 014, while the global-route figure can be several
-picoseconds off after detailed routing. The run record counts the buffers that each stage adds.
+stage on extracted wires, and only ends that miss the margin are buffered. Sign-off extracts the
+wires with another extractor and times one corner at a time. On the first 1.1 layout its hold at FF
+read up to 3.4 ps under the ECO stage's figure at the same end (0.35 ps at the median), and the
+worst end read +4.5 ps where the flow read +6.7 ps. So the ECO stage repairs every end under 10 ps,
+which keeps sign-off above the goal's 6 ps. That costs about 220 hold buffers over an aim of 6 ps
+(run 016).
 
 Targets
 ~~~~~~~

@@ -159,3 +159,24 @@ the working tree's, so the netlist is named by its cell count and the first digi
      - 17,210
      - 51,601
      - 44,791 cells, commit 4a29c76
+   * - `015 <015-release-1.0-power.rst>`_
+     - rebuild of release 1.0 to GDS, sign-off power and IR, hold buffers by class
+     - +28.2 (flow extraction)
+     - 0
+     - +8.5 (flow extraction)
+     - as run 014
+     - 0
+     - 17,210
+     - 51,601
+     - 44,791 cells, commit 327308b (layout of 4a29c76)
+   * - `016 <016-release-1.1.rst>`_
+     - release 1.1: clean rebuild to GDS with bank clock gates and early SRAM clocks, whole sign-off
+       (PASS), release run and own checks
+     - +37.9 (sign-off)
+     - 0
+     - +7.0 (sign-off)
+     - 4 gcell edges, 4 tracks
+     - 0
+     - 17,043
+     - 49,683
+     - 44,733 cells, commit ea04192

@@ -3,16 +3,16 @@ balsas_mod,bench_cycles,322396
 balsas_mod,bench_samples_per_cycle,2
 balsas_mod,bench_sustained_end_ns,245084
 balsas_mod,bench_sustained_start_ns,6511.4
-balsas_mod,cell_area_um2,8383.19
+balsas_mod,cell_area_um2,8216.59
 balsas_mod,core_area_um2,26283.9
 balsas_mod,die_area_um2,30427.5
 balsas_mod,excepted_endpoints,40
 balsas_mod,exceptions,11
-balsas_mod,hold_slack_ns,0.008413
+balsas_mod,hold_slack_ns,0.006984
 balsas_mod,max_delays_ns,0.7407
 balsas_mod,period_ns,0.7407
-balsas_mod,power_mw,115.173
-balsas_mod,setup_slack_ns,0.034013
-balsas_mod,synth_cells,44791
-balsas_mod,timed_endpoints,52059
-balsas_mod,wire_length_um,403804
+balsas_mod,power_mw,89.6538
+balsas_mod,setup_slack_ns,0.037869
+balsas_mod,synth_cells,44733
+balsas_mod,timed_endpoints,52083
+balsas_mod,wire_length_um,397003

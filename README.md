@@ -11,48 +11,56 @@ outline's notch. An AXI4-Lite port on the half-rate clock configures it.
 
 ## Status
 
-The block is signed off, and release 1.0 is the layout of commit `4a29c76`. `make signoff` in a
-clean checkout of that commit rebuilt synthesis, layout, GDS and views from the committed files in
-15 minutes and ran the sign-off command in full, in modes func and shift at every corner:
-`SIGNOFF PASS balsas_mod: 28 passed`, with the die-area goal met, and every own check passed
-(run [014](runs/014-signoff-grid.rst)). The command's release run (`--release`) on the same layout
-then gave `SIGNOFF PASS balsas_mod: 29 passed`. The tag `v1.0` marks the commit that carries this
-README, which differs from `4a29c76` only in documents, pictures and `runs/signoff.csv`, the figures
-that run 014 recorded. `signoff/pending` is empty. The design is one flat level, so its flat timing is
-the level's own timing.
+The block is signed off, and release 1.1 is the layout of commit `ea04192`. `make signoff
+SIGNOFF_FLAGS=--record` in a clean checkout of that commit rebuilt synthesis, layout, GDS and views
+from the committed files in 14.5 minutes and ran the sign-off command in full, in modes func and
+shift at every corner: `SIGNOFF PASS balsas_mod: 28 passed`, with every goal met, and every own check
+passed (run [016](runs/016-release-1.1.rst)). The command's release run (`--release`) on the same
+layout then gave `SIGNOFF PASS balsas_mod: 29 passed`. `signoff/pending` is empty. The design is one
+flat level, so its flat timing is the level's own timing.
 
-RTL freeze is at commit `acc7951` with TAPS = 18 (the plan, section "RTL freeze"). The outline is
-fixed in `flow/floorplan.tcl`: die 302.130 x 100.710 um, notch 90.666 x 45.360 um at the northeast
-corner, bounding-box die area 30,427.5 um2, 61.75% utilization over the notched core. Since the
-freeze, M8 and M9 carry a supply strap of each rail every 5.4 um instead of 10.8, so that the drop
-stays under 3% wherever the chip's bump grid falls (run [012](runs/012-bump-offsets.rst)).
+Release 1.1 gates each frame-buffer bank's clock on its chip enable and clocks every SRAM early
+against its input registers (the plan, section "Release 1.1: bank clock gating and early SRAM
+clocks"). Power fell from 115.2 to 89.7 mW and hold buffers from 2,574 to 975, none of them on an
+SRAM input. Everything else of release 1.0 holds, in the same outline.
 
-Every figure below is from run 014 at commit `4a29c76`, or from run 012 on the same layout (its DEF
-has the same sha256), unless the row says otherwise.
+| Release | Commit | Run | Sign-off | Power | Setup, func SS | Hold, FF | Hold buffers (SRAM inputs) | Placed cells, SLVT |
+|---|---|---|---|---|---|---|---|---|
+| 1.0 | `4a29c76` | [014](runs/014-signoff-grid.rst), [015](runs/015-release-1.0-power.rst) | PASS, 28 passed; release run 29 | 115.2 mW | +34.0 ps | +8.4 ps | 2,574 (1,282) | 51,601, 7.2% |
+| 1.1 | `ea04192` | [016](runs/016-release-1.1.rst) | PASS, 28 passed; release run 29 | 89.7 mW | +37.9 ps | +7.0 ps | 975 (0) | 49,683, 10.0% |
 
-| Target (the specification's) | Measured | Source |
+Each release is rebuilt by `make signoff` in a checkout of its commit. Commits after a release's
+commit that change only documents, pictures and `runs/signoff.csv` (the recorded figures) carry the
+same layout. Run 015 rebuilt release 1.0 on this machine with the same flow figures as run 014, but
+its DEF is not byte for byte run 014's. Every figure below is from run 016 at commit `ea04192`,
+unless the row says otherwise.
+
+| Target (the specification's, and the release's) | Measured | Source |
 |---|---|---|
-| clk_core 740.7 ps, setup met at SS and FF, both modes, 5% OCV | +34.0 ps worst (func SS), shift +648 ps | run 014, sign-off slack |
-| hold met at SS and FF, both modes | +8.4 ps worst (func and shift FF) | run 014, sign-off slack |
-| die area at most 30,428 um2 (outline fixed at freeze) | 30,427.5 um2 | run 014, sign-off goals |
-| two samples every cycle | 2.0 samples per cycle | run 014, bench workload |
-| bit-exact against the reference model | every pair of 10 runs | run 014, sign-off bench and gatesim |
-| shaper window-to-output latency at most 9 cycles | 6 cycles, both lanes | run 014, latency check |
-| SLVT at most 28% of cells | 7.2% | run 014, SLVT check |
-| static IR drop at most 3% per rail | 0.73% / 0.72% at the M9 pins; 1.01% to 2.26% over nine bump-grid offsets | runs 014 and 012 |
-| port registers within 30 ps of their clock's mean arrival | 4.3 ps worst | run 014, clock check |
-| clk_axi balanced to clk_core within 30 ps | +15.7 ps (SS), +10.5 ps (FF) | run 014, clock check |
-| input delay 300 ps on the stream, output 260 ps on samples, 815 ps on AXI4-Lite | met; worst setup margins 197, 286 and 402 ps at SS | run 014, sign-off sdc and slack |
-| hand-off models agree with flat timing | within 1.4 ps on every port group, SS and FF | run 014, views check |
-| about 83,000 placed cells, TAPS 8 to 18 | 51,601 placed at TAPS = 18 (the top of the range) | runs 005 and 014 |
-| 3:1 notched outline at 62% utilization | 61.75% | run 014, floorplan log |
-| slice registers outside their slice: 0 | 0 of 6,152, also from a second netlist | runs 014 and 013 |
-| 16 scan chains, every chain shifts | 16 of 16, 620 to 621 flops | run 014, scan check |
-| no control output unknown after reset | 0 (RTL and final netlist) | run 014, four-state check |
-| final netlist equal to the RTL | proved in two steps | run 014, sign-off equiv and own check |
-| DRC and LVS | clean (DRC on the deck's drawn windows) | run 014, sign-off drc and lvs |
-| coverage 90% of lines and branches | 99.6% and 99.1% | run 014, sign-off coverage |
-| mutants 85% and 70% caught | 93.3% and 100% | run 014, sign-off mutants |
+| clk_core 740.7 ps, setup met at SS and FF, both modes, 5% OCV | +37.9 ps worst (func SS), shift +671 ps | sign-off slack |
+| setup slack at least +15 ps, func SS (release 1.1) | +37.9 ps | sign-off goals |
+| hold met at SS and FF, both modes; at least +6 ps at FF (release 1.1) | +7.0 ps worst (func and shift FF) | sign-off slack and goals |
+| power in the workload at TT at most 95 mW (release 1.1) | 89.7 mW | sign-off power and goals |
+| hold buffers at most 300 on SRAM inputs and 1,600 in all (release 1.1) | 0 and 975 | `make hold-report`, own check |
+| die area at most 30,428 um2 (outline fixed at freeze) | 30,427.5 um2 | sign-off goals |
+| two samples every cycle | 2.0 samples per cycle | bench workload |
+| bit-exact against the reference model | every pair of 10 runs | sign-off bench and gatesim |
+| shaper window-to-output latency at most 9 cycles | 6 cycles, both lanes | latency check |
+| SLVT at most 28% of cells | 10.0% | SLVT check |
+| static IR drop at most 3% per rail | 0.79% / 0.71% at the M9 pins; 1.01% to 1.79% / 0.92% to 1.61% over nine bump-grid offsets | sign-off ir, `make bumps-offsets` |
+| port registers within 30 ps of their clock's mean arrival | 18.6 ps worst (SS) | clock check |
+| clk_axi balanced to clk_core within 30 ps | +2.0 ps (SS), +2.6 ps (FF) | clock check |
+| input delay 300 ps on the stream, output 260 ps on samples, 815 ps on AXI4-Lite | met at SS and FF | sign-off sdc and slack, views check |
+| hand-off models agree with flat timing, and give each clock pin its limits | within 1.3 ps on every port group, and every clock pin's limits, SS and FF | views check |
+| about 83,000 placed cells, TAPS 8 to 18 | 49,683 placed at TAPS = 18 (the top of the range) | run 005 and this run |
+| 3:1 notched outline at 62% utilization | 61.75% (the outline of release 1.0) | floorplan |
+| slice registers outside their slice: 0 | 0 of 6,152, also from a second netlist | slice checks, `make slice-rerun` |
+| 16 scan chains, every chain shifts | 16 of 16, 620 to 621 flops | scan check |
+| no control output unknown after reset | 0 (RTL and final netlist) | four-state check |
+| final netlist equal to the RTL | proved in two steps | sign-off equiv and own check |
+| DRC and LVS | clean (DRC on the deck's drawn windows) | sign-off drc and lvs |
+| coverage 90% of lines and branches | 99.6% and 99.1% | sign-off coverage |
+| mutants 85% and 70% caught | 93.3% and 100% | sign-off mutants |
 
 The placed cell count is below the specification's figure of about 83,000 because TAPS is already at
 the top of its range, and the specification rules out logic added to reach a size. Figures on SRAM
@@ -65,12 +73,16 @@ open when the prover's time ran out, so equivalence is proved through the synthe
 Open weaknesses, none of them a missed target:
 
 - Two mutants survive every run (9 and 24), listed with the testbench's other known weaknesses in
-  `tests/tb/README.rst`.
-- DRC markers in rules that stock ASAP7 blocks break too, and that sign-off does not judge, rose from
-  45,991 to 61,637 with the denser M8 grid, nearly all in V7.M8.AUX.2 (run 012).
+  `tests/tb/README.rst`. The bench cannot see the banks' clock gates, so a gate that never closed
+  would pass it.
+- DRC markers in rules that stock ASAP7 blocks break too, and that sign-off does not judge, stand at
+  61,737, nearly all in V7.M8.AUX.2 of the M8 grid (run 012).
+- The flow's hold figure at FF can read up to 3.4 ps above sign-off's at one end, from another
+  extractor, so the ECO stage aims at 10 ps to meet sign-off's 6 (run 016). That aim costs about 220
+  hold buffers.
 - The hand-off models' clock-to-output arcs carry no derate, so the chip's run must apply its own
-  (integration notes, "Port timing"). The clk_axi pin has no minimum-period arc, and `scan_out`
-  gets clock-to-output arcs in the functional model.
+  (integration notes, "Port timing"), and `scan_out` gets clock-to-output arcs in the functional
+  model. Their minimum period is the signed-off period, not a measured limit.
 
 ## Tools
 
@@ -91,8 +103,9 @@ signed off.
 | `make signoff` | GDS, views, the whole sign-off and the project's own checks (`SIGNOFF_FLAGS=--record` records the figures) |
 | `make own-checks` / `make own-checks-bad` | the project's own checks on the final design, the views check among them, and each on its bad input |
 | `make slice-rerun` | a second netlist (lanes flattened, RVT allowed) through placement, with the slice and floorplan checks |
-| `make hold-report` | hold buffers at each SRAM's inputs, by pin edge |
-| `make bumps` / `make bumps-offsets` | power and IR drop fed from a 50 um bump grid, at one position and at nine offsets |
+| `make hold-report` | hold buffers at each SRAM's inputs, by pin edge, and in the whole design by the pin each chain ends on |
+| `make sram-clock-report` | each SRAM's clock arrival and its input, gate-enable and output slacks at SS and FF, beside its hold buffers |
+| `make bumps` / `make -j3 bumps-offsets` | power and IR drop fed from a 50 um bump grid, at one position and at nine offsets |
 | `make picture` | the placed and routed pictures in doc/images/ |
 | `python3 model/make_cases.py` | regenerates the testbench's cases from the reference model |
 
