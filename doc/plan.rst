@@ -390,9 +390,9 @@ Taps move by whole tree levels, so the shift overshoots the need. At SS a level 
 the SRAMs moved by 85 to 135 ps, against 160 to 230 ps of setup slack on their inputs before the
 shift. The shift comes back on the paths out of the SRAM for setup and is lost there for hold, which
 is tightest at SS because the SRAM's clock-to-output does not scale with the corner and the shift
-does. ``make sram-clock-report`` gives each SRAM's clock arrival, its lead on the registers' mean
-arrival, and its worst input hold and setup, gate enable setup, and output setup and hold at SS and
-FF, beside its hold buffers.
+does. ``make sram-clock-report`` gives each SRAM's clock arrival, how far it is ahead of the
+registers' mean arrival, and its worst input hold and setup, gate enable setup, and output setup and
+hold at SS and FF, beside its hold buffers.
 
 The scan-input hold buffers (845 chain ends in release 1.0) stay. They sit between neighbouring flops
 that mostly share a clock-tree leaf already, where the shortfall is clock-to-output against the scan

@@ -165,9 +165,9 @@ arrival at SS before and after (placement estimates, then global-route wires for
      - 328.7 and 334.9, to 230.0 and 239.2
      - -34.3 and -36.5, +18.5 and +11.5
 
-``make sram-clock-report`` on the routed database, extracted, at SS (ps; early is the lead on the mean
-arrival of clk_core's registers, 230.5 ps; gate is the worst setup at the gate's ENA and SE in the
-flow's constraints, where ``scan_en`` is timed at a 222 ps budget)::
+``make sram-clock-report`` on the routed database, extracted, at SS (ps; early is how far the SRAM's
+clock is ahead of the mean arrival at clk_core's registers, 230.5 ps; gate is the worst setup at the
+gate's ENA and SE in the flow's constraints, where ``scan_en`` is timed at a 222 ps budget)::
 
     sram                                 clock  early   hold  setup   gate out_setup out_hold
     u_engine.u_lane0.u_sram.u_macro      264.9  -34.5   88.1  225.3  135.0    299.1    208.7
