@@ -254,6 +254,7 @@ ci:
 # The whole sign-off of the final layout and GDS, then the project's own checks. The sign-off command
 # exits 0 on an open verdict too, so the own checks run after it either way.
 -include scripts/checks.mk
+include eco/spectrum.mk
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=

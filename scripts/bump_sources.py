@@ -30,6 +30,7 @@ parser.add_argument("deF", metavar="DEF")
 parser.add_argument("--points", choices=("pad", "one"), default="pad")
 parser.add_argument("--offset", nargs=2, type=float, default=(0.0, 0.0), metavar=("DX", "DY"))
 parser.add_argument("--out", default="signoff/balsas_mod-bumps.toml")
+parser.add_argument("--include", default="signoff/balsas_mod.toml", help="the sign-off configuration of the layout")
 args = parser.parse_args()
 shift_x, shift_y = args.offset
 
@@ -107,7 +108,7 @@ with open(args.out, "w") as out:
         out.write("# Each bump's 16 um pad feeds every M9 strap of its rail beneath it, at points 1.6 um apart.\n")
     else:
         out.write("# Each bump feeds the nearest M9 strap of its rail at one point.\n")
-    out.write('include = ["signoff/balsas_mod.toml"]\n\n[power.sources]\n')
+    out.write(f'include = ["{args.include}"]\n\n[power.sources]\n')
     for rail in ("VDD", "VSS"):
         entries = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points[rail])
         out.write(f"{rail} = [{entries}]\n")

@@ -19,6 +19,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--synthesized", required=True)
 parser.add_argument("--final", required=True)
 parser.add_argument("--edit", help="sed edit applied to a copy of the final netlist")
+parser.add_argument("--design", default="design.json", help="the design file that lists the RTL")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -66,7 +67,7 @@ functional_copy(args.synthesized, os.path.join(jobs["layout"], "in", "synthesize
 functional_copy(final, os.path.join(jobs["layout"], "in", "final.v"))
 
 # Reference from the RTL, without the scan outputs
-sources = json.load(open("design.json"))["files"]
+sources = json.load(open(args.design))["files"]
 reference = os.path.join(jobs["rtl"], "in", "reference.v")
 command = shlex.split(os.environ["EQUIV_REFERENCE"]) + [reference] + sources
 status, _ = run(command, os.path.join(folder, "reference.log"), 600)

@@ -11,7 +11,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from simulation import edited_copies, model_files, simulate
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--rtl", action="store_true", help="run on the RTL of design.json")
+parser.add_argument("--rtl", action="store_true", help="run on the RTL of the design file")
+parser.add_argument("--design", default="design.json", help="the design file that lists the RTL")
 parser.add_argument("--rtl-edit", help="sed edit applied to a copy of the RTL")
 parser.add_argument("--netlist", help="run on this netlist")
 parser.add_argument("--netlist-edit", help="sed edit applied to a copy of the netlist")
@@ -24,7 +25,7 @@ bench = "scripts/unknowns_tb.sv"
 
 runs = []
 if args.rtl or args.rtl_edit:
-    sources = json.load(open("design.json"))["files"]
+    sources = json.load(open(args.design))["files"]
     if args.rtl_edit:
         sources = edited_copies(sources, args.rtl_edit, os.path.join(args.out, "rtl"))
     runs.append(("rtl", sources))

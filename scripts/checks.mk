@@ -7,7 +7,15 @@ own_checks_read := 1
 CHECKS := build/checks
 FINAL_NETLIST := $(FLOW)/final.v
 FINAL_DB := $(FLOW)/final.odb
+FINAL_DEF := $(FLOW)/final.def
 CHECK_LOGS := $(CHECKS)/logs
+DESIGN_JSON := design.json
+
+# The inputs that make builds for the hold-buffer and views checks. The ECO's checks make their own
+# inputs first and give these empty.
+HOLD_REPORT := $(FLOW)/reports/sram_hold.txt
+HOLD_REPORT_RULE = $(HOLD_REPORT)
+VIEWS_RULE = $(VIEWS)/balsas_mod.gds
 SIMULATION_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SIMULATE="$(SIMULATE)" SIMULATE_LIBRARY="$(SIMULATE_LIBRARY)" \
     SIMULATE_SECONDS=$(SIMULATE_SECONDS)
 EQUIV_ENV = EQUIV_REFERENCE="$(EQUIV_REFERENCE)" EQUIV_PROVE="$(EQUIV_PROVE)" EQUIV_SECONDS=$(EQUIV_SECONDS)
@@ -56,11 +64,11 @@ endef
 
 # Four-state simulation after both resets, on the RTL and the final netlist
 check-unknowns:
-	$(call check_run,unknowns,$(SIMULATION_ENV) python3 scripts/check_unknowns.py --rtl --netlist $(FINAL_NETLIST) \
+	$(call check_run,unknowns,$(SIMULATION_ENV) python3 scripts/check_unknowns.py --rtl --design $(DESIGN_JSON) --netlist $(FINAL_NETLIST) \
 	    --out $(CHECKS)/unknowns,^rtl\|^netlist)
 
 check-unknowns-bad:
-	$(call check_bad,unknowns_bad_rtl,$(SIMULATION_ENV) python3 scripts/check_unknowns.py \
+	$(call check_bad,unknowns_bad_rtl,$(SIMULATION_ENV) python3 scripts/check_unknowns.py --design $(DESIGN_JSON) \
 	    --rtl-edit tests/cases/axi_reset_removed_rtl.sed --out $(CHECKS)/unknowns_bad_rtl,^rtl\|^netlist\|changes nothing)
 	$(call check_bad,unknowns_bad_netlist,$(SIMULATION_ENV) python3 scripts/check_unknowns.py --netlist $(FINAL_NETLIST) \
 	    --netlist-edit tests/cases/axi_reset_removed_netlist.sed --out $(CHECKS)/unknowns_bad_netlist,^rtl\|^netlist\|changes nothing)
@@ -99,11 +107,11 @@ check-clocks-bad:
 
 # Equivalence of the final netlist with the RTL
 check-equivalence:
-	$(call check_run,equivalence,$(EQUIV_ENV) python3 scripts/check_equivalence.py --synthesized $(NETLIST) --final $(FINAL_NETLIST) \
+	$(call check_run,equivalence,$(EQUIV_ENV) python3 scripts/check_equivalence.py --design $(DESIGN_JSON) --synthesized $(NETLIST) --final $(FINAL_NETLIST) \
 	    --out $(CHECKS)/equivalence,^netlist\|^equivalence\|^check_)
 
 check-equivalence-bad:
-	$(call check_bad,equivalence_bad,$(EQUIV_ENV) python3 scripts/check_equivalence.py --synthesized $(NETLIST) --final $(FINAL_NETLIST) \
+	$(call check_bad,equivalence_bad,$(EQUIV_ENV) python3 scripts/check_equivalence.py --design $(DESIGN_JSON) --synthesized $(NETLIST) --final $(FINAL_NETLIST) \
 	    --edit tests/cases/equivalence_gate_changed.sed --out $(CHECKS)/equivalence_bad,^netlist\|^equivalence\|^check_\|changes nothing)
 
 # Slice registers of the routed database
@@ -115,12 +123,12 @@ check-slices-final-bad:
 	    $(PNR) scripts/check_slices.tcl,^outside\|^check_\|rror)
 
 # Hold buffers of the routed database against the release's counts, from make hold-report
-check-hold-buffers: $(FLOW)/reports/sram_hold.txt
-	$(call check_run,hold_buffers,python3 scripts/check_hold_buffers.py --report $(FLOW)/reports/sram_hold.txt \
+check-hold-buffers: $(HOLD_REPORT_RULE)
+	$(call check_run,hold_buffers,python3 scripts/check_hold_buffers.py --report $(HOLD_REPORT) \
 	    --out $(CHECKS)/hold_buffers,^hold_buffers\|^check_)
 
-check-hold-buffers-bad: $(FLOW)/reports/sram_hold.txt
-	$(call check_bad,hold_buffers_bad,python3 scripts/check_hold_buffers.py --report $(FLOW)/reports/sram_hold.txt \
+check-hold-buffers-bad: $(HOLD_REPORT_RULE)
+	$(call check_bad,hold_buffers_bad,python3 scripts/check_hold_buffers.py --report $(HOLD_REPORT) \
 	    --edit tests/cases/hold_buffers_over.sed --out $(CHECKS)/hold_buffers_bad,^hold_buffers\|^check_\|changes nothing)
 
 # Hand-off views against the routed block: the abstract against the layout and the floorplan's pin
@@ -130,16 +138,16 @@ VIEWS_CHECK := build/views_check
 VIEWS_ENV = TIMER="$(PNR)"
 check-views check-views-bad: CHECK_LOGS := $(VIEWS_CHECK)/logs
 
-check-views: $(VIEWS)/balsas_mod.gds
-	$(call check_run,views,$(VIEWS_ENV) python3 scripts/check_views.py --views $(VIEWS) --def $(FLOW)/final.def \
+check-views: $(VIEWS_RULE)
+	$(call check_run,views,$(VIEWS_ENV) python3 scripts/check_views.py --views $(VIEWS) --def $(FINAL_DEF) \
 	    --out $(VIEWS_CHECK)/views,^lef\|^liberty\|^timing\|^check_views)
 
-check-views-bad: $(VIEWS)/balsas_mod.gds
-	$(call check_bad,views_bad_lef,$(VIEWS_ENV) python3 scripts/check_views.py --views $(VIEWS) --def $(FLOW)/final.def \
+check-views-bad: $(VIEWS_RULE)
+	$(call check_bad,views_bad_lef,$(VIEWS_ENV) python3 scripts/check_views.py --views $(VIEWS) --def $(FINAL_DEF) \
 	    --lef-edit tests/cases/views_pin_moved.sed --out $(VIEWS_CHECK)/bad_lef,FAIL\|^lef pin\|changes nothing)
-	$(call check_bad,views_bad_liberty,$(VIEWS_ENV) python3 scripts/check_views.py --views $(VIEWS) --def $(FLOW)/final.def \
+	$(call check_bad,views_bad_liberty,$(VIEWS_ENV) python3 scripts/check_views.py --views $(VIEWS) --def $(FINAL_DEF) \
 	    --liberty-edit tests/cases/views_arc_changed.sed --out $(VIEWS_CHECK)/bad_liberty,FAIL\|changes nothing)
-	$(call check_bad,views_bad_pulse,$(VIEWS_ENV) python3 scripts/check_views.py --views $(VIEWS) --def $(FLOW)/final.def \
+	$(call check_bad,views_bad_pulse,$(VIEWS_ENV) python3 scripts/check_views.py --views $(VIEWS) --def $(FINAL_DEF) \
 	    --liberty-edit tests/cases/views_pulse_narrowed.sed --out $(VIEWS_CHECK)/bad_pulse,FAIL\|changes nothing)
 
 endif
