@@ -12,6 +12,11 @@ structure... Part 1") and ETSI EN 302 307-2 (DVB-S2X, "... Part 2: S2-Extensions
 The block has one size parameter, ``TAPS``, the taps per shaper lane (default 16, legal 8 to 18,
 even). All examples below use 16.
 
+This is revision 2 of the interface, built by release 1.2. It adds spectral inversion (the register
+``SPECTRUM`` and `Spectral inversion`_). Revision 1 (releases 1.0 and 1.1) has no ``SPECTRUM``: its
+offset ``0x028`` answers DECERR, and ``ID`` gives version 1. Everything else is the same in both, and
+software tells them apart by ``ID``.
+
 Ports
 -----
 
@@ -320,6 +325,24 @@ Each generator has two 18-bit registers x and y. At the superframe start x is ``
 and the symbol (I, Q) is sent as (I, Q) for R = 0, (-Q, I) for R = 1, (-I, -Q) for R = 2 and (Q, -I)
 for R = 3. ``0x00001`` as the x state gives the standard's code 0.
 
+Spectral inversion
+~~~~~~~~~~~~~~~~~~
+
+Some gateways' upconverters invert the spectrum, and they need the conjugate of the baseband signal.
+With the active ``INVERT`` at 1 (register ``SPECTRUM``), every symbol of the superframe is sent as the
+conjugate of its scrambled value: the scrambled symbol (I, Q) becomes (I, -Q). The symbol (I, Q) is
+then sent as (I, -Q) for R = 0, (-Q, -I) for R = 1, (-I, Q) for R = 2 and (Q, I) for R = 3. The clamp
+at -511 keeps the negation exact in Q1.9.
+
+The setting belongs to a superframe. ``INVERT`` is copied into the active configuration with the other
+configuration registers, at enable or at the superframe start at which a commit takes effect, and it
+holds for every symbol of that superframe: SOSF, SFFI, pilot fields, PL frames and dummy frames
+alike. A tap window that spans a superframe boundary therefore holds symbols of both settings, each
+with its own. The shaper's coefficients are real, so each lane's I sample is the same as with
+``INVERT`` at 0, and its Q sample is the shaper's result for the conjugated symbols, rounded and
+saturated as usual. The Z zero symbols after a stop are 0 either way. With ``INVERT`` at 0 every
+sample pair, marker and count is that of revision 1.
+
 Symbol stream and stop
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -463,7 +486,7 @@ While the register port is in reset none of ``s_axil_awready``, ``s_axil_wready`
 Register map
 ~~~~~~~~~~~~
 
-Configuration registers (``STEP`` to ``SCRAMBLE_DATA``) are shadow registers. The core works from
+Configuration registers (``STEP`` to ``SPECTRUM``) are shadow registers. The core works from
 active copies of them, which are loaded at enable and, after a commit, at the next superframe start.
 
 .. list-table::
@@ -478,8 +501,8 @@ active copies of them, which are loaded at enable and, after a commit, at the ne
    * - ``0x000``
      - ``ID``
      - RO
-     - ``0xBA1501xx``
-     - bits 31:16 ``0xBA15``, bits 15:8 version 1, bits 7:0 TAPS
+     - ``0xBA1502xx``
+     - bits 31:16 ``0xBA15``, bits 15:8 version 2 (1 in revision 1), bits 7:0 TAPS
    * - ``0x004``
      - ``CONTROL``
      - RW
@@ -521,6 +544,11 @@ active copies of them, which are loaded at enable and, after a commit, at the ne
      - RW
      - ``0x00001``
      - bits 17:0, the payload generator's x state; a write of 0 is refused
+   * - ``0x028``
+     - ``SPECTRUM``
+     - RW
+     - 0
+     - bit 0 ``INVERT``, spectral inversion; bits 31:1 read as 0. Revision 2 only.
    * - ``0x030``
      - ``FRAMES``
      - RO
@@ -563,7 +591,8 @@ active copies of them, which are loaded at enable and, after a commit, at the ne
      - 0
      - i = 0 to 7, the row read by the last ``READ``
 
-Every other offset answers DECERR. A write to a read-only register answers SLVERR.
+Every other offset answers DECERR (``0x02C`` among them). A write to a read-only register answers
+SLVERR.
 
 Refused accesses
 ~~~~~~~~~~~~~~~~
@@ -621,11 +650,11 @@ Collisions
    * - ``LOAD`` and ``READ`` in one command
      - load, then readback of the new row
    * - a commit and a superframe start in the same cycle
-     - the commit takes effect at the following superframe
+     - the commit takes effect at the following superframe, and so does a new ``INVERT``
    * - ``ENABLE`` = 1 and ``COMMIT`` = 1 in one write while stopped
      - the start copies the registers; the commit has no effect
-   * - a configuration write while a commit is pending
-     - SLVERR, no effect
+   * - a configuration write while a commit is pending (``SPECTRUM`` included)
+     - SLVERR, no effect; ``SPECTRUM`` keeps its value
    * - a register-port reset during a coefficient command
      - a command whose write was taken is carried out in full with the row staged at that time; its
        response is lost
@@ -660,8 +689,8 @@ Core reset alone
 ~~~~~~~~~~~~~~~~
 
 The core stops at once. ``s_axis_tready`` is low, the samples are 0 and ``sample_valid`` is low. After
-the reset, ``ENABLE`` is 0, the active configuration has its reset values, the frame buffer is empty,
-the write side expects a descriptor, and the counters are 0. The shadow registers keep their values,
+the reset, ``ENABLE`` is 0, the active configuration has its reset values (``INVERT`` is 0), the frame
+buffer is empty, the write side expects a descriptor, and the counters are 0. The shadow registers keep their values,
 and a pending commit is cleared. The next enable copies the shadow registers as any start does, so
 what software reads back is what is sent. The coefficient SRAMs keep their contents. The register
 port goes on working, ``STATUS.CORE_RESET`` reads 1, and the accesses listed under `Refused accesses`_
