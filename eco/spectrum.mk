@@ -25,7 +25,7 @@ $(ECO_SRC)/design.json: $(STAMPS)/eco_source
 	mkdir -p $(ECO_SRC)
 	cp -r rtl model tests design.json $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	sed -i 's|"\(rtl\|tests\|model\)/|"$(ECO_SRC)/\1/|' $(ECO_SRC)/design.json
+	sed -i -E 's#"(rtl|tests|model)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json
 	sed -i 's|"tests/cases/|"$(ECO_SRC)/tests/cases/|' $(ECO_SRC)/tests/tb/*.sv
 	find $(ECO_SRC) -name "*.orig" -delete
 
