@@ -251,15 +251,17 @@ ci:
 	$(SIGNOFF_RUN) --only macros,grid,routing,slack,constrained,exceptions --out build/signoff/ci_layout
 
 # Sign-off
-# The whole sign-off of the final layout and GDS, then the project's own checks. The sign-off command
-# exits 0 on an open verdict too, so the own checks run after it either way.
+# The whole sign-off of the final layout and GDS, then the project's own checks, and the same for the
+# release 1.2 ECO on that layout (eco/spectrum.mk). The sign-off command exits 0 on an open verdict too,
+# so the own checks run after it either way.
 -include scripts/checks.mk
 include eco/spectrum.mk
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff: gds
-	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out build/signoff/full; status=$$?; $(MAKE) own-checks || status=1; exit $$status
+	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out build/signoff/full; status=$$?; $(MAKE) own-checks || status=1; \
+	    $(MAKE) eco-signoff || status=1; exit $$status
 
 # IR drop with the block fed at a 50 um bump pitch, for the integration notes. The feed points come
 # from the final DEF's M9 straps (scripts/bump_sources.py); bumps-config rewrites the committed file.
