@@ -60,10 +60,11 @@ $(ECO_PATCH)/patch.json: $(STAMPS)/eco_patch $(ECO_NETLIST) $(FLOW)/final.def
 .PHONY: eco eco-gds
 eco: $(ECO_FLOW)/final.def
 
-$(eval $(call stamp,eco_stage,flow/eco_spectrum.tcl $(FLOW_COMMON),setup $(ECO_SETUP_TARGET) hold $(ECO_HOLD_TARGET),eco_patch))
+$(eval $(call stamp,eco_stage,flow/eco_spectrum.tcl tools/eco_options.tcl $(FLOW_COMMON),setup $(ECO_SETUP_TARGET) hold $(ECO_HOLD_TARGET),eco_patch))
 $(ECO_FLOW)/final.def: $(STAMPS)/eco_stage $(ECO_PATCH)/patch.json $(FLOW)/final.def
 	mkdir -p $(ECO_FLOW)/logs
-	FLOW_BUILD=$(ECO_FLOW) ECO_PATCH=$(ECO_PATCH)/patch.json $(PNR) flow/eco_spectrum.tcl \
+	FLOW_BUILD=$(ECO_FLOW) ECO_PATCH=$(ECO_PATCH)/patch.json ECO_PNR_OPTIONS=tools/eco_options.tcl $(PNR) \
+	    flow/eco_spectrum.tcl \
 	    > $(ECO_FLOW)/logs/eco_spectrum.log 2>&1 || (tail -20 $(ECO_FLOW)/logs/eco_spectrum.log; exit 1)
 	grep -h "^eco_spectrum:" $(ECO_FLOW)/logs/eco_spectrum.log
 

@@ -12,7 +12,10 @@ if {[info exists ::env(ECO_HOLD_TARGET)]} { set hold_target $::env(ECO_HOLD_TARG
 file mkdir $build/reports
 
 # A check of the wiring for opens after each detailed route, where the layout tool's options name one
-if {![info exists wiring_check]} { set wiring_check {} }
+set wiring_check {}
+if {[info exists ::env(ECO_PNR_OPTIONS)]} {
+    source $::env(ECO_PNR_OPTIONS)
+}
 
 # Steps
 # Each step saves its database, and ECO_FROM (a step's name or number) starts a run again from that step
