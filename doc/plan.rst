@@ -435,3 +435,130 @@ sign-off configuration or counted by ``make hold-report`` and the own checks:
 The release also updates the integration notes (clocks, SRAMs, power), the review table, the run
 record with its before-and-after figures, and the README's table of targets and releases, and its
 views carry each clock pin's minimum period and pulse widths.
+
+Release 1.2: spectral inversion as an ECO
+-----------------------------------------
+
+Release 1.1 (layout of commit ``ea04192``) is signed off and handed over. Release 1.2 adds spectral
+inversion, the register ``SPECTRUM`` of interface revision 2, as a functional ECO on its routed
+database, in the way a change after hand-off is made. The frozen design stays as it is: release 1.1's
+RTL, bench, cases, constraints, flow scripts and sign-off configuration are unchanged, and ``make``
+still builds and signs off its database. The change itself is three patches in ``eco/spectrum/`` and
+one layout stage.
+
+The change
+~~~~~~~~~~
+
+``SPECTRUM`` is a configuration register like ``STEP``, so it reuses their machinery. The register
+port gets a shadow flop on the shadow registers' gated clock, loaded from the merged write data at
+offset ``0x028`` and from the active value in its own reset, and the configuration decode takes
+offset ``0x028`` in (SLVERR while a commit is pending). ``sf_config`` gets the active copy on its
+gated clock, loaded at enable and at the superframe start at which a commit takes effect. The
+scrambler takes the active value with the seeds, at the first pair of a superframe, into a flop of
+its rotation stage, which holds it for the rest of the superframe. Both rotations then select their
+Q output by ``{R[1] ^ INVERT, R[0]}``: the Q of a rotation by a further 180 degrees is the negated Q,
+which the rotation already builds. So the conjugate costs no adder, and since superframes start on
+even indices, the two symbols of a pair always share a setting. ``ID`` reads version 2.
+
+Patch
+~~~~~
+
+``make eco-source`` applies the patches to a copy of the sources in ``build/eco/src/``, and
+``make eco-synth`` synthesizes the copy exactly as the frozen netlist was made. That netlist is the
+ECO's reference (sign-off's ``files.synth``). No tool computes a functional patch, so
+``scripts/eco_patch.py`` derives it from the two netlists:
+
+1. Both netlists are simulated in functional mode on the same random and biased patterns, with each
+   register, macro output and input port shared by name. Biased patterns (each register bus at small
+   values or all ones half of the time) make rare decodes, such as one 10-bit address, show up.
+2. An endpoint (a register's D pin, a clock gate's enable, a macro input or an output) whose
+   function differs between the netlists is changed. The new registers are changed too.
+3. Each changed endpoint's cone is taken from the new netlist and cut wherever the frozen routed
+   netlist already has a net of the same function, or its complement behind one inverter. Where it
+   pays, a frozen gate's input is moved to another frozen net instead of copying the gates behind it.
+4. The frozen cells left without a load are removed.
+5. The frozen netlist with the patch is written and proved equal to the new netlist by the
+   equivalence tool before the layout is touched. Only a proof passes.
+
+The budget, from the patch of the netlist synthesized at commit ``999df17``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+   * - cells added by the patch
+     - 45 (3 flops, 10 inverters, 32 gates)
+   * - new flops and their clocks
+     - the ``SPECTRUM`` shadow (u_regs, shadow gate, clk_axi), its active copy (u_assembler.u_config,
+       active gate, clk_core), the scrambler's copy (u_scrambler, rotation gate, clk_core)
+   * - frozen cells removed
+     - 3 (one AO332 and two inverters of the old response and read-data cones)
+   * - changed endpoints
+     - 26: both rotations' Q outputs (9 bits each, the LSB of a negation is the LSB of the value), the
+       write response (2), the read response (2), read data bits 0, 8 and 9, and the shadow gate's
+       enable
+   * - frozen pins moved to another net
+     - 72
+   * - nets touched (a pin gained or lost) and new nets
+     - 74 and 45
+
+The rotations cost one XNOR each: the frozen netlist already has the rotations' select nets and the
+negations, and a select XNOR ``INVERT`` feeds the nine Q-bit selects of its rotation. The write
+response and read data reuse the frozen index decodes and merged write data, so their cones are a
+few gates each rather than copies back to the registers (about 450 cells).
+
+The new flops join scan chains. The 16 chains hold 620 or 621 flops, so each new flop goes into its
+own chain of 620, next to a flop of its clock, and the chains stay within one flop of each other.
+
+ECO stage
+~~~~~~~~~
+
+``flow/eco_spectrum.tcl`` runs on ``build/flow/final.odb`` of release 1.1, which ``make eco`` builds
+first in the same checkout, and saves a database after each step in ``build/eco/flow/``:
+
+1. load: the start's cells, nets and timing are recorded.
+2. patch: new nets and cells, the moved pins, the removed cells. New flops become scan flops.
+3. place: new cells go to free sites near their pins, and legalization runs with every start cell
+   locked.
+4. clock: each new flop joins its unit's gated clock on the nearest leaf net of that gate's tree.
+5. scan: each new flop is stitched into a chain as above.
+6. route: incremental global route with the wires of every net whose pins changed destroyed, then
+   detailed route.
+7. fill: fill cells back, and the placement checked.
+8. timing: the whole design is extracted and timed, because the new sinks move the arrival of every
+   sink on their clock nets. Hold is repaired at every end under 10 ps, the aim of release 1.1's ECO
+   stage, with start cells kept as they are, and the new buffers are placed and routed as above.
+9. write: DEF, netlist and database, with cells added, removed, resized and moved against the start.
+
+Judged at global route, the patch's paths were met with room (the estimate's worst, +0.4 ps, is on
+an unchanged read-data path, and reads +36 ps once extracted).
+
+Targets
+~~~~~~~
+
+Beside every limit and every goal of release 1.1 (power at most 95 mW, setup at least +15 ps at func
+SS, hold at least +6 ps at FF), release 1.2 has these targets, set as goals in
+``signoff/balsas_mod_spectrum.toml`` or counted by the own checks on the ECO's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - start cells moved (sign-off ``cells_moved``)
+     - 0
+   * - cells added, hold buffers included (sign-off ``cells_added``)
+     - at most 300
+   * - hold buffers on SRAM inputs and in the design
+     - at most 300 and 1,600
+   * - slice registers outside their slice
+     - 0
+   * - scan chains
+     - 16, within one flop of each other
+   * - shaper window-to-output latency
+     - 6 cycles, as before
+
+The sign-off configuration keeps release 1.1's ports, pins, pin order, outline, placement and clock
+tree under ``[frozen]``, against release 1.1's routed DEF, with the new flops and the removed start
+cells under ``except``.

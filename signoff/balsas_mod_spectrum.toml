@@ -2,14 +2,14 @@ include = "signoff/balsas_mod.limits.toml"
 design = "$src/design.json"
 patience = 3
 
-# The patched copy of the sources, made by make eco-source
-[vars]
-src = "build/eco/src"
-
 # Clocks
 # clk_axi is clk_core divided by two with aligned edges in functional mode, and in scan shift the tester
 # drives both at 100 MHz in phase, so the two keep a fixed phase in every mode.
 related_clocks = [["clk_axi", "clk_core"]]
+
+# The patched copy of the sources, made by make eco-source
+[vars]
+src = "build/eco/src"
 
 [files]
 synth = "build/eco/synth/balsas_mod.v"
