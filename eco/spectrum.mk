@@ -49,12 +49,26 @@ ECO_PATCH := $(ECO)/patch
 .PHONY: eco-patch
 eco-patch: $(ECO_PATCH)/patch.json
 
-$(eval $(call stamp,eco_patch,scripts/eco_patch.py scripts/check_equivalence.py tools/tools.mk $(STAMPS)/16_eco,,eco_synth))
+$(eval $(call stamp,eco_patch,scripts/eco_patch.py scripts/check_equivalence.py tools/tools.mk $(STAMPS)/16_eco,$(ECO_EXPECTED),eco_synth))
 $(STAMPS)/eco_patch: $(STAMPS)/16_eco
+# Only the registers that the change reaches may change; any other endpoint that changes stops it.
+ECO_EXPECTED := u_regs.bresp_q u_regs.rresp_q u_regs.rdata_q u_regs.u_shadow_gate.u_icg* u_scrambler.out_sym*_q \
+    u_regs.invert_q u_assembler.u_config.invert_q u_scrambler.invert_q
+ECO_PATCH_COMMAND = python3 scripts/eco_patch.py --frozen $(FLOW)/final.v --new $(ECO_NETLIST) --prove \
+    --expect $(foreach name,$(ECO_EXPECTED),'$(name)')
+
 $(ECO_PATCH)/patch.json: $(STAMPS)/eco_patch $(ECO_NETLIST) $(FLOW)/final.def
-	python3 scripts/eco_patch.py --frozen $(FLOW)/final.v --new $(ECO_NETLIST) --out $(ECO_PATCH) \
-	    > $(ECO)/patch.log 2>&1 || (tail -20 $(ECO)/patch.log; exit 1)
+	$(ECO_PATCH_COMMAND) --out $(ECO_PATCH) > $(ECO)/patch.log 2>&1 || (tail -20 $(ECO)/patch.log; exit 1)
 	grep -h "^eco_patch:" $(ECO)/patch.log
+
+# The same on a new netlist with one gate changed in a cone that the change does not reach, which
+# must fail
+.PHONY: eco-patch-bad
+eco-patch-bad: $(ECO_NETLIST) $(FLOW)/final.def
+	@mkdir -p $(ECO)
+	@if $(ECO_PATCH_COMMAND) --edit tests/cases/eco_patch_gate_changed.sed --out $(ECO)/patch_bad > $(ECO)/patch_bad.log 2>&1; then \
+	    tail -5 $(ECO)/patch_bad.log; echo "eco-patch-bad: the bad netlist passed"; exit 1; fi
+	grep -h "eco_patch\|not expected\|FAIL" $(ECO)/patch_bad.log | tail -3
 
 # ECO stage on the routed database of release 1.1, which make builds first
 .PHONY: eco eco-gds
@@ -117,7 +131,8 @@ eco-own-checks: $(ECO_FLOW)/reports/sram_hold.txt $(ECO_VIEWS)/balsas_mod.lef $(
 
 eco-own-checks-bad: $(ECO_FLOW)/reports/sram_hold.txt $(ECO_VIEWS)/balsas_mod.lef $(ECO_NETLIST) $(ECO_SRC)/design.json
 	status=0; $(MAKE) --no-print-directory -f Makefile -f scripts/checks.mk own-checks-bad $(ECO_CHECK_SETTINGS) || status=1; \
-	    $(MAKE) --no-print-directory eco-check-floorplan-bad || status=1; exit $$status
+	    $(MAKE) --no-print-directory eco-check-floorplan-bad || status=1; \
+	    $(MAKE) --no-print-directory eco-patch-bad || status=1; exit $$status
 
 eco-check-floorplan: $(ECO_FLOW)/final.def
 	@mkdir -p $(ECO_CHECKS)/logs
