@@ -242,13 +242,19 @@ early: $(PLACED_DB)
 # Continuous integration: the testbench with its coverage and mutants, the flow through detailed
 # routing, the placed design's checks, the project's own checks on the routed design (equivalence of
 # its netlist with the RTL among them) and on their bad inputs, the early sign-off, and the routed
-# design's macros, supplies, routing, slack, unconstrained endpoints and exceptions that match nothing
+# design's macros, supplies, routing, slack, unconstrained endpoints and exceptions that match nothing.
+# Then the release 1.2 ECO: its patch and layout stage through detailed routing, the regenerated cases,
+# its bench, frozen comparison, routing and slack, and the equivalence of its netlist with the patched RTL.
 ci:
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) final hold-report check-floorplan check-slices check-floorplan-bad check-slices-bad
 	$(MAKE) own-checks own-checks-bad
 	$(SIGNOFF_RUN) --early $(FLOW)/12_detail_place.def --out build/signoff/ci_early
 	$(SIGNOFF_RUN) --only macros,grid,routing,slack,constrained,exceptions --out build/signoff/ci_layout
+	$(MAKE) eco eco-cases
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,frozen,routing,slack,constrained,exceptions \
+	    --out build/signoff/ci_eco
+	$(MAKE) -f Makefile -f scripts/checks.mk check-equivalence $(ECO_CHECK_SETTINGS)
 
 # Sign-off
 # The whole sign-off of the final layout and GDS, then the project's own checks, and the same for the

@@ -118,7 +118,8 @@ $(ECO_FLOW)/reports/sram_hold.txt: flow/report_hold.tcl $(ECO_FLOW)/final.def
 	cat $@
 
 # The project's own checks on the ECO's database: those of release 1.1, on the patched RTL, the new
-# netlist and the ECO's layout, and the floorplan and scan-chain check on the routed database
+# netlist and the ECO's layout, and the floorplan and scan-chain check on the routed database before
+# fill (the ECO stage's route step), since the check counts placed area
 ECO_CHECKS := $(ECO)/checks
 ECO_CHECK_SETTINGS = NETLIST=$(ECO_NETLIST) FINAL_NETLIST=$(ECO_FLOW)/final.v FINAL_DB=$(ECO_FLOW)/final.odb \
     FINAL_DEF=$(ECO_FLOW)/final.def CHECKS=$(ECO_CHECKS) DESIGN_JSON=$(ECO_SRC)/design.json \
@@ -136,12 +137,12 @@ eco-own-checks-bad: $(ECO_FLOW)/reports/sram_hold.txt $(ECO_VIEWS)/balsas_mod.le
 
 eco-check-floorplan: $(ECO_FLOW)/final.def
 	@mkdir -p $(ECO_CHECKS)/logs
-	CHECK_DB=$(ECO_FLOW)/final.odb $(PNR) scripts/check_floorplan.tcl > $(ECO_CHECKS)/logs/floorplan.log 2>&1; status=$$?; \
+	CHECK_DB=$(ECO_FLOW)/6_route.odb $(PNR) scripts/check_floorplan.tcl > $(ECO_CHECKS)/logs/floorplan.log 2>&1; status=$$?; \
 	    grep -h "^PASS\|^FAIL\|^lane\|^check_" $(ECO_CHECKS)/logs/floorplan.log; exit $$status
 
 eco-check-floorplan-bad: $(ECO_FLOW)/final.def
 	@mkdir -p $(ECO_CHECKS)/logs
-	! CHECK_DB=$(ECO_FLOW)/final.odb CHECK_EDIT=tests/cases/floorplan_faults.tcl $(PNR) scripts/check_floorplan.tcl \
+	! CHECK_DB=$(ECO_FLOW)/6_route.odb CHECK_EDIT=tests/cases/floorplan_faults.tcl $(PNR) scripts/check_floorplan.tcl \
 	    > $(ECO_CHECKS)/logs/floorplan_bad.log 2>&1
 	grep -h "^FAIL" $(ECO_CHECKS)/logs/floorplan_bad.log
 
@@ -172,3 +173,16 @@ eco-signoff: $(ECO_FLOW)/final.gds $(ECO_SRC)/design.json
 	    $(MAKE) eco-own-checks || status=1; exit $$status
 
 -include eco/spectrum_cases.mk
+
+# Picture of the ECO's routed layout with the added cells ringed in white
+.PHONY: eco-picture
+eco-picture: doc/images/balsas_mod_spectrum_eco.png
+
+doc/images/balsas_mod_spectrum_eco.png: flow/picture_eco.tcl $(ECO_FLOW)/final.def
+	mkdir -p doc/images
+	PICTURE_DEF=$(ECO_FLOW)/final.def PICTURE_CELLS=$(ECO_FLOW)/reports/eco_cells_added.txt \
+	    PICTURE=$(ECO_FLOW)/routed_full.png PICTURE_MARKS=$(ECO_FLOW)/reports/eco_cells_added.marks \
+	    $(PICTURE) flow/picture_eco.tcl > $(ECO_FLOW)/logs/picture.log 2>&1 || (tail -20 $(ECO_FLOW)/logs/picture.log; exit 1)
+	convert $(ECO_FLOW)/routed_full.png -fill none -stroke white -strokewidth 4 \
+	    -draw "$$(awk '{printf "circle %d,%d %d,%d ", $$1, $$2, $$1 + 11, $$2}' $(ECO_FLOW)/reports/eco_cells_added.marks)" \
+	    -resize 1200x -colors 32 $@

@@ -860,6 +860,9 @@ if {[step_begin write]} {
     write_db $build/final.odb
     write_def $build/final.def
     write_verilog $build/final.v
+    set file [open $build/reports/eco_cells_added.txt w]
+    puts $file [join [lsort [dict get $changes added]] "\n"]
+    close $file
     step_end write "[llength [dict get $changes added]] cells added ($patch_cells patch, $repair_cells repair), [llength [dict get $changes removed]] removed, [llength [dict get $changes resized]] resized, [llength [dict get $changes moved]] moved" 0
 
     set file [open $summary_file]

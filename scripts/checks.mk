@@ -135,7 +135,7 @@ check-hold-buffers-bad: $(HOLD_REPORT_RULE)
 # edges, and each corner's timing model, its clock pins' limits included, against flat timing at that
 # corner. Views older than their inputs are made again first.
 VIEWS_CHECK := build/views_check
-VIEWS_ENV = TIMER="$(PNR)"
+VIEWS_ENV = TIMER="$(PNR)" FLOW_BUILD=$(dir $(FINAL_DB))
 check-views check-views-bad: CHECK_LOGS := $(VIEWS_CHECK)/logs
 
 check-views: $(VIEWS_RULE)
