@@ -32,7 +32,8 @@ Bring-up
 1. Release both resets.
 2. Load the coefficient table: for each row r of 64, write the row to ``COEF_STAGE[0..7]``, ``r`` to
    ``COEF_ROW`` and ``LOAD`` to ``COEF_CMD``. The SRAMs have no reset.
-3. Write ``STEP``, ``SF_BLOCKS``, ``SF_FORMAT``, ``SOSF_INDEX`` and the scrambler states.
+3. Write ``STEP``, ``SF_BLOCKS``, ``SF_FORMAT``, ``SOSF_INDEX``, the scrambler states and, on
+   release 1.2, ``SPECTRUM``.
 4. Optionally send the first frames, which the buffer accepts while the modulator is stopped.
 5. Write ``ENABLE``. The first sample pair leaves within 64 clk_core cycles.
 
@@ -362,3 +363,24 @@ the attributes, because OpenSTA reads such a period group ahead of the attribute
 check-views`` fails when a clock pin lacks one of the three attributes or still has such a group, when
 its period is not the specification's, or when a pulse width is not between zero and half the period
 or differs by more than 0.02 ps from the check's own pulse width run on the routed block.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with spectral inversion added by a functional ECO on its routed database
+(the plan, section "Release 1.2: spectral inversion as an ECO"). Its hand-off is
+``build/eco/flow/final.odb`` with the views of ``make eco-views`` in ``build/eco/views/``.
+
+For software, the register map is revision 2 of the interface specification. ``SPECTRUM`` at
+``0x028`` holds ``INVERT``, which conjugates every symbol of a superframe. It is a configuration
+register: write it while stopped or before a commit, and it takes effect at enable or at the
+superframe start that takes the commit. A write while a commit is pending answers SLVERR. ``ID``
+reads ``0xBA1502xx``, so driver code tells the revisions apart by bits 15:8. On revision 1
+``0x028`` answers DECERR. Software that never writes ``SPECTRUM`` sees release 1.1's samples, bit for
+bit.
+
+For the chip's timing run, nothing at the ports moved: the same pins, pin order, outline, clocks and
+port budgets, and the same clock tree with three more sinks. The SS and FF models, LEF, netlist and
+SPEF must still be taken from the ECO's database, because the ECO changed cells and wires inside the
+register port and the scrambler and added hold buffers. ``make check-views`` on the ECO's views
+passes against its flat timing.

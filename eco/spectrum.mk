@@ -121,7 +121,7 @@ $(ECO_FLOW)/reports/sram_hold.txt: flow/report_hold.tcl $(ECO_FLOW)/final.def
 # netlist and the ECO's layout, and the floorplan and scan-chain check on the routed database before
 # fill (the ECO stage's route step), since the check counts placed area
 ECO_CHECKS := $(ECO)/checks
-ECO_CHECK_SETTINGS = NETLIST=$(ECO_NETLIST) FINAL_NETLIST=$(ECO_FLOW)/final.v FINAL_DB=$(ECO_FLOW)/final.odb \
+ECO_CHECK_SETTINGS = SYNTH_NETLIST=$(ECO_NETLIST) FINAL_NETLIST=$(ECO_FLOW)/final.v FINAL_DB=$(ECO_FLOW)/final.odb \
     FINAL_DEF=$(ECO_FLOW)/final.def CHECKS=$(ECO_CHECKS) DESIGN_JSON=$(ECO_SRC)/design.json \
     HOLD_REPORT=$(ECO_FLOW)/reports/sram_hold.txt HOLD_REPORT_RULE= VIEWS=$(ECO_VIEWS) VIEWS_CHECK=$(ECO)/views_check VIEWS_RULE=
 .PHONY: eco-own-checks eco-own-checks-bad eco-check-floorplan eco-check-floorplan-bad

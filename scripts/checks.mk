@@ -5,6 +5,7 @@ ifndef own_checks_read
 own_checks_read := 1
 
 CHECKS := build/checks
+SYNTH_NETLIST := $(NETLIST)
 FINAL_NETLIST := $(FLOW)/final.v
 FINAL_DB := $(FLOW)/final.odb
 FINAL_DEF := $(FLOW)/final.def
@@ -107,11 +108,11 @@ check-clocks-bad:
 
 # Equivalence of the final netlist with the RTL
 check-equivalence:
-	$(call check_run,equivalence,$(EQUIV_ENV) python3 scripts/check_equivalence.py --design $(DESIGN_JSON) --synthesized $(NETLIST) --final $(FINAL_NETLIST) \
+	$(call check_run,equivalence,$(EQUIV_ENV) python3 scripts/check_equivalence.py --design $(DESIGN_JSON) --synthesized $(SYNTH_NETLIST) --final $(FINAL_NETLIST) \
 	    --out $(CHECKS)/equivalence,^netlist\|^equivalence\|^check_)
 
 check-equivalence-bad:
-	$(call check_bad,equivalence_bad,$(EQUIV_ENV) python3 scripts/check_equivalence.py --design $(DESIGN_JSON) --synthesized $(NETLIST) --final $(FINAL_NETLIST) \
+	$(call check_bad,equivalence_bad,$(EQUIV_ENV) python3 scripts/check_equivalence.py --design $(DESIGN_JSON) --synthesized $(SYNTH_NETLIST) --final $(FINAL_NETLIST) \
 	    --edit tests/cases/equivalence_gate_changed.sed --out $(CHECKS)/equivalence_bad,^netlist\|^equivalence\|^check_\|changes nothing)
 
 # Slice registers of the routed database
