@@ -261,7 +261,6 @@ ci:
 # release 1.2 ECO on that layout (eco/spectrum.mk). The sign-off command exits 0 on an open verdict too,
 # so the own checks run after it either way.
 -include scripts/checks.mk
-include eco/spectrum.mk
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -299,3 +298,6 @@ build/bumps/balsas_mod-bumps-x%.log: gds
 	python3 scripts/bump_sources.py $(FLOW)/final.def --offset $$dx $$dy --out build/bumps/$$name.toml && \
 	signoff run build/bumps/$$name.toml --only power,ir -v --out build/signoff/$$name > $@.new 2>&1; \
 	status=$$?; mv $@.new $@; exit $$status
+
+# Release 1.2, the spectral-inversion ECO on this layout
+include eco/spectrum.mk

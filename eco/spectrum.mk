@@ -150,6 +150,7 @@ eco-check-floorplan-bad: $(ECO_FLOW)/final.def
 ECO_BUMP_LOGS := $(foreach offset,$(BUMP_OFFSETS),$(ECO)/bumps/balsas_mod_spectrum-bumps-x$(subst $(bump_comma),_y,$(offset)).log)
 .PHONY: eco-bumps-offsets
 eco-bumps-offsets: $(ECO_BUMP_LOGS)
+	@if [ -z "$(ECO_BUMP_LOGS)" ]; then echo "eco-bumps-offsets: FAIL, no offsets"; exit 1; fi
 	@failed=""; for log in $(ECO_BUMP_LOGS); do \
 	    offset=$$(basename $$log .log | sed 's/^balsas_mod_spectrum-bumps-x//; s/_y/,/'); \
 	    grep -h "drop/" $$log | sed "s/^/$$offset /"; \
