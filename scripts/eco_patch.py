@@ -4,7 +4,6 @@
 import argparse
 import gzip
 import hashlib
-import fnmatch
 import itertools
 import json
 import os
@@ -550,20 +549,28 @@ def make_patterns(keys, count, seed, stream):
     return values
 
 
-def extend_patterns(patterns, source, positions, seed):
-    """The search patterns with some patterns of another set added, each with 63 variants in which
-    a few inputs are drawn again. A miss often lies in a rare condition (a write to one address, say),
-    which the variants keep while the rest changes."""
-    generator = np.random.default_rng([seed, 2, len(next(iter(patterns.values())))])
+def variants(patterns, positions, seed, salt):
+    """Some patterns of a set, each with 63 variants in which 2 to 20% of the inputs are drawn again.
+    A wrong cut is often wrong only in a rare condition (a write to one address with one strobe
+    low, say), which most variants keep while the rest changes."""
+    generator = np.random.default_rng([seed, 2, salt])
+    positions = np.asarray(positions)
+    rates = np.tile(np.concatenate([[0.0], np.resize([0.02, 0.05, 0.1, 0.2], 63)]), len(positions))
     result = {}
     for key in sorted(patterns):
-        bits = np.unpackbits(source[key].view(np.uint8), bitorder="little")[positions]
-        bits = np.repeat(bits, 64)
-        drawn = generator.random(len(bits)) < 0.03
-        drawn[::64] = False
+        bits = np.repeat(np.unpackbits(patterns[key].view(np.uint8), bitorder="little")[positions], 64)
+        drawn = generator.random(len(bits)) < rates
         bits = np.where(drawn, generator.random(len(bits)) < 0.5, bits)
-        result[key] = np.concatenate([patterns[key], np.packbits(bits, bitorder="little").view(np.uint64)])
+        result[key] = np.packbits(bits, bitorder="little").view(np.uint64)
     return result
+
+
+def join(first, second):
+    return {key: np.concatenate([value, second[key]]) for key, value in first.items()}
+
+
+def pattern_count(patterns):
+    return len(next(iter(patterns.values()))) * 64
 
 
 # Simulation
@@ -607,12 +614,11 @@ class Simulation:
                 if pin not in instance.bits:
                     continue
                 variables, function = functions[(instance.master, pin)]
-                arguments = [self.values[self.index[instance.bits[variable]]] if variable in instance.bits
-                             else self.values[self.index[self.dangling(instance, variable)]] for variable in variables]
+                unconnected = [variable for variable in variables if variable not in instance.bits]
+                if unconnected:
+                    fail(f"{design.netlist.path}: {instance.name} input {unconnected[0]} is not connected")
+                arguments = [self.values[self.index[instance.bits[variable]]] for variable in variables]
                 self.values[self.index[instance.bits[pin]]] = function(*arguments)
-
-    def dangling(self, instance, pin):
-        fail(f"{self.design.netlist.path}: {instance.name} input {pin} is not connected")
 
     def value(self, net):
         return self.values[self.index[net]]
@@ -1011,7 +1017,8 @@ class Workspace:
 
 def frozen_values_endpoints(design):
     keys = [f"reg:{name}" for name in design.registers]
-    keys += [f"gate:{name}/{pin}" for name, instance in design.gates.items() for pin in sorted(instance.cell.enable_pins)]
+    keys += [f"gate:{name}/{pin}" for name, instance in design.gates.items()
+             for pin in sorted(instance.cell.enable_pins)]
     for name, instance in design.macros.items():
         for bit in instance.bits:
             base = bit.split("[")[0]
@@ -1066,13 +1073,14 @@ class Rectifier:
         self.args = args
         self.could_die = could_die
         self.suffix = args.inverter[args.inverter.index("_"):]
-        self.dont_use = args.dont_use.split()
+        self.dont_use = [wildcard(pattern) for pattern in args.dont_use.split()]
         self.built = {}
         self.inverted = {}
         self.ties = {}
         self.cache = {}
         self.generator = np.random.default_rng(args.seed)
         self.plans = {}
+        self.probes = set()
         self.new_masters = {instance.master for instance in workspace.new.netlist.instances.values()}
 
     def rank(self, net):
@@ -1327,6 +1335,13 @@ class Rectifier:
 
     # Applying fixes
 
+    def remember(self, before, after):
+        """Some patterns in which a rewired pin changes value, to be tried again with variants."""
+        positions = np.flatnonzero(np.unpackbits((before ^ after).view(np.uint8), bitorder="little"))
+        if len(positions) > 16:
+            positions = self.generator.choice(positions, 16, replace=False)
+        self.probes.update(int(position) for position in positions)
+
     def apply_pin(self, name, pin, action):
         space = self.space
         created = []
@@ -1340,6 +1355,7 @@ class Rectifier:
             net = action[1]
         space.evaluate_new(created)
         old = space.nodes[name].inputs.get(pin)
+        self.remember(space.value(old) if old is not None else np.zeros(space.words, np.uint64), space.value(net))
         space.rewire(name, pin, net)
         dirty = {net, old} | {output for new_name in created for output in space.nodes[new_name].outputs.values()}
         if space.nodes[name].kind == "logic":
@@ -1352,6 +1368,7 @@ class Rectifier:
         node = space.add_node(gate, {"A": source, "B": partner})
         replaced = space.add_output(node, "Y")
         space.evaluate_new([node.name])
+        self.remember(space.value(source), space.value(replaced))
         region = found["region"]
         mapping = {source: replaced}
         touched = []
@@ -1365,7 +1382,8 @@ class Rectifier:
                 touched.append(name)
                 dirty |= set(original.outputs.values())
             else:
-                copy = space.add_node(original.master, {pin: mapping.get(net, net) for pin, net in original.inputs.items()})
+                inputs = {pin: mapping.get(net, net) for pin, net in original.inputs.items()}
+                copy = space.add_node(original.master, inputs)
                 for pin, net in original.outputs.items():
                     mapping[net] = space.add_output(copy, pin)
                 touched.append(copy.name)
@@ -1466,7 +1484,8 @@ class Rectifier:
                     need = self.pin_requirement(node.name, pin)
                     if need is None:
                         continue
-                    need["cone"] = need["cone"] | {output for name in freed for output in space.nodes[name].outputs.values()}
+                    need["cone"] = need["cone"] | {output for name in freed
+                                                   for output in space.nodes[name].outputs.values()}
                     option = self.sources(need)
                     if option is None or option[0] >= len(freed):
                         continue
@@ -1500,7 +1519,7 @@ class Rectifier:
         tables = {}
         for master, cell in sorted(self.space.library.items()):
             outputs = cell.outputs()
-            if any(fnmatch.fnmatchcase(master, pattern) for pattern in self.dont_use):
+            if any(pattern.match(master) for pattern in self.dont_use):
                 continue
             if not master.endswith(self.suffix) or cell.state or cell.clock_gate or len(outputs) != 1 \
                     or outputs[0] not in cell.functions or not 1 <= len(cell.inputs()) <= 6:
@@ -1856,18 +1875,18 @@ def main():
     checks = make_patterns(keys, -(-args.check_patterns // 64) * 64, args.seed, 1)
     new_checked = simulate(new, functions, checks)
 
-    # Derivation, checked on patterns that it has not seen
+    # Derivation, checked on other patterns and on variants of those in which it rewired a pin
     for round_number in range(1, args.rounds + 1):
         frozen_values = simulate(frozen, functions, search)
         new_values = simulate(new, functions, search)
         changed = sorted(differences(frozen, new, frozen_values, new_values))
         created = created_endpoints(frozen, new)
-        print(f"round {round_number}: {len(frozen_values.values[0]) * 64} patterns, "
-              f"{len(frozen_values_endpoints(frozen))} endpoints, {len(changed)} changed, {len(created)} new "
-              f"({time.time() - started:.0f} s)")
+        print(f"round {round_number}: {pattern_count(search)} patterns, {len(frozen_values_endpoints(frozen))} "
+              f"endpoints, {len(changed)} changed, {len(created)} new ({time.time() - started:.0f} s)")
         if round_number == 1:
             expected(args, changed, created)
-        patch, patched = derive(args, frozen, new, frozen_values, new_values, functions, cells, changed, created)
+        patch, patched, probes = derive(args, frozen, new, frozen_values, new_values, functions, cells, changed,
+                                        created)
         budget = patch["budget"]
         print(f"patch: {budget['cells']} cells ({budget['registers']} registers, {budget['inverters']} inverters), "
               f"{budget['removed']} removed, {budget['touched_nets']} touched nets, {budget['new_nets']} new nets, "
@@ -1876,19 +1895,27 @@ def main():
         for instance in check.netlist.instances.values():
             if instance.cell is not None:
                 ensure_functions(functions, cells, instance.master)
-        misses = differences(check, new, simulate(check, functions, checks), new_checked)
-        misses.update({key: None for key in created_endpoints(check, new)})
+        if created_endpoints(check, new):
+            fail(f"the patched netlist lacks endpoints of the new one: {created_endpoints(check, new)[:3]}")
+        tried = variants(search, probes, args.seed, round_number) if probes else None
+        misses = {}
+        for name, patterns, new_side in (("check", checks, new_checked),
+                                         ("probe", tried, simulate(new, functions, tried) if tried else None)):
+            if patterns is None:
+                continue
+            found = differences(check, new, simulate(check, functions, patterns), new_side)
+            if found:
+                misses[name] = (patterns, found)
         if not misses:
-            print(f"patched netlist: every endpoint equal to the new netlist's in {args.check_patterns} other "
-                  f"patterns ({time.time() - started:.0f} s)")
+            print(f"patched netlist: every endpoint equal to the new netlist's in {pattern_count(checks)} other "
+                  f"patterns and {pattern_count(tried) if tried else 0} variants ({time.time() - started:.0f} s)")
             break
-        if any(value is None for value in misses.values()):
-            fail(f"the patched netlist lacks endpoints of the new one: {sorted(misses)[:3]}")
-        positions = np.flatnonzero(np.unpackbits(np.bitwise_or.reduce(list(misses.values())).view(np.uint8),
-                                                 bitorder="little"))[:64]
-        print(f"patched netlist: {len(misses)} endpoints differ in check patterns (e.g. {sorted(misses)[0]}); "
-              f"{len(positions)} of them and their variants join the search")
-        search = extend_patterns(search, checks, positions, args.seed)
+        for name, (patterns, found) in misses.items():
+            positions = np.flatnonzero(np.unpackbits(np.bitwise_or.reduce(list(found.values())).view(np.uint8),
+                                                     bitorder="little"))
+            print(f"patched netlist: {len(found)} endpoints differ in {len(positions)} {name} patterns "
+                  f"(e.g. {sorted(found)[0]}); up to 64 of them and their variants join the search")
+            search = join(search, variants(patterns, positions[:64], args.seed, 100 + round_number))
     else:
         fail(f"the patched netlist still differs from the new one after {args.rounds} rounds")
 
@@ -1942,7 +1969,7 @@ def derive(args, frozen, new, frozen_values, new_values, functions, cells, chang
     write_budget(os.path.join(args.out, "budget.txt"), patch, frozen.netlist, changed, created, steps)
     patched = os.path.join(args.out, "eco_netlist.v")
     write_patched(frozen.netlist, space, patch, patched)
-    return patch, patched
+    return patch, patched, sorted(rectifier.probes)
 
 
 def sweep(space, cut_pins):
@@ -2051,7 +2078,8 @@ def clock_of(new, name, frozen):
 def write_budget(path, patch, netlist, changed, created, steps):
     figures = patch["budget"]
     lines = ["Patch budget", "",
-             f"cells added: {figures['cells']} (new registers {figures['registers']}, inverters {figures['inverters']})"]
+             f"cells added: {figures['cells']} (new registers {figures['registers']}, "
+             f"inverters {figures['inverters']})"]
     for master, count in sorted(Counter(cell["master"] for cell in patch["cells"]).items()):
         lines.append(f"  {master}: {count}")
     lines.append(f"cells removed: {figures['removed']}")
