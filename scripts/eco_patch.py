@@ -18,6 +18,11 @@ from collections import Counter, defaultdict
 
 import numpy as np
 
+# The order of Python's sets of names follows the string hash, which is drawn again in every run
+# unless fixed. The script runs itself again with it fixed, so that each run writes the same patch.
+if os.environ.get("PYTHONHASHSEED") != "0":
+    os.execve(sys.executable, [sys.executable] + sys.argv, dict(os.environ, PYTHONHASHSEED="0"))
+
 sys.setrecursionlimit(100000)
 
 
