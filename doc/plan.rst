@@ -480,7 +480,7 @@ ECO's reference (sign-off's ``files.synth``). No tool computes a functional patc
 5. The frozen netlist with the patch is written and proved equal to the new netlist by the
    equivalence tool before the layout is touched. Only a proof passes.
 
-The budget, from the patch of the netlist synthesized at commit ``999df17``:
+The budget, from the patch that ``make eco-patch`` derives at commit ``141064c`` (the same at every run):
 
 .. list-table::
    :header-rows: 1
@@ -488,7 +488,7 @@ The budget, from the patch of the netlist synthesized at commit ``999df17``:
    * - Item
      - Count
    * - cells added by the patch
-     - 45 (3 flops, 10 inverters, 32 gates)
+     - 50 (3 flops, 12 inverters, 35 gates)
    * - new flops and their clocks
      - the ``SPECTRUM`` shadow (u_regs, shadow gate, clk_axi), its active copy (u_assembler.u_config,
        active gate, clk_core), the scrambler's copy (u_scrambler, rotation gate, clk_core)
@@ -499,14 +499,18 @@ The budget, from the patch of the netlist synthesized at commit ``999df17``:
        write response (2), the read response (2), read data bits 0, 8 and 9, and the shadow gate's
        enable
    * - frozen pins moved to another net
-     - 72
+     - 72 (71 inside the logic, and the D pin of ``rdata_q[0]``)
    * - nets touched (a pin gained or lost) and new nets
-     - 74 and 45
+     - 80 and 50
+   * - nets to route again, with the new flops' clock and scan links
+     - about 140
 
-The rotations cost one XNOR each: the frozen netlist already has the rotations' select nets and the
-negations, and a select XNOR ``INVERT`` feeds the nine Q-bit selects of its rotation. The write
-response and read data reuse the frozen index decodes and merged write data, so their cones are a
-few gates each rather than copies back to the registers (about 450 cells).
+By group, the scrambler takes 20 cells: one XNOR of ``rotation_*_q[1]`` with ``INVERT`` for each
+rotation and copies of the 16 select cells that the Q side shares with the I side, on which the
+frozen Q multiplexers are rewired. The negations themselves are the frozen ones. The active copy takes
+3 cells and the register port 27 (write and read response, read data bit 0, the shadow gate's enable
+and the shadow flop's input), because they reuse the frozen index decodes and merged write data rather
+than copying cones back to the registers (about 450 cells).
 
 The new flops join scan chains. The 16 chains hold 620 or 621 flops, so each new flop goes into its
 own chain of 620, next to a flop of its clock, and the chains stay within one flop of each other.
@@ -531,8 +535,9 @@ first in the same checkout, and saves a database after each step in ``build/eco/
    stage, with start cells kept as they are, and the new buffers are placed and routed as above.
 9. write: DEF, netlist and database, with cells added, removed, resized and moved against the start.
 
-Judged at global route, the patch's paths were met with room (the estimate's worst, +0.4 ps, is on
-an unchanged read-data path, and reads +36 ps once extracted).
+Judged at global route, the patch's paths were met with room: +10.2 ps of setup on the estimate's
+wires, on the read-data path into ``rdata_q[0]``, which reads +41.0 ps once extracted, and +13.9 ps
+of hold.
 
 Targets
 ~~~~~~~

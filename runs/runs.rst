@@ -180,3 +180,14 @@ the working tree's, so the netlist is named by its cell count and the first digi
      - 17,043
      - 49,683
      - 44,733 cells, commit ea04192
+   * - `017 <017-release-1.2.rst>`_
+     - release 1.2: release 1.1 rebuilt and signed off, then the spectral-inversion ECO on its routed
+       database to GDS, whole sign-off of both (PASS), release runs and own checks
+     - +37.9 (sign-off)
+     - 0
+     - +7.0 (sign-off)
+     - incremental route of 157 nets
+     - 0
+     - 17,049
+     - 49,732
+     - 44,602 cells, commit 141064c

@@ -16,3 +16,20 @@ balsas_mod,setup_slack_ns,0.037869
 balsas_mod,synth_cells,44733
 balsas_mod,timed_endpoints,52083
 balsas_mod,wire_length_um,397003
+balsas_mod_spectrum,bench_cycles,322396
+balsas_mod_spectrum,bench_samples_per_cycle,2
+balsas_mod_spectrum,bench_sustained_end_ns,245084
+balsas_mod_spectrum,bench_sustained_start_ns,6511.4
+balsas_mod_spectrum,cell_area_um2,8222.2
+balsas_mod_spectrum,core_area_um2,26283.9
+balsas_mod_spectrum,die_area_um2,30427.5
+balsas_mod_spectrum,excepted_endpoints,40
+balsas_mod_spectrum,exceptions,11
+balsas_mod_spectrum,hold_slack_ns,0.006956
+balsas_mod_spectrum,max_delays_ns,0.7407
+balsas_mod_spectrum,period_ns,0.7407
+balsas_mod_spectrum,power_mw,89.6674
+balsas_mod_spectrum,setup_slack_ns,0.037869
+balsas_mod_spectrum,synth_cells,44602
+balsas_mod_spectrum,timed_endpoints,52098
+balsas_mod_spectrum,wire_length_um,397871
