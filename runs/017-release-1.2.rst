@@ -51,7 +51,11 @@ that TOML read it as a variable. Moved to the top level, the check passed. The f
 views check on the ECO compared its views with flat timing of release 1.1's database (the timing
 script reads the database of the flow's build folder), and failed by up to 28 ps on two ports; the
 check now times the database of the views it checks. The floorplan check counts placed area, so on
-the ECO it runs on the route step's database, before fill.
+the ECO it runs on the route step's database, before fill. The ECO's bump-offset target first ran
+over an empty list of offsets, because its make file was read before the offsets were set, and passed
+without running anything; it is now read last, and fails on an empty list. The ECO stage's wiring
+check, an option of the layout tool, first went into the options file that release 1.1's stages
+read, which changed their inputs and rebuilt them (to the same DEF); it now has a file of its own.
 
 Budget and result
 -----------------
