@@ -18,7 +18,12 @@ synthesis, the patch, the ECO stage on release 1.1's routed database, GDS and vi
 The ECO's goals are release 1.1's (``power_mw=89.667 setup_slack_ns=0.037869 hold_slack_ns=0.006956``)
 and the release's own (``cells_moved=0``, ``cells_added=52``). Its final DEF is ``5bd8c35a4a73...``,
 the same as that of the working build. Both configurations' figures are in ``runs/signoff.csv``.
-@RELEASE@
+``signoff run CONFIG --release`` then ran on both layouts in the same checkout, with that file, and
+passed with the record check among its items::
+
+    SIGNOFF PASS balsas_mod: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS balsas_mod_spectrum: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 ``make -j3 eco-bumps-offsets`` ran in the working build on the same DEF and passed at all nine
 offsets (worst 1.79% on VDD at 34.4,24 and 1.61% on VSS at 9.4,24, as in release 1.1), and ``make

@@ -17,7 +17,7 @@ none moved, with release 1.1's ports, pins, outline, placement and clock tree ke
 SIGNOFF_FLAGS=--record` in a clean checkout of commit `141064c` rebuilt release 1.1 byte for byte,
 signed it off again, and built and signed off the ECO: `SIGNOFF PASS balsas_mod_spectrum: 29 passed`,
 with every goal met, and every own check passed on both databases (run
-[017](runs/017-release-1.2.rst)). @RELEASE_RUN@ The ECO is described in the plan, section "Release
+[017](runs/017-release-1.2.rst)). The command's release runs (`--release`) on the same layouts in the same checkout then gave `SIGNOFF PASS balsas_mod: 29 passed` and `SIGNOFF PASS balsas_mod_spectrum: 30 passed`, the record check among them. The ECO is described in the plan, section "Release
 1.2: spectral inversion as an ECO", and its sign-off configuration is
 `signoff/balsas_mod_spectrum.toml`.
 
@@ -38,7 +38,7 @@ SRAM input. Everything else of release 1.0 holds, in the same outline.
 |---|---|---|---|---|---|---|---|---|
 | 1.0 | `4a29c76` | [014](runs/014-signoff-grid.rst), [015](runs/015-release-1.0-power.rst) | PASS, 28 passed; release run 29 | 115.2 mW | +34.0 ps | +8.4 ps | 2,574 (1,282) | 51,601, 7.2% |
 | 1.1 | `ea04192` | [016](runs/016-release-1.1.rst) | PASS, 28 passed; release run 29 | 89.7 mW | +37.9 ps | +7.0 ps | 975 (0) | 49,683, 10.0% |
-| 1.2 | `141064c` | [017](runs/017-release-1.2.rst) | PASS, 29 passed (ECO); @RELEASE_SHORT@ | 89.7 mW | +37.9 ps | +7.0 ps | 977 (0) | 49,732, 10.0% |
+| 1.2 | `141064c` | [017](runs/017-release-1.2.rst) | PASS, 29 passed (ECO); release run 30 | 89.7 mW | +37.9 ps | +7.0 ps | 977 (0) | 49,732, 10.0% |
 
 Each release is rebuilt by `make signoff` in a checkout of its commit. Commits after a release's
 commit that change only documents, pictures and `runs/signoff.csv` (the recorded figures) carry the
