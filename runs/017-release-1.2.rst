@@ -62,6 +62,10 @@ without running anything; it is now read last, and fails on an empty list. The E
 check, an option of the layout tool, first went into the options file that release 1.1's stages
 read, which changed their inputs and rebuilt them (to the same DEF); it now has a file of its own.
 
+CI (``.ci/run`` with an empty HOME, in a fresh clone of ``ed2a577``, which differs from ``141064c`` only
+in documents, the recorded figures and the CI's package list) passed in 25 min 42 s, the ECO's patch,
+stage, cases, bench, frozen comparison, routing, slack and equivalence among it.
+
 Budget and result
 -----------------
 

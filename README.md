@@ -132,7 +132,7 @@ signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage and mutants, the flow through detailed routing, the floorplan and slice checks, the project's own checks on the routed design (and every check on its bad input), the early sign-off of the placed design, and sign-off's layout, slack, constraint and exception checks of the routed one |
+| `make ci` | the test command: testbench, coverage and mutants, the flow through detailed routing, the floorplan and slice checks, the project's own checks on the routed design (and every check on its bad input), the early sign-off of the placed design, and sign-off's layout, slack, constraint and exception checks of the routed one; then release 1.2's patch and ECO stage through detailed routing, `make eco-cases`, sign-off's bench, frozen, routing, slack, constraint and exception checks of the ECO, and the ECO's equivalence with the patched RTL |
 | `make final` / `make gds` | synthesis and every layout stage to the final database, and the GDS |
 | `make views` | the hand-off views in build/views/: GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC |
 | `make signoff` | GDS, views, the whole sign-off and the project's own checks (`SIGNOFF_FLAGS=--record` records the figures) |
@@ -147,6 +147,13 @@ signed off.
 | `make eco-cases` / `make eco-views` / `make eco-picture` | the regenerated cases against release 1.1's; the ECO's hand-off views; its picture with the added cells ringed |
 | `make eco-own-checks-bad` / `make -j3 eco-bumps-offsets` | the ECO's own checks on their bad inputs, the patch on a bad netlist among them; IR drop at the nine bump offsets |
 | `python3 model/make_cases.py` | regenerates the testbench's cases from the reference model |
+
+CI leaves to `make signoff` the ECO's gate simulation, coverage and mutants of the patched bench,
+sign-off's equiv, rtl, crossings, structure, placement, macros, grid, electrical, clocks, DRC, LVS,
+power and IR checks of the ECO, its goals and record, and the ECO's own checks other than
+equivalence (views, scan shift, four-state, latency, SLVT, clocks, slices, hold buffers, floorplan
+and chains). CI on commit `ed2a577` (`.ci/run` with an empty HOME, in a fresh clone) passed in
+25 min 42 s.
 
 The hand-off of release 1.2 is the ECO's routed database (`build/eco/flow/final.odb`) and the views
 of `make eco-views`; that of release 1.1 is the routed database (`build/flow/final.odb`) and the views of
