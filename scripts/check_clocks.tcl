@@ -18,14 +18,43 @@ proc is_flop {inst} {
     regexp {^(SDFH|DFF)} [[$inst getMaster] getName]
 }
 
-# Arrival of the rising clock edge at a flop, midway between early and late, with its clock
+proc is_spare {inst} {
+    string match spare_* [$inst getName]
+}
+
+# Arrival of the rising clock edge at a flop, midway between early and late, with its clock, or an
+# empty list where no clock arrives
 proc arrival {inst corner} {
     set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]
     with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
     if {![regexp {\((\S+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> clock early late]} {
-        error "no rising clock arrival at [$inst getName] at the $corner corner"
+        return {}
     }
     list $clock [expr {($early + $late) / 2.0}]
+}
+
+# Spare flops
+# Their clock pins are tied low, so they are left out of every figure below. A spare flop whose clock
+# pin is on any other net fails.
+set spares 0
+set untied {}
+foreach inst [$block getInsts] {
+    if {![is_flop $inst] || ![is_spare $inst]} continue
+    incr spares
+    set net [[$inst findITerm CLK] getNet]
+    set tied 0
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} { set tied 1 }
+        }
+    }
+    if {!$tied} { lappend untied [$inst getName] }
+}
+if {[llength $untied]} {
+    puts "clock_spare_flops $spares, [llength $untied] with the clock pin not tied low [lrange $untied 0 4]"
+    incr failures
+} else {
+    puts "clock_spare_flops $spares, clock pins tied low, left out of the figures"
 }
 
 # Port registers: the flops behind each timed input, found through logic forward, and those ahead of
@@ -71,11 +100,21 @@ foreach corner {slow fast} {
     # Insertion delay and skew of each clock over its flops
     array unset arrivals
     array unset clock_of
+    set unclocked {}
     foreach inst [$block getInsts] {
-        if {![is_flop $inst]} continue
-        lassign [arrival $inst $corner] clock time
+        if {![is_flop $inst] || [is_spare $inst]} continue
+        set found [arrival $inst $corner]
+        if {![llength $found]} {
+            lappend unclocked [$inst getName]
+            continue
+        }
+        lassign $found clock time
         lappend arrivals($clock) $time
         set clock_of($inst) [list $clock $time]
+    }
+    if {[llength $unclocked]} {
+        puts "clock $corner: [llength $unclocked] flops without a rising clock arrival [lrange $unclocked 0 4]"
+        incr failures
     }
     foreach clock {clk_core clk_axi} {
         if {![info exists arrivals($clock)]} {
@@ -102,6 +141,7 @@ foreach corner {slow fast} {
     set worst {0.0 none}
     set outside 0
     foreach inst $ports {
+        if {![info exists clock_of($inst)]} continue
         lassign $clock_of($inst) clock time
         set gap [expr {$time - $mean($clock)}]
         if {abs($gap) > abs([lindex $worst 0])} { set worst [list $gap [$inst getName]] }

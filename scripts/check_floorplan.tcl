@@ -350,7 +350,8 @@ if {[info exists free(0)] && [info exists free(1)]} {
 # Scan
 # Every rising-edge flop is a scan flop with its enable on scan_en. Before the chains are stitched each
 # scan input reads the flop's own output; once stitched, 16 chains run from scan_in to scan_out,
-# balanced within one flop, and none ends on a synchronizer's first stage.
+# balanced within one flop, and none ends on a synchronizer's first stage. Spare flops (spare_*) are
+# set apart from these: each has D, SE, SI and CLK tied low and stands in no chain.
 # The first driver of a net that is neither buffer nor inverter, as {kind object inverted}: kind is
 # port, cell or none
 proc source_of {net} {
@@ -380,11 +381,15 @@ proc enable_source {net} {
 }
 set plain 0
 set scan_flops {}
+set spares {}
+set chained_spares {}
 set loose 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match DFFHQN* $master]} { incr plain }
-    if {[string match SDFH* $master]} {
+    if {[string match SDFH* $master] && [string match spare_* [$inst getName]]} {
+        lappend spares $inst
+    } elseif {[string match SDFH* $master]} {
         lappend scan_flops $inst
         if {![enable_source [[$inst findITerm SE] getNet]]} { incr loose }
     }
@@ -429,15 +434,38 @@ if {$stitched == 0} {
             }
             if {![string match SDFH* $master]} { incr wrong_start; break }
             if {$length == 0 && [string match *stage1_q* [$driver getName]]} { incr ends_on_sync }
+            if {$driver in $spares} { lappend chained_spares [$driver getName] }
             incr length
             set net [[$driver findITerm SI] getNet]
         }
         lappend lengths $length
     }
     set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
-    set covered [tcl::mathop::+ {*}$lengths]
+    set covered [expr {[tcl::mathop::+ {*}$lengths] - [llength $chained_spares]}]
     verdict [expr {$stitched == 16 && $spread <= 1 && $covered == [llength $scan_flops] && $ends_on_sync == 0 && $wrong_start == 0}] scan_chains \
         "$stitched chains of [lsort -unique -integer $lengths] flops, $covered of [llength $scan_flops] flops, $ends_on_sync ending on a synchronizer, $wrong_start not starting at their scan_in"
+}
+
+# Spare flops, each input on a net that a tie-low cell drives
+proc tied_low {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match TIELO* [[[$other getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+set untied {}
+foreach inst $spares {
+    foreach pin {D SE SI CLK} {
+        if {![tied_low [$inst findITerm $pin]]} { lappend untied "[$inst getName] $pin" }
+    }
+}
+if {![llength $untied] && ![llength $chained_spares]} {
+    verdict 1 scan_spares "[llength $spares] spare flops, tied low, in no chain"
+} else {
+    verdict 0 scan_spares "[llength $spares] spare flops, [llength $untied] inputs not tied low [lrange $untied 0 3],\
+        [llength $chained_spares] in a chain [lrange $chained_spares 0 3]"
 }
 
 puts "check_floorplan: $failures failed"

@@ -11,8 +11,15 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from simulation import edited_copies, model_files, simulate
 
 CHAINS = 16
-OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "rd_out"}
+OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "rd_out", "H", "L"}
+TIED_PINS = ("D", "SE", "SI", "CLK")
 KEYWORDS = {"module", "input", "output", "wire", "inout", "assign", "endmodule"}
+BACKSLASH = "\\"
+
+
+def is_spare(name):
+    return name.lstrip(BACKSLASH).startswith("spare_")
+
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
@@ -39,7 +46,11 @@ for cell, name, body in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text
     for pin, net in connections.items():
         if pin in OUTPUT_PINS:
             driver[net] = name
-scan_flops = sum(1 for cell in cells.values() if cell.startswith("SDFH"))
+
+# Spare flops are set apart by name. They must be tied low and in no chain, while every other scan flop
+# must be in a chain.
+spares = sorted(name for name, cell in cells.items() if cell.startswith("SDFH") and is_spare(name))
+scan_flops = sum(1 for name, cell in cells.items() if cell.startswith("SDFH") and not is_spare(name))
 if not scan_flops:
     sys.exit(f"check_scan: no scan flop in {netlist}")
 
@@ -47,11 +58,13 @@ if not scan_flops:
 table = []
 broken = 0
 in_chains = 0
+chained_spares = set()
 for chain in range(CHAINS):
     net = f"scan_out[{chain}]"
     flops = 0
     inverting = 0
     latches = 0
+    spares_here = 0
     stop = None
     while net != f"scan_in[{chain}]":
         name = driver.get(net)
@@ -67,15 +80,18 @@ for chain in range(CHAINS):
             net = pins[name].get("SI")
             inverting ^= 1
             flops += 1
+            if is_spare(name):
+                chained_spares.add(name)
+                spares_here += 1
         elif cell.startswith("DLL"):
             net = pins[name].get("D")
             latches += 1
         else:
             stop = f"{net} is driven by {cell} {name}"
-        if stop or net is None or flops > scan_flops:
+        if stop or net is None or flops > scan_flops + len(spares):
             stop = stop or f"the chain loops or ends open after {flops} flops"
             break
-    in_chains += flops
+    in_chains += flops - spares_here
     if stop:
         broken += 1
         print(f"chain {chain}: broken, {flops} flops back from scan_out[{chain}], then {stop}")
@@ -86,6 +102,21 @@ lengths = [int(entry, 16) & 0xFFFF for entry in table]
 print(f"scan_chains {CHAINS}, {min(lengths)} to {max(lengths)} flops, {in_chains} of {scan_flops} scan flops")
 with open(os.path.join(args.out, "chains.hex"), "w") as out:
     out.write("\n".join(table) + "\n")
+
+# Spare flops: each of D, SE, SI and CLK on a net that a tie-low cell drives
+untied = []
+for name in spares:
+    for pin in TIED_PINS:
+        net = pins[name].get(pin)
+        source = cells.get(driver.get(net), "")
+        if not source.startswith("TIELO"):
+            untied.append(f"{name.lstrip(BACKSLASH)} {pin} on {net or 'nothing'}")
+spares_passed = not untied and not chained_spares
+if spares_passed:
+    print(f"scan_spare_flops {len(spares)}, tied low, in no chain")
+else:
+    print(f"scan_spare_flops {len(spares)}, {len(untied)} inputs not tied low {untied[:4]}, "
+          f"{len(chained_spares)} in a chain {[name.lstrip(BACKSLASH) for name in sorted(chained_spares)][:4]}")
 
 # Shift simulation
 libraries = model_files(os.environ["PLATFORM_DIR"], os.path.join(args.out, "models"))
@@ -100,6 +131,6 @@ for line in wrong[:CHAINS]:
 shifted = status == 0 and "SCAN PASS" in lines and len(results) == CHAINS and not wrong
 print(f"scan_shift {len(results) - len(wrong)} of {CHAINS} chains deliver the pattern ({log})")
 
-passed = shifted and not broken and in_chains == scan_flops
+passed = shifted and not broken and in_chains == scan_flops and spares_passed
 print(f"check_scan: {'pass' if passed else 'FAIL'}")
 sys.exit(0 if passed else 1)

@@ -24,7 +24,8 @@ export EQUIV_JOB_RTL EQUIV_JOB_LAYOUT
 
 OWN_CHECKS := check-unknowns check-scan check-latency check-vt check-clocks check-equivalence check-slices-final \
     check-views check-hold-buffers
-OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS))
+OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS)) check-scan-flop-out-bad check-clocks-flop-out-bad \
+    check-floorplan-flop-out-bad
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(OWN_CHECKS_BAD)
 
@@ -83,6 +84,24 @@ check-scan-bad:
 	$(call check_bad,scan_bad,$(SIMULATION_ENV) python3 scripts/check_scan.py --netlist $(FINAL_NETLIST) \
 	    --edit tests/cases/scan_chain_cut.sed --out $(CHECKS)/scan_bad,^scan_\|broken\|^shift\|^check_scan\|changes nothing)
 
+# A functional flop taken out of its chain while the chain still shifts
+check-scan-flop-out-bad:
+	$(call check_bad,scan_flop_out_bad,$(SIMULATION_ENV) python3 scripts/check_scan.py --netlist $(FINAL_NETLIST) \
+	    --edit tests/cases/scan_flop_bypassed.sed --out $(CHECKS)/scan_flop_out_bad,^scan_\|broken\|^shift\|^check_scan\|changes nothing)
+
+# The scan items of the floorplan check on the final database, with a functional flop taken out of its
+# chain. Fill makes the final database fail the utilization items, so the run counts as caught only
+# when its scan_chains item fails.
+check-floorplan-flop-out-bad:
+	@mkdir -p $(CHECK_LOGS)
+	@timeout $(CHECK_SECONDS) env CHECK_DB=$(FINAL_DB) CHECK_EDIT=tests/cases/floorplan_flop_bypassed.tcl $(PNR) \
+	    scripts/check_floorplan.tcl > $(CHECK_LOGS)/floorplan_flop_out_bad.log 2>&1; \
+	    grep -h "^PASS scan\|^FAIL\|^check_\|rror\|changes nothing" $(CHECK_LOGS)/floorplan_flop_out_bad.log; \
+	    if grep -q "changes nothing" $(CHECK_LOGS)/floorplan_flop_out_bad.log; then \
+	    echo "floorplan_flop_out_bad: the bad input was not applied"; exit 1; fi; \
+	    if ! grep -q "^FAIL scan_chains" $(CHECK_LOGS)/floorplan_flop_out_bad.log; then \
+	    echo "floorplan_flop_out_bad: the scan_chains item passed its bad input"; exit 1; fi
+
 # Window-to-output latency of the shaper on the final netlist
 check-latency:
 	$(call check_run,latency,CHECK_NETLIST=$(FINAL_NETLIST) $(PNR) scripts/check_latency.tcl,^lane\|^latency\|^check_)
@@ -105,6 +124,13 @@ check-clocks:
 check-clocks-bad:
 	$(call check_bad,clocks_bad,CHECK_DB=$(FINAL_DB) CHECK_EDIT=tests/cases/clock_port_register_late.tcl \
 	    $(PNR) scripts/check_clocks.tcl,^clock\|^clk_axi\|^port\|^check_\|rror)
+
+# A functional flop with its clock pin tied low like a spare flop's, then with it left open
+check-clocks-flop-out-bad:
+	$(call check_bad,clocks_flop_tied_bad,CHECK_DB=$(FINAL_DB) CHECK_EDIT=tests/cases/clock_flop_tied.tcl \
+	    $(PNR) scripts/check_clocks.tcl,^clock\|^clk_axi\|^port\|^check_\|rror\|changes nothing)
+	$(call check_bad,clocks_flop_unclocked_bad,CHECK_DB=$(FINAL_DB) CHECK_EDIT=tests/cases/clock_flop_unclocked.tcl \
+	    $(PNR) scripts/check_clocks.tcl,^clock\|^clk_axi\|^port\|^check_\|rror\|changes nothing)
 
 # Equivalence of the final netlist with the RTL
 check-equivalence:
