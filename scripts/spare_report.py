@@ -1,0 +1,640 @@
+#!/usr/bin/env python3
+"""Spare groups of a routed layout: their mix, ties and reach, and the last patch mapped onto them."""
+
+import argparse
+import csv
+import glob
+import json
+import os
+import re
+import sys
+import time
+from collections import Counter, defaultdict
+
+SPARE_NAME = re.compile(r"^spare_([A-Za-z0-9]+)_([a-z][a-z0-9]*)_(\d+)$")
+MASTER_NAME = re.compile(r"^([A-Z][A-Z0-9]*?)x(\d*p?\d+)[A-Za-z]*_ASAP7_75t_(L|R|SL)$")
+PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
+REGISTER_FUNCTIONS = {"DFFHQN", "SDFH"}
+FLOP_TIED_LOW = ("D", "SE", "SI", "CLK")
+TIE_FANOUT = 8
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--def", dest="def_file", required=True, help="layout with the spare groups")
+parser.add_argument("--start", required=True, help="layout of the last patch, which gives its sites")
+parser.add_argument("--patch", required=True, help="patch.json of the last patch")
+parser.add_argument("--out", required=True)
+parser.add_argument("--lef", nargs="+", help="LEF files (default: the kit's standard cells and SRAMs)")
+parser.add_argument("--reach", type=float, default=25.0)
+parser.add_argument("--zone", nargs="+", default=["u_regs", "u_assembler", "u_scrambler"])
+parser.add_argument("--zone-limit", type=float, default=12.5)
+parser.add_argument("--sizing-reach", type=float, default=40.0)
+parser.add_argument("--drop-kind", help="spares of this kind are left out of the sizing test")
+args = parser.parse_args()
+
+started = time.time()
+results = []
+details = []
+
+
+def item(name, passed, text, lines=()):
+    line = f"{'PASS' if passed else 'FAIL'} {name}: {text}"
+    results.append((name, passed, line))
+    details.append("")
+    details.append(line)
+    details.extend(f"  {entry}" for entry in lines)
+    print(line, flush=True)
+    if not passed:
+        for entry in list(lines)[:3]:
+            print(f"  {entry}")
+
+
+def counted(number, noun):
+    return f"{number} {noun}" + ("" if number == 1 else "s")
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def function_of(master):
+    """Logic function, drive and flavour of a kit cell (AND2x2_ASAP7_75t_R is AND2, 2, R)."""
+    match = MASTER_NAME.match(master)
+    if not match:
+        return None
+    function, drive, flavour = match.groups()
+    whole, _, fraction = drive.partition("p")
+    value = float(whole or 0) + (float("0." + fraction) if fraction else 0.0)
+    if function in REGISTER_FUNCTIONS:
+        function = "SDFH"
+    return function, value, flavour
+
+
+def show_drive(value):
+    return f"{value:g}"
+
+
+# Kit cells
+def lef_files():
+    if args.lef:
+        return args.lef
+    platform = os.environ.get("PLATFORM_DIR")
+    if not platform and os.environ.get("FLOW_HOME"):
+        platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+    if not platform:
+        return []
+    folder = os.path.join(platform, "lef")
+    files = [os.path.join(folder, f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in ("L", "R", "SL")]
+    return files + sorted(glob.glob(os.path.join(folder, "fakeram*.lef")))
+
+
+def read_lef(paths):
+    masters = {}
+    for path in paths:
+        macro = None
+        pin = None
+        with open(path) as lines:
+            for line in lines:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = {"class": "", "size": None, "inputs": [], "outputs": []}
+                    masters[words[1]] = macro
+                    pin = None
+                elif macro is None:
+                    continue
+                elif words[0] == "PIN":
+                    pin = {"name": words[1], "direction": None, "use": "SIGNAL"}
+                elif words[0] == "END" and pin and words[1:2] == [pin["name"]]:
+                    if pin["use"] not in ("POWER", "GROUND"):
+                        if pin["direction"] == "INPUT":
+                            macro["inputs"].append(pin["name"])
+                        elif pin["direction"] == "OUTPUT":
+                            macro["outputs"].append(pin["name"])
+                    pin = None
+                elif pin and words[0] == "DIRECTION":
+                    pin["direction"] = words[1]
+                elif pin and words[0] == "USE":
+                    pin["use"] = words[1]
+                elif not pin and words[0] == "CLASS":
+                    macro["class"] = words[1]
+                elif not pin and words[0] == "SIZE":
+                    macro["size"] = (float(words[1]), float(words[3]))
+    return masters
+
+
+# Layout
+def read_def(path, with_nets):
+    """Components, and the connections of every net that names a spare cell or is named as one."""
+    layout = {"units": None, "components": {}, "nets": {}, "unparsed": []}
+    components = layout["components"]
+    nets = layout["nets"]
+    section = None
+    statement = []
+    inside = False
+    collecting = False
+    with open(path) as lines:
+        for line in lines:
+            if section is None:
+                if line.startswith("UNITS DISTANCE MICRONS"):
+                    layout["units"] = int(line.split()[3])
+                elif line.startswith("COMPONENTS "):
+                    section = "components"
+                elif line.startswith("NETS ") and with_nets:
+                    section = "nets"
+                elif line.startswith("END DESIGN"):
+                    break
+                continue
+            stripped = line.strip()
+
+            if section == "components":
+                if stripped.startswith("END COMPONENTS"):
+                    section = None
+                    if not with_nets:
+                        break
+                    continue
+                statement.append(stripped)
+                if not stripped.endswith(";"):
+                    continue
+                text = " ".join(statement)
+                statement = []
+                words = text.split()
+                placement = PLACEMENT.search(text)
+                if len(words) < 4 or words[0] != "-" or not placement:
+                    if "spare_" in text:
+                        layout["unparsed"].append(text)
+                    if len(words) >= 3 and words[0] == "-":
+                        components[words[1]] = (words[2], None, None, None)
+                    continue
+                components[words[1]] = (words[2], int(placement.group(2)), int(placement.group(3)),
+                                        placement.group(4))
+                continue
+
+            if stripped.startswith("END NETS"):
+                section = None
+                continue
+            if not inside:
+                if not stripped.startswith("- "):
+                    if "spare_" in stripped:
+                        layout["unparsed"].append(stripped)
+                    continue
+                inside = True
+                collecting = True
+                statement = []
+                text = stripped[2:]
+            else:
+                text = stripped
+            if collecting:
+                cut = len(text)
+                for mark in "+;":
+                    position = text.find(mark)
+                    if 0 <= position < cut:
+                        cut = position
+                statement.append(text[:cut])
+                if cut < len(text):
+                    collecting = False
+                    connections = " ".join(statement)
+                    if "spare_" in connections:
+                        words = connections.split(None, 1)
+                        rest = words[1] if len(words) > 1 else ""
+                        if not words or CONNECTION.sub("", rest).strip():
+                            layout["unparsed"].append(connections)
+                        else:
+                            nets[words[0]] = CONNECTION.findall(rest)
+            if stripped.endswith(";"):
+                inside = False
+    if section is not None or layout["units"] is None:
+        layout["unparsed"].append(f"{path} ends inside its {section or 'header'}")
+    return layout
+
+
+def centre(component, masters, units):
+    master, x, y, orient = component
+    if x is None or master not in masters or not masters[master]["size"]:
+        return None
+    width, height = masters[master]["size"]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x / units + width / 2, y / units + height / 2)
+
+
+def readable(path):
+    try:
+        with open(path):
+            return None
+    except OSError as error:
+        return f"cannot read {path} ({error.strerror})"
+
+
+# Inputs
+problems = []
+paths = lef_files()
+if not paths:
+    problems.append("no LEF files: PLATFORM_DIR and FLOW_HOME are not set")
+for path in [args.def_file, args.start, args.patch] + paths:
+    problem = readable(path)
+    if problem:
+        problems.append(problem)
+masters = read_lef([path for path in paths if not readable(path)])
+if paths and not masters:
+    problems.append("no cells in the LEF files")
+
+layout = None
+if not readable(args.def_file):
+    layout = read_def(args.def_file, True)
+start = None
+if not readable(args.start):
+    start = read_def(args.start, False)
+patch_cells = None
+if not readable(args.patch):
+    try:
+        patch_cells = json.load(open(args.patch)).get("cells")
+    except (ValueError, AttributeError) as error:
+        problems.append(f"{args.patch} is not a patch ({error})")
+    if patch_cells is not None and not (isinstance(patch_cells, list)
+                                        and all(isinstance(cell, dict) and "name" in cell for cell in patch_cells)):
+        problems.append(f"{args.patch}: cells is not a list of named cells")
+        patch_cells = None
+item("input", not problems, ", ".join(problems) if problems else
+     f"{args.def_file}, start {args.start}, patch {args.patch}, {len(masters)} LEF cells")
+os.makedirs(args.out, exist_ok=True)
+
+# Spare and tie cells
+spares = {}
+groups = defaultdict(list)
+wrong = []
+if layout:
+    units = layout["units"] or 1000
+    for text in layout["unparsed"]:
+        wrong.append(f"unparsed: {text[:200]}")
+    for name, component in layout["components"].items():
+        if not unescape(name).startswith("spare_"):
+            continue
+        match = SPARE_NAME.match(name)
+        if not match:
+            wrong.append(f"{name}: name is not spare_<group>_<kind>_<index>")
+            continue
+        group, kind, _ = match.groups()
+        master = component[0]
+        site = centre(component, masters, units)
+        kit = function_of(master)
+        if site is None:
+            wrong.append(f"{name} {master}: not placed or not in the LEF files")
+            continue
+        if kit is None:
+            wrong.append(f"{name}: {master} is not a kit cell with a drive and flavour")
+            continue
+        function, drive, flavour = kit
+        if kind == "tie" and function not in ("TIELO", "TIEHI"):
+            wrong.append(f"{name}: tie cell is {master}")
+        elif kind != "tie" and kind != function.lower():
+            wrong.append(f"{name}: kind {kind} but master {master}")
+        if flavour == "SL":
+            wrong.append(f"{name}: {master} is SLVT")
+        spares[name] = {"group": group, "kind": kind, "master": master, "function": function,
+                        "drive": drive, "flavour": flavour, "site": site}
+        groups[group].append(name)
+
+    with open(os.path.join(args.out, "spare_list.csv"), "w", newline="") as out:
+        table = csv.writer(out)
+        table.writerow(["cell", "kind", "master", "group", "x_um", "y_um"])
+        for name in sorted(spares, key=lambda name: (spares[name]["group"], spares[name]["kind"], name)):
+            spare = spares[name]
+            table.writerow([name, spare["kind"], spare["master"], spare["group"],
+                            f"{spare['site'][0]:.3f}", f"{spare['site'][1]:.3f}"])
+
+logic = {name: spare for name, spare in spares.items() if spare["kind"] != "tie"}
+ties = {name: spare for name, spare in spares.items() if spare["kind"] == "tie"}
+
+# 1. Counts
+by_kind = Counter(spare["kind"] for spare in logic.values())
+by_flavour = Counter(spare["flavour"] for spare in logic.values())
+kinds = ", ".join(f"{kind} {count}" for kind, count in sorted(by_kind.items()))
+flavours = ", ".join(f"{flavour} {by_flavour[flavour]}" for flavour in ("L", "R", "SL") if by_flavour[flavour])
+if layout and not logic:
+    wrong.append("no spare cell in the layout")
+item("counts", layout is not None and not wrong, "not measured, no layout" if layout is None else
+     f"{counted(len(logic), 'spare')} ({flavours or 'none'}), {counted(len(ties), 'tie cell')}, "
+     f"{counted(len(groups), 'group')}, {len(spares)} cells added"
+     + (f", {counted(len(wrong), 'problem')}" if wrong else ""),
+     wrong[:40] + ([f"and {len(wrong) - 40} more"] if len(wrong) > 40 else []) + ([f"by kind: {kinds}"] if kinds else []))
+
+# 2. Mix
+mixes = {group: Counter((spares[name]["kind"], spares[name]["master"]) for name in names)
+         for group, names in groups.items()}
+if mixes:
+    common, _ = Counter(tuple(sorted(mix.items())) for mix in mixes.values()).most_common(1)[0]
+    common = Counter(dict(common))
+    odd = sorted(group for group, mix in mixes.items() if mix != common)
+    lines = []
+    for group in odd:
+        missing = " ".join(f"{kind} {master} {count}" for (kind, master), count in sorted((common - mixes[group]).items()))
+        extra = " ".join(f"{kind} {master} {count}" for (kind, master), count in sorted((mixes[group] - common).items()))
+        lines.append(f"{group} against the common mix: lacks {missing or 'nothing'}, extra {extra or 'nothing'}")
+    lines += [f"{kind} {master}: {count}" for (kind, master), count in sorted(common.items())]
+    item("mix", not odd, f"{counted(len(groups), 'group')}, {len(groups) - len(odd)} with the common mix of "
+         f"{sum(common.values())} cells" + (f", differing: {' '.join(odd)}" if odd else ""), lines)
+else:
+    item("mix", False, "no spare group")
+
+# 3. Groups
+bounds = {}
+centres = {}
+extents = {}
+lines = []
+for group in sorted(groups):
+    sites = [spares[name]["site"] for name in groups[group]]
+    xs = [x for x, _ in sites]
+    ys = [y for _, y in sites]
+    extents[group] = max(xs) - min(xs) + max(ys) - min(ys)
+    sums = [x + y for x, y in sites]
+    differences = [x - y for x, y in sites]
+    # The largest x-plus-y distance to any member follows from the extremes of x + y and x - y.
+    bounds[group] = (min(sums), max(sums), min(differences), max(differences))
+    centres[group] = (sum(xs) / len(xs), sum(ys) / len(ys))
+    lines.append(f"{group}: {len(sites)} cells, centre {sum(xs) / len(xs):.2f} {sum(ys) / len(ys):.2f}, "
+                 f"box {min(xs):.2f} {min(ys):.2f} {max(xs):.2f} {max(ys):.2f}, extent {extents[group]:.2f} um")
+if groups:
+    largest = max(sorted(extents), key=lambda group: extents[group])
+    item("groups", True, f"{counted(len(groups), 'group')}, largest extent {extents[largest]:.2f} um ({largest})", lines)
+else:
+    item("groups", False, "no spare group")
+
+# 4. Ties
+pin_net = {}
+faults = []
+nets = layout["nets"] if layout else {}
+for net, connections in nets.items():
+    for instance, pin in connections:
+        if instance in spares:
+            if (instance, pin) in pin_net:
+                faults.append(f"{instance} {pin} is on {pin_net[(instance, pin)]} and {net}")
+            pin_net[(instance, pin)] = net
+        elif unescape(instance).startswith("spare_"):
+            faults.append(f"{net}: {instance} {pin} is not a spare cell of the layout")
+
+fanout = {}
+for name, tie in ties.items():
+    outputs = masters[tie["master"]]["outputs"]
+    tied = [pin_net[(name, pin)] for pin in outputs if (name, pin) in pin_net]
+    if not tied:
+        continue
+    net = tied[0]
+    if not net.startswith("spare_"):
+        faults.append(f"{name} drives the functional net {net}")
+    loads = [(instance, pin) for instance, pin in nets[net] if instance != name]
+    fanout[name] = len(loads)
+    for instance, pin in loads:
+        spare = logic.get(instance)
+        if instance == "PIN":
+            faults.append(f"{net} reaches the port {pin}")
+        elif not spare:
+            faults.append(f"{net} reaches {instance} {pin}, which is not a spare input")
+        elif pin not in masters[spare["master"]]["inputs"]:
+            faults.append(f"{net} reaches {instance} {pin}, which is not an input")
+    if len(loads) > TIE_FANOUT:
+        faults.append(f"{name} drives {len(loads)} inputs on {net}, more than {TIE_FANOUT}")
+unused = sorted(set(ties) - set(fanout))
+
+for net, connections in nets.items():
+    drivers = [instance for instance, pin in connections
+               if instance in ties and pin in masters[ties[instance]["master"]]["outputs"]]
+    if (net.startswith("spare_") or drivers) and len(drivers) != 1:
+        faults.append(f"{net} is driven by {len(drivers)} tie cells")
+    if net.startswith("spare_"):
+        others = [f"{instance} {pin}" for instance, pin in connections if instance not in spares]
+        if others:
+            faults.append(f"{net} holds functional pins: {' '.join(others[:6])}")
+
+outputs_alone = 0
+for name, spare in logic.items():
+    cell = masters[spare["master"]]
+    for pin in cell["inputs"]:
+        net = pin_net.get((name, pin))
+        if net is None:
+            faults.append(f"{name} {pin} is not connected")
+            continue
+        if not net.startswith("spare_"):
+            faults.append(f"{name} {pin} is on the functional net {net}")
+            continue
+        drivers = [instance for instance, _ in nets[net] if instance in ties]
+        if len(drivers) != 1:
+            continue
+        tie = ties[drivers[0]]
+        if tie["group"] != spare["group"]:
+            faults.append(f"{name} {pin} is tied from {drivers[0]} of group {tie['group']}")
+        if spare["function"] == "SDFH" and pin in FLOP_TIED_LOW and tie["function"] != "TIELO":
+            faults.append(f"{name} {pin} is tied by {tie['master']}, not low")
+    for pin in cell["outputs"]:
+        net = pin_net.get((name, pin))
+        if net is None:
+            continue
+        others = [f"{instance} {other}" for instance, other in nets[net] if instance != name]
+        if others:
+            faults.append(f"{name} {pin} drives {net}: {' '.join(others[:6])}")
+        else:
+            outputs_alone += 1
+
+for (instance, pin), net in pin_net.items():
+    master = spares[instance]["master"]
+    if pin not in masters[master]["inputs"] + masters[master]["outputs"]:
+        faults.append(f"{instance} {pin} is on {net} but is no signal pin of {master}")
+
+widest = max(fanout.items(), key=lambda entry: entry[1]) if fanout else ("none", 0)
+inputs = sum(len(masters[spare["master"]]["inputs"]) for spare in logic.values())
+lines = faults[:40] + ([f"and {len(faults) - 40} more"] if len(faults) > 40 else [])
+if unused:
+    lines.append(f"tie cells that drive nothing: {' '.join(unused[:20])}")
+if outputs_alone:
+    lines.append(f"{outputs_alone} spare outputs on a net of their own")
+item("ties", bool(logic) and not faults,
+     f"{counted(inputs, 'spare input')} on {counted(len(fanout), 'tie net')}, largest fanout {widest[1]} "
+     f"({widest[0]}, limit {TIE_FANOUT})" + (f", {counted(len(faults), 'fault')}" if faults else ""), lines)
+
+# 5. Coverage of the placed standard cells
+cells = []
+unknown = Counter()
+unplaced = []
+if layout:
+    for name, component in layout["components"].items():
+        master = component[0]
+        if name in spares or unescape(name).startswith("spare_") or master.startswith(PHYSICAL_ONLY):
+            continue
+        if master not in masters:
+            unknown[master] += 1
+            continue
+        if masters[master]["class"] != "CORE":
+            continue
+        site = centre(component, masters, layout["units"] or 1000)
+        if site is None:
+            unplaced.append(name)
+            continue
+        cells.append((name, site))
+
+# A cell's reach to a whole group is taken to the group's centre. The distance to the nearest group's
+# farthest cell is given beside it.
+farthest = {}
+reach = {}
+order = sorted(bounds.items())
+centre_order = sorted(centres.items())
+for name, (x, y) in cells:
+    total = x + y
+    difference = x - y
+    farthest[name] = min(max(total - low_sum, high_sum - total, difference - low_difference, high_difference - difference)
+                         for _, (low_sum, high_sum, low_difference, high_difference) in order) if order else None
+    reach[name] = min(abs(x - centre_x) + abs(y - centre_y) for _, (centre_x, centre_y) in centre_order) if order else None
+
+
+def nearest_group(name, site):
+    return min(centre_order, key=lambda entry: abs(site[0] - entry[1][0]) + abs(site[1] - entry[1][1]))[0]
+
+
+def coverage(label, chosen, limit):
+    trouble = [f"{count} cells of master {master} not in the LEF files" for master, count in unknown.items()]
+    if unplaced:
+        trouble.append(f"{len(unplaced)} standard cells not placed, such as {unplaced[0]}")
+    if not chosen or not order or trouble:
+        item(label, False, f"not measured: {counted(len(chosen), 'cell')}, {counted(len(order), 'group')}", trouble)
+        return
+    ranked = sorted(chosen, key=lambda cell: -reach[cell[0]])
+    beyond = sum(1 for name, _ in chosen if reach[name] > limit)
+    lines = []
+    for name, site in ranked[:10]:
+        lines.append(f"{name} at {site[0]:.2f} {site[1]:.2f}: {reach[name]:.2f} um to the centre of "
+                     f"{nearest_group(name, site)}")
+    name, site = ranked[0]
+    widest = max(farthest[cell] for cell, _ in chosen)
+    item(label, beyond == 0,
+         f"worst {reach[name]:.2f} um to a group's centre (limit {limit:g}) over {counted(len(chosen), 'cell')}, at {name} "
+         f"{site[0]:.2f} {site[1]:.2f}" + (f", {counted(beyond, 'cell')} beyond the limit" if beyond else "")
+         + f"; {widest:.2f} um to the nearest group's farthest cell", lines)
+
+
+coverage("coverage", cells, args.reach)
+zone_cells = [cell for cell in cells if unescape(cell[0]).split(".")[0] in args.zone]
+coverage("zones", zone_cells, args.zone_limit)
+
+# 6. Sizing: the last patch mapped one to one onto distinct spares
+trouble = []
+candidates = dict(logic)
+edited = ""
+if args.drop_kind:
+    dropped = [name for name, spare in candidates.items() if spare["kind"] == args.drop_kind]
+    for name in dropped:
+        del candidates[name]
+    edited = f", spare list edited: {counted(len(dropped), args.drop_kind + ' spare')} dropped"
+    if not dropped:
+        edited = f", spare list edited: the edit changes nothing, no {args.drop_kind} spare"
+        trouble.append(f"the edit changes nothing: no spare of kind {args.drop_kind}")
+if not patch_cells:
+    trouble.append(f"no patch cells in {args.patch}")
+if start is None:
+    trouble.append(f"no start layout {args.start}")
+else:
+    trouble += [f"start layout: unparsed {text[:200]}" for text in start["unparsed"]]
+
+patched = []
+if patch_cells and start:
+    by_name = {unescape(name): component for name, component in start["components"].items()}
+    for cell in patch_cells:
+        component = by_name.get(unescape(cell["name"]))
+        if component is None:
+            trouble.append(f"{cell['name']} is not in {args.start}")
+            continue
+        site = centre(component, masters, start["units"] or 1000)
+        kit = function_of(component[0])
+        if site is None or kit is None:
+            trouble.append(f"{cell['name']} {component[0]}: no site or no function")
+            continue
+        patched.append({"name": cell["name"], "function": kit[0], "drive": kit[1], "site": site})
+
+spare_names = sorted(candidates)
+edges = []
+for cell in patched:
+    options = []
+    for index, name in enumerate(spare_names):
+        spare = candidates[name]
+        if spare["function"] != cell["function"] or spare["drive"] < cell["drive"]:
+            continue
+        distance = abs(spare["site"][0] - cell["site"][0]) + abs(spare["site"][1] - cell["site"][1])
+        if distance <= args.sizing_reach + 1e-9:
+            options.append((distance, index))
+    edges.append(sorted(options))
+
+
+def matching(limit):
+    owner = {}
+
+    def augment(left, seen):
+        for distance, right in edges[left]:
+            if distance > limit:
+                break
+            if right in seen:
+                continue
+            seen.add(right)
+            if right not in owner or augment(owner[right], seen):
+                owner[right] = left
+                return True
+        return False
+
+    for left in range(len(edges)):
+        augment(left, set())
+    return owner
+
+
+# Bottleneck: the smallest distance at which a matching still reaches the maximum size
+distances = sorted({distance for options in edges for distance, _ in options})
+best = matching(args.sizing_reach + 1e-9)
+size = len(best)
+low, high = 0, len(distances) - 1
+while size and low < high:
+    middle = (low + high) // 2
+    if len(matching(distances[middle])) == size:
+        high = middle
+    else:
+        low = middle + 1
+if size:
+    best = matching(distances[low])
+assigned = {left: right for right, left in best.items()}
+reached = {left: dict((index, distance) for distance, index in edges[left])[right] for left, right in assigned.items()}
+worst = max(reached.values(), default=None)
+
+missing = []
+matched = []
+for left, cell in enumerate(patched):
+    x, y = cell["site"]
+    label = f"{cell['name']} {cell['function']} x{show_drive(cell['drive'])} at {x:.2f} {y:.2f}"
+    if left in assigned:
+        right = assigned[left]
+        name = spare_names[right]
+        matched.append(f"{label} -> {name} {candidates[name]['master']} {reached[left]:.2f} um")
+        continue
+    fitting = [(abs(spare["site"][0] - cell["site"][0]) + abs(spare["site"][1] - cell["site"][1]), name)
+               for name, spare in candidates.items()
+               if spare["function"] == cell["function"] and spare["drive"] >= cell["drive"]]
+    if fitting:
+        distance, name = min(fitting)
+        taken = spare_names.index(name) in best
+        missing.append(f"{label} unmatched, nearest {cell['function']} spare {name} at {distance:.2f} um"
+                       + (", matched to another patch cell" if taken else ""))
+    else:
+        missing.append(f"{label} unmatched, {cell['function']} spare of this drive or larger: none in the design")
+lines = trouble + missing + matched
+unmatched = [cell for left, cell in enumerate(patched) if left not in assigned]
+functions = Counter(cell["function"] for cell in unmatched)
+item("sizing", not trouble and not unmatched and len(patched) == len(patch_cells or []) > 0,
+     f"{len(assigned)} of {len(patch_cells or [])} patch cells matched within {args.sizing_reach:g} um, worst "
+     + (f"{worst:.2f} um" if worst is not None else "none")
+     + (f", unmatched {' '.join(f'{function} {count}' for function, count in sorted(functions.items()))}"
+        if unmatched else "") + edited, lines)
+
+# Summary
+failed = [name for name, passed, _ in results if not passed]
+summary = "spare_report: PASS" if not failed else f"spare_report: FAIL: {', '.join(failed)}"
+with open(os.path.join(args.out, "spare_report.txt"), "w") as out:
+    out.write(f"spare report of {args.def_file}\n")
+    out.write("\n".join(details) + "\n\n" + summary + "\n")
+print(f"{summary} ({time.time() - started:.0f} s, {os.path.join(args.out, 'spare_report.txt')})")
+sys.exit(1 if failed else 0)
