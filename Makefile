@@ -301,3 +301,6 @@ build/bumps/balsas_mod-bumps-x%.log: gds
 
 # Release 1.2, the spectral-inversion ECO on this layout
 include eco/spectrum.mk
+
+# Release 1.3, spare cells in the base of release 1.2's layout
+include eco/spares.mk
