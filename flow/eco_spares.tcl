@@ -471,7 +471,7 @@ if {[step_begin groups]} {
         set master [$db findMaster $master_name]
         if {$master eq "NULL"} { error "eco_spares: no master $master_name" }
         foreach mterm [$master getMTerms] {
-            if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} { incr inputs $count }
+            if {[$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] eq "INPUT"} { incr inputs $count }
         }
     }
     set ties [expr {($inputs + $tie_fanout - 1) / $tie_fanout}]
