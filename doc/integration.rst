@@ -384,3 +384,46 @@ port budgets, and the same clock tree with three more sinks. The SS and FF model
 SPEF must still be taken from the ECO's database, because the ECO changed cells and wires inside the
 register port and the scrambler and added hold buffers. ``make check-views`` on the ECO's views
 passes against its flat timing.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with 40 groups of spare cells in its base layers, for metal-only changes
+after the base is taped out (the plan, section "Release 1.3: spare cells in the base"). Its function,
+ports, pins, outline, functional cells, clock tree and every functional wire of M1 to M7 are release
+1.2's. Its hand-off is ``build/spares/flow/final.odb`` with the views of ``make spares-views`` in
+``build/spares/views/``. The chip's timing run takes the SS and FF models, LEF, netlist and SPEF from
+there, because the tie wires couple to their neighbours, although sign-off read the same setup, hold
+and power as release 1.2.
+
+Each group holds 22 spares and 8 tie-low cells close together, all named ``spare_<group>_*``. The
+views hold the spare list, ``balsas_mod_spares.csv``, with each spare and tie cell's name, kind,
+master, group and centre in um. A metal-only change finds its cells there or by name pattern in the
+database, for example ``spare_g07_nand2_0`` in group ``g07``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells in a group
+   * - ``sdfh`` (``SDFHx1``)
+     - 2
+   * - ``inv`` (``INVx1``, ``INVx2``), ``buf`` (``BUFx2``, ``BUFx4``)
+     - 2 and 2
+   * - ``nand2``, ``nor2``, ``nor3``, ``xnor2``
+     - 1 each
+   * - ``and2``, ``and3``, ``and4``, ``or2``, ``or3``, ``or4``, ``or5``
+     - 1 each
+   * - ``ao21``, ``ao22``, ``oa211``, ``aoi221``, ``oai22``
+     - 1 each
+   * - ``tie`` (``TIELOx1``), each on a net ``spare_<group>_tienet_<index>``
+     - 8
+
+Every spare input sits on a tie net, and every output is open. To use a spare, disconnect the inputs
+it needs from their tie net and wire them and its output to the functional nets. A tie net that loses
+all its loads may stay. A spare flop is tied low on D, SE, SI and CLK and stands in no scan chain, so
+a change that uses one connects its CLK to a leaf of its unit's gated clock and stitches it into a
+chain of 620 flops, between two flops of the same clock, with SE on the nearest scan-enable net. The
+16 chains then stay within one flop of each other and full scan holds. Every placed cell has a group
+centre within 25 um along x plus y, and every cell of the register port, the assembler and the
+scrambler one within 12.5 um (``make spare-report``).

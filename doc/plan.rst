@@ -567,3 +567,191 @@ SS, hold at least +6 ps at FF), release 1.2 has these targets, set as goals in
 The sign-off configuration keeps release 1.1's ports, pins, pin order, outline, placement and clock
 tree under ``[frozen]``, against release 1.1's routed DEF, with the new flops and the removed start
 cells under ``except``.
+
+Release 1.3: spare cells in the base
+------------------------------------
+
+Release 1.2 (layout of commit ``141064c``) is signed off. Its change moved placement, which works only
+while the chip's base layers are open. Once the base is taped out, a fix to this block must be made
+in metal only, so release 1.3 puts spare cells into the fill space of release 1.2's routed database
+now. The function, the functional cells and their places, the clock tree, the pins and every
+functional wire stay as they are. Spares serve later changes and are not part of the design's size:
+every cell figure of the design is given without them, and they are counted apart.
+
+Mix
+~~~
+
+Every group holds the same 30 cells. The release 1.2 patch used 3 flops, 12 inverters and 35 gates
+of 17 gate functions, so the mix takes one spare of each of those functions and the two scan flops, the
+inverters and buffers that a timing fix needs, and the NAND2 that a fix is most often built from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Master
+     - Count
+     - Reason
+   * - scan flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - the flop of most registers (6,164 of 9,928); the patch added 3 flops
+   * - inverter
+     - ``INVx1``, ``INVx2``
+     - 1 each
+     - 12 patch cells (10 of x1, 2 of x2); two drives for timing fixes
+   * - buffer
+     - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - timing fixes (the repair's most used buffers)
+   * - NAND2, NOR2, XNOR2
+     - ``NAND2x1``, ``NOR2x1``, ``XNOR2x2``
+     - 1 each
+     - general logic; the patch used NOR2 (2) and XNOR2 (2)
+   * - AND2, AND3, AND4
+     - ``AND2x2``, ``AND3x1``, ``AND4x1``
+     - 1 each
+     - patch (8, 3 and 2 cells)
+   * - OR2 to OR5, NOR3
+     - ``OR2x2``, ``OR3x1``, ``OR4x1``, ``OR5x1``, ``NOR3x1``
+     - 1 each
+     - patch (1, 1, 2, 2 and 3 cells)
+   * - AO21, AO22, OA211
+     - ``AO21x2``, ``AO22x1``, ``OA211x2``
+     - 1 each
+     - patch (2, 1 and 1 cells)
+   * - AOI221, OAI22
+     - ``AOI221x1``, ``OAI22x1``
+     - 1 each
+     - the patch's AOI and OAI kinds (2 and 1 cells)
+   * - tie-low cell
+     - ``TIELOx1_ASAP7_75t_R``
+     - 8
+     - the 64 inputs above, at most 8 on each
+
+The 22 spares are LVT, since a later fix most often needs speed and a metal-only change cannot swap a
+flavour. Leakage of 880 LVT spares at TT is under 0.01 mW. Every input is tied low, at which each
+spare's output is constant, and outputs stay open. The spare flops have D, SE, SI and CLK tied low
+and stand in no scan chain. A change that uses one stitches it into a chain of 620 flops in metal, as
+release 1.2 did with its new flops.
+
+The patch's AO332 and OA332 (one cell each) are left out. With their 16 inputs, each group would need
+34 cells, and 40 groups of 34 are 1,360 cells, over the cap of 1,200 cells added. The other 48 patch
+cells find a spare of their function. So the sizing test below is met for 48 of the 50 patch cells, and
+the two left over would be built from an AO22 or OA211 and a gate beside it.
+
+Sites
+~~~~~
+
+``scripts/spare_sites.py`` places the groups' sites on a staggered grid: rows 22 um apart, sites 44 um
+apart along a row, and every other row shifted by 22 um. Such a grid reaches every point within one
+pitch, along x plus y. Sites that fall on an SRAM, its 1.08 um halo or the notch move to the nearest
+free row. Around the register port, the assembler and the scrambler the grid takes half the pitch
+(11 um). The script keeps only the sites that some cell needs: first the fewest half-pitch sites that
+bring every cell of those three units within 12 um of a site, then the fewest full-pitch sites that
+bring every other placed cell within 24 um, trying the grid's origin in quarter pitches.
+
+At commit ``c756065`` that gives 40 sites, 18 of them at half pitch. A group's centre (the mean of its
+cells' centres) ends up near its site but not on it, so the sites are chosen 1 um inside the target of
+25 um (0.5 um inside 12.5 um in the zone), and the spare report measures the result.
+
+Budget
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+   * - groups
+     - 40 (18 at half pitch)
+   * - spares
+     - 880 (22 a group)
+   * - tie cells
+     - 320 (8 a group)
+   * - cells added, the sign-off goal ``cells_added``
+     - 1,200, the cap
+   * - cells moved, removed or resized
+     - 0
+
+Sizing test
+~~~~~~~~~~~
+
+``make spare-report`` maps the release 1.2 patch, cell by cell, onto distinct spares of the same logic
+function at the same or a larger drive, each within 40 um along x plus y of the site that the release
+1.2 stage gave the patch cell. It uses a maximum matching and, among those, the one with the smallest
+worst distance. The test passes only if every patch cell is matched. With the mix above it matches 48
+of 50, so it is a listed miss of this release. ``make spare-report-bad`` runs the same test with the
+spare flops taken out of the list, which must fail.
+
+ECO stage
+~~~~~~~~~
+
+``flow/eco_spares.tcl`` runs on ``build/eco/flow/final.odb`` of release 1.2, which ``make spares``
+builds first in the same checkout, and saves a database after each step in ``build/spares/flow/``:
+
+1. load: the start's cells, the wiring of every net and its timing are recorded.
+2. groups: fill out. Each group's two flops take the nearest free place to the site whose M2 tracks
+   under the flop's own M2 are clear of release 1.2's wires and vias. The SDFH holds M2 inside it,
+   and a wire over it would short. The other spares and ties stand round the site and are legalized
+   with every start cell and both flops locked.
+3. ties: each group's inputs go, in runs of 8 along x, to its nearest free tie cell.
+4. route: the tie nets are routed in a session of their own (``flow/eco_spares_route.tcl``), read
+   from the DEF of the ties step. The router moves existing wires to make way for new ones, and in a
+   first trial it moved 57 functional nets for 40 groups. So every functional net is made a special
+   net with its wires as special wires, which the router keeps as they are. A spare with a pin that
+   the held wiring shuts in, or the spare beside a router DRC violation, moves a step and is placed
+   again, and the route runs again. A group forced to a site (``make spares-force-bad``) never
+   moves, so the stage fails there. The spares' places and the tie nets' wiring are then read into
+   the stage's database, and every functional net's wiring is compared with the start.
+5. fill: fill back round the groups, and the placement checked.
+6. timing: the whole design extracted and timed. No hold buffer is added: a hold end under the goal
+   stops the stage.
+7. write: DEF, netlist and database, with cells added, removed, resized and moved against the start.
+
+The stage takes about 1 min 40 s and gives the same DEF on every run.
+
+Targets
+~~~~~~~
+
+Beside every limit and every goal of release 1.1 (power at most 95 mW, setup at least +15 ps at func
+SS, hold at least +6 ps at FF), release 1.3 has these targets, set as goals in
+``signoff/balsas_mod_spares.toml`` or counted by the own checks and the spare report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - start cells moved, removed and resized
+     - 0 each
+   * - cells added (spares and ties)
+     - at most 1,200, the budget above
+   * - placed cells within reach of a group's centre
+     - 25 um, and 12.5 um for the register port, assembler and scrambler
+   * - tie fanout, spare flavours
+     - at most 8, L and R only
+   * - sizing test
+     - every patch cell matched (48 of 50 by design, see above)
+   * - hold buffers in the design and on SRAM inputs
+     - 977 and 0, as release 1.2
+   * - slice registers outside their slice, scan chains, latency
+     - 0, 16 chains of 620 to 621 flops, 6 cycles
+   * - SLVT share with and without spares
+     - at most 28% each
+   * - IR drop over the nine bump offsets
+     - at most 3% a rail
+
+The sign-off configuration keeps release 1.2's ports, pins, pin order, outline, placement, clock tree
+and netlist, and every wire and via of M1 to M7, against release 1.2's routed DEF, with the spare
+cells, tie cells and tie nets (all named ``spare_*``) under ``except``. Its reference netlist, sources
+and bench are those of release 1.2's patched copy.
+
+CI
+~~
+
+CI took 25 min 42 s at release 1.2, of which its ECO part was about 13 minutes. Release 1.3's stage
+(under 2 minutes) and its checks on the final database (routing, slack, constraints, exceptions,
+equivalence of the last netlist) replace release 1.2's checks of its intermediate database, whose
+frozen comparison alone took 189 s. Release 1.2's patch proof and bench stay. Both frozen comparisons
+and the GDS move to ``make signoff``. The budget is 30 minutes, and we expect about 26.
