@@ -334,3 +334,79 @@ the plan.
        in release 1.1's ECO stage, with those buffers counted in the cells added.
      - sign-off hold at FF and its ``hold_slack_ns`` goal
      - passed (run 017: 2 hold buffers, +7.0 ps at sign-off)
+
+Release 1.3
+-----------
+
+The plan's section "Release 1.3: spare cells in the base" was reviewed before the stage was written,
+by one reviewer who read the requirements, the whole plan, the released design's flow scripts, own
+checks, release 1.2 stage and run 017, and the sign-off command's notes on frozen comparison,
+structure and equivalence, and ran nothing. That the lanes' regions are no longer fences in the routed
+database, so that groups can be legalized inside them, held up. The findings below (V1 to V6) were
+fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - V1
+     - Every register is an SDFH after scan insertion. A tied spare SDFH in no chain fails the scan
+       check's count and the floorplan check's scan-enable and chain items, a plain spare flop fails
+       the count of plain flops, and a later change with a non-scan flop leaves full scan.
+     - high
+     - Spares are SDFH of the size and flavour most registers have. The scan, floorplan and clock
+       checks set the ``spare_*`` flops apart by name and report them as tied and in no chain, and
+       hold every other flop as before. A later change stitches each spare flop it uses into a chain
+       of 620 flops.
+     - own scan, floorplan and clock checks on the release 1.3 database, each with a bad case that
+       leaves a functional flop out of its chain or its clock
+     - passed (run 018: scan, floorplan and clock checks pass with 80 spare flops tied and in no chain,
+       9,928 of 9,928 functional flops in 16 chains; each new bad case failed)
+   * - V2
+     - A spare flop with a tied clock may be an unclocked register: the clock check asks for a clock
+       at every flop's clock pin, and the timer lists a register clock pin held constant as
+       unclocked, which the constraint check fails.
+     - high
+     - One group is tried on a copy of release 1.2's database with sign-off's constraint, clock,
+       structure and equivalence checks before the stage is written. Only if the tied clock is
+       reported are spare flops clocked from a gated leaf.
+     - ``make spares-trial``
+     - passed (run 018: constraint, clock, structure and equivalence checks pass with the clock tied,
+       0 register clock pins without a clock, 9,939 clock pins as release 1.2; clocks stay tied)
+   * - V3
+     - CI was 25 min 42 s at release 1.2 against its 30 minute aim, and release 1.3 adds a stage over
+       the whole routed block, its checks and an equivalence proof.
+     - high
+     - Release 1.3's checks on the final database replace release 1.2's on its intermediate one in
+       CI. Release 1.2's patch proof and bench stay, and both frozen comparisons and the GDS move to
+       ``make signoff``.
+     - CI's measured time
+     - passed (run 018: CI 21 min 48 s)
+   * - V4
+     - A group beside a flop can take the access of a pin, and the router then reroutes functional
+       nets, unseen by a frozen table without wires, at under 1 ps of hold room.
+     - high
+     - A spare whose pins the held wiring shuts in moves before the final route, and the stage fails
+       rather than move a functional wire. The frozen table keeps the wires and vias of M1 to M7 with
+       only the ``spare_*`` cells and nets excepted.
+     - sign-off frozen check of release 1.3; ``make spares-force-bad``
+     - passed (run 018: frozen 22 of 22 with M1 to M7 kept, 320 tie nets excepted; the forced
+       group failed the stage)
+   * - V5
+     - The plan bounded a tie cell's fanout by the locked limits, which set no fanout.
+     - low
+     - At most 8 inputs a tie cell.
+     - spare report
+     - passed (run 018: largest fanout 8 over 320 tie cells)
+   * - V6
+     - The layout's repair uses L, R and SL cells, while the plan said no SLVT spare.
+     - low
+     - Spares are LVT and RVT only.
+     - spare report
+     - passed (run 018: 880 spares of L, 320 tie cells of R)

@@ -16,6 +16,23 @@ balsas_mod,setup_slack_ns,0.037869
 balsas_mod,synth_cells,44733
 balsas_mod,timed_endpoints,52083
 balsas_mod,wire_length_um,397003
+balsas_mod_spares,bench_cycles,322396
+balsas_mod_spares,bench_samples_per_cycle,2
+balsas_mod_spares,bench_sustained_end_ns,245084
+balsas_mod_spares,bench_sustained_start_ns,6511.4
+balsas_mod_spares,cell_area_um2,8351.09
+balsas_mod_spares,core_area_um2,26283.9
+balsas_mod_spares,die_area_um2,30427.5
+balsas_mod_spares,excepted_endpoints,40
+balsas_mod_spares,exceptions,11
+balsas_mod_spares,hold_slack_ns,0.006956
+balsas_mod_spares,max_delays_ns,0.7407
+balsas_mod_spares,period_ns,0.7407
+balsas_mod_spares,power_mw,89.6736
+balsas_mod_spares,setup_slack_ns,0.037869
+balsas_mod_spares,synth_cells,44602
+balsas_mod_spares,timed_endpoints,52098
+balsas_mod_spares,wire_length_um,398955
 balsas_mod_spectrum,bench_cycles,322396
 balsas_mod_spectrum,bench_samples_per_cycle,2
 balsas_mod_spectrum,bench_sustained_end_ns,245084
