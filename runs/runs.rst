@@ -191,3 +191,15 @@ the working tree's, so the netlist is named by its cell count and the first digi
      - 17,049
      - 49,732
      - 44,602 cells, commit 141064c
+   * - `018 <018-release-1.3.rst>`_
+     - release 1.3: releases 1.1 and 1.2 rebuilt and signed off, then 40 spare groups in release
+       1.2's base to GDS, whole sign-off of all three (PASS), release runs and own checks (sizing
+       test 48 of 50)
+     - +37.9 (sign-off)
+     - 0
+     - +7.0 (sign-off)
+     - 320 tie nets around the held wiring
+     - 0
+     - 17,049 (17,178 with spares)
+     - 49,732 (and 1,200 spare and tie cells)
+     - 44,602 cells, commit 98a97d7
