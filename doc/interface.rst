@@ -12,10 +12,12 @@ structure... Part 1") and ETSI EN 302 307-2 (DVB-S2X, "... Part 2: S2-Extensions
 The block has one size parameter, ``TAPS``, the taps per shaper lane (default 16, legal 8 to 18,
 even). All examples below use 16.
 
-This is revision 2 of the interface, built by release 1.2. It adds spectral inversion (the register
-``SPECTRUM`` and `Spectral inversion`_). Revision 1 (releases 1.0 and 1.1) has no ``SPECTRUM``: its
-offset ``0x028`` answers DECERR, and ``ID`` gives version 1. Everything else is the same in both, and
-software tells them apart by ``ID``.
+This is revision 3 of the interface, built by release 1.4. It adds the superframe toggle
+(``STATUS.SF_TOGGLE`` and `Superframe toggle`_), and ``ID`` gives version 3. Revision 2 (releases 1.2
+and 1.3) added spectral inversion (the register ``SPECTRUM`` and `Spectral inversion`_); in it
+``STATUS`` bit 4 reads 0 and ``ID`` gives version 2. Revision 1 (releases 1.0 and 1.1) has no
+``SPECTRUM``: its offset ``0x028`` answers DECERR, and ``ID`` gives version 1. Everything else is the
+same in all three, and software tells them apart by ``ID``.
 
 Ports
 -----
@@ -501,8 +503,8 @@ active copies of them, which are loaded at enable and, after a commit, at the ne
    * - ``0x000``
      - ``ID``
      - RO
-     - ``0xBA1502xx``
-     - bits 31:16 ``0xBA15``, bits 15:8 version 2 (1 in revision 1), bits 7:0 TAPS
+     - ``0xBA1503xx``
+     - bits 31:16 ``0xBA15``, bits 15:8 version 3 (2 in revision 2, 1 in revision 1), bits 7:0 TAPS
    * - ``0x004``
      - ``CONTROL``
      - RW
@@ -513,7 +515,8 @@ active copies of them, which are loaded at enable and, after a commit, at the ne
      - RO
      - 
      - bit 0 ``RUNNING``; bit 1 ``COMMIT_PENDING``; bit 2 ``CORE_RESET`` (the core is in reset); bit 3
-       ``STOPPING`` (``ENABLE`` is 0 and the modulator still runs)
+       ``STOPPING`` (``ENABLE`` is 0 and the modulator still runs); bit 4 ``SF_TOGGLE``, reset 0 (see
+       `Superframe toggle`_; revision 3 only, 0 before); bits 31:5 read as 0
    * - ``0x010``
      - ``STEP``
      - RW
@@ -626,6 +629,35 @@ cleared.
 Writing ``ENABLE`` = 0 stops the modulator as described under `Symbol stream and stop`_. ``RUNNING``
 stays 1 until the last pair has left the port, and ``STOPPING`` is 1 from the write until then.
 
+Superframe toggle
+~~~~~~~~~~~~~~~~~
+
+``STATUS.SF_TOGGLE`` lets software see each superframe start go by, for instance to load the next
+beam-hopping step one superframe ahead. It is a clk_core register that is inverted in every clk_core
+cycle in which ``sample_sf_start`` is 1 at the port, so it changes once per superframe, at each marked
+pair. Software that reads ``STATUS`` at least once per superframe counts superframe starts by its
+changes.
+
+Cycles are counted as the port shows them: clk_core cycle c is the cycle between two rising edges of
+``clk_core`` in which the port registers hold a given pair. A read's sampling cycle is the clk_axi cycle
+in which ``s_axil_arready`` is 1. It spans two clk_core cycles, which begin at the same rising edge and
+one clk_core period later.
+
+- A ``STATUS`` read returns ``SF_TOGGLE`` with every marked pair counted up to and including the first
+  clk_core cycle of the read's sampling cycle. A marked pair in the second clk_core cycle of the sampling
+  cycle, or later, is counted by the next read. The delay from a marked pair to a read that counts it is
+  thus fixed: the pair's clk_core cycle may be the first of the sampling cycle at the latest.
+- The core reset clears ``SF_TOGGLE``. Every ``STATUS`` read that returns ``CORE_RESET`` = 1 returns
+  ``SF_TOGGLE`` = 0, and ``SF_TOGGLE`` stays 0 after the core reset until the first marked pair, since
+  the modulator is stopped by the reset.
+- The register-port reset alone leaves ``SF_TOGGLE`` as it is. No read is taken during that reset, and
+  the first read after it returns the toggle by the rule above.
+- ``SF_TOGGLE`` holds its value while the modulator is stopped, through a stop and through a restart.
+  A start does not clear it.
+
+Apart from ``ID`` and ``STATUS`` bit 4, every pair, marker, count, response and register read is the
+same as in revision 2, and the latency, throughput and port timing do not change.
+
 Coefficients
 ~~~~~~~~~~~~
 
@@ -647,6 +679,9 @@ Collisions
      - the read is served; the write waits a cycle with ``s_axis_tready`` low
    * - an AXI read and write of one register in the same cycle
      - the read returns the value from before the write
+   * - a ``STATUS`` read whose sampling cycle meets a marked pair
+     - a marked pair in the sampling cycle's first clk_core cycle is counted; one in its second is
+       counted by the next read (`Superframe toggle`_)
    * - ``LOAD`` and ``READ`` in one command
      - load, then readback of the new row
    * - a commit and a superframe start in the same cycle
@@ -690,7 +725,7 @@ Core reset alone
 
 The core stops at once. ``s_axis_tready`` is low, the samples are 0 and ``sample_valid`` is low. After
 the reset, ``ENABLE`` is 0, the active configuration has its reset values (``INVERT`` is 0), the frame
-buffer is empty, the write side expects a descriptor, and the counters are 0. The shadow registers keep their values,
+buffer is empty, the write side expects a descriptor, the counters are 0 and ``SF_TOGGLE`` is 0. The shadow registers keep their values,
 and a pending commit is cleared. The next enable copies the shadow registers as any start does, so
 what software reads back is what is sent. The coefficient SRAMs keep their contents. The register
 port goes on working, ``STATUS.CORE_RESET`` reads 1, and the accesses listed under `Refused accesses`_
@@ -703,6 +738,7 @@ The core keeps running with its active configuration, and the sample stream does
 pending commit is cleared. After the reset every configuration register reads its active value
 (the reset loads the shadow registers from the active ones), so a later partial update and commit
 changes only what was written. ``COEF_STAGE``, ``COEF_READBACK`` and ``COEF_ROW`` are 0.
+``SF_TOGGLE`` keeps its value and goes on toggling.
 
 Both resets
 ~~~~~~~~~~~
