@@ -307,3 +307,6 @@ include eco/spectrum.mk
 
 # Release 1.3, spare cells in the base of release 1.2's layout
 include eco/spares.mk
+
+# DRC markers of a release against the release before it
+include eco/drc_markers.mk

@@ -1,0 +1,420 @@
+Release notes
+=============
+
+Every release of ``balsas_mod`` is the routed database that ``make signoff`` rebuilds in a checkout of
+the release's commit. Releases 1.0 and 1.1 are built from the RTL. Release 1.2 is a functional ECO on
+the routed database of release 1.1, and release 1.3 adds spare cells to that of release 1.2, so a
+checkout of ``141064c`` rebuilds and signs off releases 1.1 and 1.2 (``make eco``), and a checkout of
+``98a97d7`` all three (``make spares``). Commits after a release's commit that change only documents,
+pictures and ``runs/signoff.csv`` (the recorded figures) carry the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Run
+     - Sign-off
+     - Power
+     - Setup, func SS
+     - Hold, FF
+     - Hold buffers (SRAM inputs)
+     - Placed cells, SLVT
+   * - 1.0
+     - ``4a29c76``
+     - `014 <../runs/014-signoff-grid.rst>`__, `015 <../runs/015-release-1.0-power.rst>`__
+     - PASS, 28 passed; release run 29
+     - 115.2 mW
+     - +34.0 ps
+     - +8.4 ps
+     - 2,574 (1,282)
+     - 51,601, 7.2%
+   * - 1.1
+     - ``ea04192``
+     - `016 <../runs/016-release-1.1.rst>`__
+     - PASS, 28 passed; release run 29
+     - 89.7 mW
+     - +37.9 ps
+     - +7.0 ps
+     - 975 (0)
+     - 49,683, 10.0%
+   * - 1.2
+     - ``141064c``
+     - `017 <../runs/017-release-1.2.rst>`__
+     - PASS, 29 passed (ECO); release run 30
+     - 89.7 mW
+     - +37.9 ps
+     - +7.0 ps
+     - 977 (0)
+     - 49,732, 10.0%
+   * - 1.3
+     - ``98a97d7``
+     - `018 <../runs/018-release-1.3.rst>`__
+     - PASS, 29 passed (spares); release run 30
+     - 89.7 mW
+     - +37.9 ps
+     - +7.0 ps
+     - 977 (0)
+     - 49,732, 10.0% (and 1,200 spare and tie cells)
+
+Release 1.3: spare cells in the base
+------------------------------------
+
+Commit ``98a97d7``, run `018 <../runs/018-release-1.3.rst>`__.
+
+Release 1.3 puts 40 groups of spare cells (880 spares and 320 tie cells) into the fill space of
+release 1.2's routed database, for metal-only changes once the base layers are taped out. No start
+cell moved, was resized or removed, and no functional wire or via of M1 to M7 changed. ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean checkout of ``98a97d7`` rebuilt releases 1.1 and 1.2 byte for
+byte, signed them off again, and built and signed off the spares with ``SIGNOFF PASS
+balsas_mod_spares: 29 passed`` and every goal met. The release runs (``--release``) on the same
+layouts in the same checkout gave ``SIGNOFF PASS`` for all three, with 29, 30 and 30 passed and the
+record check among them. The stage is described in the plan, section "Release 1.3: spare cells in the
+base", and its sign-off configuration is ``signoff/balsas_mod_spares.toml``. The release's targets
+against the results of run 018 are the table under Status in the `README <../README.md>`__.
+
+Every own check passed on all three databases except the spare report's sizing test, which is a
+listed miss. Only 48 of the 50 cells of release 1.2's patch find a spare of their function. The
+patch's AO332 and OA332 (one cell each) are not in the spare mix, because with their 16 inputs a group
+would need 34 cells, and 40 groups would add 1,360 cells, over the cap of 1,200. For this reason ``make
+signoff`` and ``make spares-own-checks`` end with that failure. It stands in ``signoff/pending`` under
+``spare_report:sizing``, a key that sign-off does not judge.
+
+The reach target is met to the groups' centres (23.8 um). In crowded rows, though, a group's spare
+flops are placed up to 16.9 um from its site (group ``g05``), because an SDFH holds M2 and needs clear
+M2 tracks. Measured to a group's farthest cell, the worst reach is 31.3 um.
+
+The hand-off is the spares' routed database (``build/spares/flow/final.odb``) and the views of ``make
+spares-views``, the spare list ``balsas_mod_spares.csv`` among them. ``make spare-report`` gives the
+counts, groups, ties, reach and sizing test, ``make spares-picture`` rings the groups, ``make
+spares-own-checks-bad`` runs the own checks on their bad inputs (a forced group in the stage among
+them), ``make -j3 spares-bumps-offsets`` gives IR drop at the nine bump offsets, and ``make
+spares-trial`` repeats the trial of a tied spare clock.
+
+DRC markers added by the spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off runs its DRC deck on 69 of the die's 341 windows. It counts the markers of 14 rules that
+stock blocks break too, but does not judge them. In run 018 (commit ``98a97d7``) that count rose from
+61,760 on release 1.2 to 62,312 on release 1.3. We matched the markers of the two runs by rule and
+shape with ``make drc-markers-spares`` (``scripts/drc_markers.py``), pointed at run 018's two drc
+folders and at release 1.3's final DEF (``166e407f8db1...``).
+
+The markers match one to one. Both runs drew the same 69 windows, although 30 of them carry another
+number in the second run, and every release 1.2 marker of a window shows up again in its pair. No
+marker went away, and 552 were added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Release 1.2
+     - Release 1.3
+     - Added
+   * - V7.M8.AUX.2
+     - 31,543
+     - 31,543
+     - 0
+   * - V4.M5.AUX.2
+     - 8,471
+     - 8,471
+     - 0
+   * - V5.M6.AUX.2
+     - 5,961
+     - 5,961
+     - 0
+   * - M1.S.2
+     - 4,426
+     - 4,450
+     - 24
+   * - LIG.S.4-5
+     - 4,271
+     - 4,294
+     - 23
+   * - V2.M3.AUX.2
+     - 3,915
+     - 3,915
+     - 0
+   * - M4.S.5
+     - 1,270
+     - 1,272
+     - 2
+   * - V6.M7.AUX.2
+     - 1,263
+     - 1,263
+     - 0
+   * - LIG.LISD.S.7
+     - 160
+     - 560
+     - 400
+   * - M5.S.5
+     - 254
+     - 254
+     - 0
+   * - GATE.S.1
+     - 143
+     - 143
+     - 0
+   * - V0.S.1
+     - 55
+     - 158
+     - 103
+   * - M4.S.3
+     - 16
+     - 16
+     - 0
+   * - M4.S.4
+     - 12
+     - 12
+     - 0
+   * - Total
+     - 61,760
+     - 62,312
+     - 552
+
+Nearly all the added markers lie inside spare cells, and none of them reaches past its cell's
+outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Added
+     - Rules
+   * - inside a spare tie cell (``TIELOx1``, RVT), 104 cells
+     - 503
+     - 400 LIG.LISD.S.7, 103 V0.S.1
+   * - inside a spare flop (``SDFHx1``, LVT), 24 cells
+     - 47
+     - 23 LIG.S.4-5, 24 M1.S.2
+   * - at the end of a tie net's M4 wire, and on the wire beside it
+     - 2
+     - M4.S.5
+
+Of the 550 markers inside spare cells, 91 also touch a tie net's wire or via where it lands on a pin.
+They come from the cells' own layouts. Of the 104 tie cells, 96 carry exactly 4 LIG.LISD.S.7 and 1
+V0.S.1, and of the 24 flops, 23 carry exactly 1 LIG.S.4-5 and 1 M1.S.2. The other nine cells carry the
+same set in the window reports, but sign-off's list leaves part of it out. We also counted release
+1.2's listed markers once, by cell, with the script's readers. Its 40 functional tie cells that carry
+listed markers (``TIELOx1``, LVT) carry exactly the same five each, and 2,675 of the 2,799 functional
+``SDFHx1`` (LVT) that carry listed markers have one LIG.S.4-5 and one M1.S.2, as the spare flops do.
+So the spare cells add no new kind of marker, and the rise follows the number of spare cells that fall
+inside the windows.
+
+Only the two M4.S.5 markers come from the tie nets' routing. They are the two edges of one parallel
+run on adjacent M4 tracks that is shorter than the rule's 44 nm. The M4 landing of
+``spare_g17_tienet_3``'s via at (44.433, 46.332) ends 1 nm past the start of net ``_03267_``'s M4
+wire on the next track. The script files the edge on the tie net's via under its wire, and the edge
+on ``_03267_``'s wire as elsewhere. The same rule has 1,270 markers in release 1.2.
+
+Some things were not covered. Only the 69 windows were run, so spare cells and tie wires on the other
+272 windows were not checked. If each of the 320 tie cells and 80 spare flops carries its set, they add
+about 1,760 markers over the whole die, but that figure is an estimate. The script places a marker by
+its bounding box in the plane, on any layer. A marker counts as on a cell or wire if it touches the
+outline or the drawn wire, within 0.5 nm.
+
+Release 1.2: spectral inversion as an ECO
+-----------------------------------------
+
+Commit ``141064c``, run `017 <../runs/017-release-1.2.rst>`__.
+
+Release 1.2 adds spectral inversion (register ``SPECTRUM``, interface revision 2) to release 1.1 as a
+functional ECO on its routed database. It adds 52 cells (50 of the patch and 2 hold buffers) and removes
+3, with none moved, and keeps release 1.1's ports, pins, outline, placement and clock tree. ``make
+signoff SIGNOFF_FLAGS=--record`` in a clean checkout of ``141064c`` rebuilt release 1.1 byte for byte,
+signed it off again, and built and signed off the ECO with ``SIGNOFF PASS balsas_mod_spectrum: 29
+passed``. Every goal was met and every own check passed on both databases. The release runs
+(``--release``) on the same layouts in the same checkout then gave ``SIGNOFF PASS balsas_mod: 29
+passed`` and ``SIGNOFF PASS balsas_mod_spectrum: 30 passed``, the record check among them. The ECO is
+described in the plan, section "Release 1.2: spectral inversion as an ECO", and its sign-off
+configuration is ``signoff/balsas_mod_spectrum.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (release 1.2)
+     - Measured
+     - Source
+   * - every limit and goal of release 1.1: power at most 95 mW, setup at least +15 ps, hold at least +6 ps
+     - 89.7 mW, +37.9 ps, +7.0 ps (6.956)
+     - sign-off of ``balsas_mod_spectrum``
+   * - no start cell moved
+     - 0 moved, 0 resized
+     - sign-off frozen, ``cells_moved`` goal
+   * - at most 300 cells added, hold buffers included
+     - 52 (50 patch, 2 hold buffers), 3 removed
+     - sign-off frozen, ``cells_added`` goal
+   * - patch budget before layout
+     - 50 cells, 3 flops, 3 removed, 80 nets touched; proved equal to the new netlist
+     - ``make eco-patch``, the plan
+   * - ports, pins, pin order, outline, placement and clock tree of release 1.1
+     - kept (new flops and removed cells excepted)
+     - sign-off frozen
+   * - hold buffers at most 300 on SRAM inputs and 1,600 in all
+     - 0 and 977
+     - ECO own checks
+   * - slice registers outside their slice: 0
+     - 0 of 6,152
+     - ECO own checks
+   * - 16 scan chains within one flop of each other
+     - 620 to 621, every chain shifts
+     - ECO own checks
+   * - latency 6 cycles, two samples a cycle
+     - 6 cycles; 2.0 samples a cycle with ``INVERT`` at 0 and at 1
+     - latency check, bench
+   * - static IR drop at most 3% per rail
+     - 0.79% / 0.71% at the M9 pins; 1.01% to 1.79% / 0.92% to 1.61% over nine bump-grid offsets
+     - sign-off ir, ``make -j3 eco-bumps-offsets``
+   * - every release 1.1 case bit-exact with ``INVERT`` at 0
+     - every case regenerated byte for byte but the command files of ``coef``, ``frames``, ``axi_reset``
+     - ``make eco-cases``
+   * - ECO netlist equal to the patched RTL
+     - proved in two steps, and by sign-off's equiv and rtl
+     - ECO own checks, sign-off
+
+The patch is derived by simulation, so only its equivalence proof (before layout and after it) shows
+that it is right. A hand-made mutant that sets the reset value of the scrambler's own ``INVERT`` copy
+to 1 passes the patched bench. No output can show it, since every superframe start loads that copy
+before a symbol is rotated. The patched bench leaves mutants 9 and 25 alive, which are the same two
+that survive release 1.1's bench.
+
+The hand-off is the ECO's routed database (``build/eco/flow/final.odb``) and the views of ``make
+eco-views``. ``make eco-cases`` compares the regenerated cases with release 1.1's, ``make eco-picture``
+rings the ECO's cells, ``make eco-own-checks-bad`` runs the own checks on their bad inputs (the patch
+on a bad netlist among them), and ``make -j3 eco-bumps-offsets`` gives IR drop at the nine bump
+offsets.
+
+Release 1.1: bank clock gating and early SRAM clocks
+----------------------------------------------------
+
+Commit ``ea04192``, run `016 <../runs/016-release-1.1.rst>`__.
+
+Release 1.1 gates each frame-buffer bank's clock on its chip enable and clocks every SRAM early
+against its input registers (the plan, section "Release 1.1: bank clock gating and early SRAM
+clocks"). Power fell from 115.2 to 89.7 mW and hold buffers from 2,574 to 975, none of them on an
+SRAM input. Everything else of release 1.0 holds, in the same outline. ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean checkout of ``ea04192`` rebuilt synthesis, layout, GDS and views
+from the committed files in 14.5 minutes and ran the sign-off command in full, in modes func and shift
+at every corner, with ``SIGNOFF PASS balsas_mod: 28 passed``. Every goal was met and every own check
+passed. The release run (``--release``) on the same layout then gave ``SIGNOFF PASS balsas_mod: 29
+passed``. The design is one flat level, so its flat timing is the level's own timing.
+
+Every figure below is from run 016 at commit ``ea04192``, unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (the specification's, and the release's)
+     - Measured
+     - Source
+   * - clk_core 740.7 ps, setup met at SS and FF, both modes, 5% OCV
+     - +37.9 ps worst (func SS), shift +671 ps
+     - sign-off slack
+   * - setup slack at least +15 ps, func SS (release 1.1)
+     - +37.9 ps
+     - sign-off goals
+   * - hold met at SS and FF, both modes; at least +6 ps at FF (release 1.1)
+     - +7.0 ps worst (func and shift FF)
+     - sign-off slack and goals
+   * - power in the workload at TT at most 95 mW (release 1.1)
+     - 89.7 mW
+     - sign-off power and goals
+   * - hold buffers at most 300 on SRAM inputs and 1,600 in all (release 1.1)
+     - 0 and 975
+     - ``make hold-report``, own check
+   * - die area at most 30,428 um2 (outline fixed at freeze)
+     - 30,427.5 um2
+     - sign-off goals
+   * - two samples every cycle
+     - 2.0 samples per cycle
+     - bench workload
+   * - bit-exact against the reference model
+     - every pair of 10 runs
+     - sign-off bench and gatesim
+   * - shaper window-to-output latency at most 9 cycles
+     - 6 cycles, both lanes
+     - latency check
+   * - SLVT at most 28% of cells
+     - 10.0%
+     - SLVT check
+   * - static IR drop at most 3% per rail
+     - 0.79% / 0.71% at the M9 pins; 1.01% to 1.79% / 0.92% to 1.61% over nine bump-grid offsets
+     - sign-off ir, ``make bumps-offsets``
+   * - port registers within 30 ps of their clock's mean arrival
+     - 18.6 ps worst (SS)
+     - clock check
+   * - clk_axi balanced to clk_core within 30 ps
+     - +2.0 ps (SS), +2.6 ps (FF)
+     - clock check
+   * - input delay 300 ps on the stream, output 260 ps on samples, 815 ps on AXI4-Lite
+     - met at SS and FF
+     - sign-off sdc and slack, views check
+   * - hand-off models agree with flat timing, and give each clock pin its limits
+     - within 1.3 ps on every port group, and every clock pin's limits, SS and FF
+     - views check
+   * - about 83,000 placed cells, TAPS 8 to 18
+     - 49,683 placed at TAPS = 18 (the top of the range)
+     - run 005 and this run
+   * - 3:1 notched outline at 62% utilization
+     - 61.75% (the outline of release 1.0)
+     - floorplan
+   * - slice registers outside their slice: 0
+     - 0 of 6,152, also from a second netlist
+     - slice checks, ``make slice-rerun``
+   * - 16 scan chains, every chain shifts
+     - 16 of 16, 620 to 621 flops
+     - scan check
+   * - no control output unknown after reset
+     - 0 (RTL and final netlist)
+     - four-state check
+   * - final netlist equal to the RTL
+     - proved in two steps
+     - sign-off equiv and own check
+   * - DRC and LVS
+     - clean (DRC on the deck's drawn windows)
+     - sign-off drc and lvs
+   * - coverage 90% of lines and branches
+     - 99.6% and 99.1%
+     - sign-off coverage
+   * - mutants 85% and 70% caught
+     - 93.3% and 100%
+     - sign-off mutants
+
+The placed cell count is below the specification's figure of about 83,000 because TAPS is already at
+the top of its range, and the specification rules out logic added to reach a size. Figures on SRAM
+paths are estimates, since the SRAM timing views are typical only, and so are the power and IR-drop
+figures, whose SRAM powers are the specification's. The bump-grid range is the worst of nine reasoned
+offsets, not of every position. Proved directly against the RTL, the final netlist was left open when
+the prover's time ran out, so equivalence is proved through the synthesized netlist
+(``tools/tools.mk``).
+
+The hand-off is the routed database (``build/flow/final.odb``) and the views of ``make views``, with
+the slice placement script (``flow/slices.tcl``) and the sign-off record (``runs/``).
+
+Known weaknesses of release 1.1 carry over to the releases built on it:
+
+- Two mutants survive every run (9 and 24). They are listed with the testbench's other known
+  weaknesses in ``tests/tb/README.rst``. The bench cannot see the banks' clock gates, so a gate that
+  never closed would pass it.
+- Markers in DRC rules that stock ASAP7 blocks break too, and that sign-off does not judge, stand at
+  61,737. About half of them are V7.M8.AUX.2, whose count the grid of run 012 doubled with its
+  M7 and M8 crossings.
+- The flow's hold figure at FF can read up to 3.4 ps above sign-off's at one end, from another
+  extractor, so the flow's ECO stage aims at 10 ps to meet sign-off's 6 (run 016). That aim costs
+  about 220 hold buffers.
+- The hand-off models' clock-to-output arcs carry no derate, so the chip's run must apply its own
+  (integration notes, "Port timing"), and ``scan_out`` gets clock-to-output arcs in the functional
+  model. Their minimum period is the signed-off period, not a measured limit.
+
+Release 1.0
+-----------
+
+Commit ``4a29c76``, runs `014 <../runs/014-signoff-grid.rst>`__ and
+`015 <../runs/015-release-1.0-power.rst>`__.
+
+Release 1.0 is the design at RTL freeze with the power grid of run 012, M8 and M9 straps every 5.4 um
+a rail. ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of ``4a29c76`` gave ``SIGNOFF PASS
+balsas_mod: 28 passed``, and the release run 29 passed (run 014). Its figures are the first row of the
+table at the top of this page. Run 015 rebuilt release 1.0 on this machine with the same flow figures
+as run 014, but its DEF is not byte for byte run 014's. That run measured the power (115.2 mW) and the
+hold buffers on the SRAM inputs (1,282 of 2,574) that release 1.1 then set out to cut.
