@@ -310,3 +310,6 @@ include eco/spares.mk
 
 # DRC markers of a release against the release before it
 include eco/drc_markers.mk
+
+# Release 1.4, the superframe toggle in metal alone on release 1.3's spare cells
+include eco/toggle.mk
