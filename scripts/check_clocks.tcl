@@ -18,8 +18,20 @@ proc is_flop {inst} {
     regexp {^(SDFH|DFF)} [[$inst getMaster] getName]
 }
 
+# A spare in the list of used spares (USED_SPARES) is held as a functional cell
 proc is_spare {inst} {
-    string match spare_* [$inst getName]
+    expr {[string match spare_* [$inst getName]] && ![dict exists $::used_spares [$inst getName]]}
+}
+
+proc drives_load {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[llength [[$iterm getNet] getBTerms]]} { return 1 }
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isInputSignal]} { return 1 }
+        }
+    }
+    return 0
 }
 
 # Arrival of the rising clock edge at a flop, midway between early and late, with its clock, or an
@@ -31,6 +43,46 @@ proc arrival {inst corner} {
         return {}
     }
     list $clock [expr {($early + $late) / 2.0}]
+}
+
+# Used spares
+# Each listed spare must be a spare cell of the database with the listed master, and its output must
+# drive a load. A listed flop must be clocked from the tree, so it enters every figure below.
+set used_spares {}
+set used_faults {}
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+    if {[catch {open $::env(USED_SPARES)} file]} {
+        puts "check_clocks: FAIL, cannot read the list of used spares $::env(USED_SPARES)"
+        exit 1
+    }
+    set rows [split [string trim [read $file]] "\n"]
+    close $file
+    if {[string trim [lindex $rows 0]] ne "instance,master,group,kind,use"} {
+        puts "check_clocks: FAIL, $::env(USED_SPARES) does not begin with the header instance,master,group,kind,use"
+        exit 1
+    }
+    foreach row [lrange $rows 1 end] {
+        if {[string trim $row] eq ""} continue
+        set fields [split [string trim $row] ,]
+        if {[llength $fields] < 5 || [dict exists $used_spares [lindex $fields 0]]} {
+            puts "check_clocks: FAIL, $::env(USED_SPARES): unreadable or repeated row $row"
+            exit 1
+        }
+        dict set used_spares {*}[lrange $fields 0 1]
+    }
+    if {![dict size $used_spares]} {
+        puts "check_clocks: FAIL, $::env(USED_SPARES) names no spare"
+        exit 1
+    }
+    dict for {name master} $used_spares {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![string match spare_* $name]} {
+            lappend used_faults "$name is not a spare cell of the database"
+            continue
+        }
+        if {[[$inst getMaster] getName] ne $master} { lappend used_faults "$name is [[$inst getMaster] getName], listed as $master" }
+        if {![drives_load $inst]} { lappend used_faults "$name drives nothing" }
+    }
 }
 
 # Spare flops
@@ -116,6 +168,9 @@ foreach corner {slow fast} {
         puts "clock $corner: [llength $unclocked] flops without a rising clock arrival [lrange $unclocked 0 4]"
         incr failures
     }
+    foreach name $unclocked {
+        if {[dict exists $used_spares $name]} { lappend used_faults "$name without a clock arrival at $corner" }
+    }
     foreach clock {clk_core clk_axi} {
         if {![info exists arrivals($clock)]} {
             puts "clock $clock $corner: no flop found"
@@ -155,6 +210,20 @@ foreach corner {slow fast} {
     if {$outside} {
         puts "port registers $corner: $outside over $limit ps"
         incr failures
+    }
+}
+
+if {[dict size $used_spares]} {
+    set used_flops 0
+    dict for {name master} $used_spares {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [is_flop $inst]} { incr used_flops }
+    }
+    if {[llength $used_faults]} {
+        puts "clock_used_spares [dict size $used_spares] listed, $used_flops flops, [llength $used_faults] faults: [join [lrange $used_faults 0 5] {, }]"
+        incr failures
+    } else {
+        puts "clock_used_spares [dict size $used_spares] listed, each drives a load, $used_flops flops clocked from the tree"
     }
 }
 

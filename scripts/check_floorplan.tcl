@@ -73,9 +73,12 @@ close $file
 set netlist_utilization [expr {100 * $netlist_area / $core_area}]
 verdict [expr {$netlist_utilization > 61.0 && $netlist_utilization <= 62.0}] utilization \
     [format "netlist %.1f um2 over the notched core of %.1f um2: %.2f%%" $netlist_area $core_area $netlist_utilization]
+# Fill and decap cells (CORE_SPACER) are left out here and in the lane density, so that the figures
+# read the same before and after the fill step.
 set placed_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set placed_utilization [expr {100 * $placed_area / $core_area}]
@@ -330,7 +333,7 @@ foreach lane {0 1} {
     set free($lane) [expr {$area - $blocked}]
     set used 0.0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
+        if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
         set ibox [$inst getBBox]
         foreach box $boxes {
             set used [expr {$used + [overlap_area $box [$ibox xMin] [$ibox yMin] [$ibox xMax] [$ibox yMax]]}]
@@ -351,7 +354,8 @@ if {[info exists free(0)] && [info exists free(1)]} {
 # Every rising-edge flop is a scan flop with its enable on scan_en. Before the chains are stitched each
 # scan input reads the flop's own output; once stitched, 16 chains run from scan_in to scan_out,
 # balanced within one flop, and none ends on a synchronizer's first stage. Spare flops (spare_*) are
-# set apart from these: each has D, SE, SI and CLK tied low and stands in no chain.
+# set apart from these: each has D, SE, SI and CLK tied low and stands in no chain. A spare in the list
+# of used spares (USED_SPARES) is held as a functional cell instead.
 # The first driver of a net that is neither buffer nor inverter, as {kind object inverted}: kind is
 # port, cell or none
 proc source_of {net} {
@@ -379,6 +383,57 @@ proc enable_source {net} {
     }
     return $::enable_cache($net)
 }
+
+# Used spares
+# Each listed spare must be a spare cell of the database with the listed master, and its output must
+# drive a load.
+proc drives_load {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[llength [[$iterm getNet] getBTerms]]} { return 1 }
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isInputSignal]} { return 1 }
+        }
+    }
+    return 0
+}
+set used_spares {}
+set used_faults {}
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+    if {[catch {open $::env(USED_SPARES)} file]} {
+        puts "check_floorplan: FAIL, cannot read the list of used spares $::env(USED_SPARES)"
+        exit 1
+    }
+    set rows [split [string trim [read $file]] "\n"]
+    close $file
+    if {[string trim [lindex $rows 0]] ne "instance,master,group,kind,use"} {
+        puts "check_floorplan: FAIL, $::env(USED_SPARES) does not begin with the header instance,master,group,kind,use"
+        exit 1
+    }
+    foreach row [lrange $rows 1 end] {
+        if {[string trim $row] eq ""} continue
+        set fields [split [string trim $row] ,]
+        if {[llength $fields] < 5 || [dict exists $used_spares [lindex $fields 0]]} {
+            puts "check_floorplan: FAIL, $::env(USED_SPARES): unreadable or repeated row $row"
+            exit 1
+        }
+        dict set used_spares {*}[lrange $fields 0 1]
+    }
+    if {![dict size $used_spares]} {
+        puts "check_floorplan: FAIL, $::env(USED_SPARES) names no spare"
+        exit 1
+    }
+    dict for {name master} $used_spares {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![string match spare_* $name]} {
+            lappend used_faults "$name is not a spare cell of the database"
+            continue
+        }
+        if {[[$inst getMaster] getName] ne $master} { lappend used_faults "$name is [[$inst getMaster] getName], listed as $master" }
+        if {![drives_load $inst]} { lappend used_faults "$name drives nothing" }
+    }
+}
+
 set plain 0
 set scan_flops {}
 set spares {}
@@ -387,7 +442,7 @@ set loose 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match DFFHQN* $master]} { incr plain }
-    if {[string match SDFH* $master] && [string match spare_* [$inst getName]]} {
+    if {[string match SDFH* $master] && [string match spare_* [$inst getName]] && ![dict exists $used_spares [$inst getName]]} {
         lappend spares $inst
     } elseif {[string match SDFH* $master]} {
         lappend scan_flops $inst
@@ -413,6 +468,7 @@ if {$stitched == 0} {
     verdict [expr {$open == 0}] scan_chains "not stitched yet; $open of [llength $scan_flops] scan inputs open"
 } else {
     set lengths {}
+    set chained_used {}
     set ends_on_sync 0
     set wrong_start 0
     for {set chain 0} {$chain < 16} {incr chain} {
@@ -435,6 +491,7 @@ if {$stitched == 0} {
             if {![string match SDFH* $master]} { incr wrong_start; break }
             if {$length == 0 && [string match *stage1_q* [$driver getName]]} { incr ends_on_sync }
             if {$driver in $spares} { lappend chained_spares [$driver getName] }
+            if {[dict exists $used_spares [$driver getName]]} { lappend chained_used [$driver getName] }
             incr length
             set net [[$driver findITerm SI] getNet]
         }
@@ -466,6 +523,21 @@ if {![llength $untied] && ![llength $chained_spares]} {
 } else {
     verdict 0 scan_spares "[llength $spares] spare flops, [llength $untied] inputs not tied low [lrange $untied 0 3],\
         [llength $chained_spares] in a chain [lrange $chained_spares 0 3]"
+}
+
+if {[dict size $used_spares]} {
+    set used_flops 0
+    dict for {name master} $used_spares {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} continue
+        incr used_flops
+        if {![info exists chained_used] || $name ni $chained_used} { lappend used_faults "$name in no chain" }
+    }
+    if {[llength $used_faults]} {
+        verdict 0 scan_used_spares "[dict size $used_spares] listed, $used_flops flops, [llength $used_faults] faults: [join [lrange $used_faults 0 5] {, }]"
+    } else {
+        verdict 1 scan_used_spares "[dict size $used_spares] listed, each drives a load, $used_flops flops in a chain"
+    }
 }
 
 puts "check_floorplan: $failures failed"

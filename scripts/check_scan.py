@@ -2,6 +2,7 @@
 """Scan shift check: every chain traced in the netlist, then a pattern shifted through all of them."""
 
 import argparse
+import csv
 import os
 import re
 import sys
@@ -15,6 +16,7 @@ OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "rd_out", "H", "L"}
 TIED_PINS = ("D", "SE", "SI", "CLK")
 KEYWORDS = {"module", "input", "output", "wire", "inout", "assign", "endmodule"}
 BACKSLASH = "\\"
+USED_HEADER = ["instance", "master", "group", "kind", "use"]
 
 
 def is_spare(name):
@@ -24,6 +26,7 @@ def is_spare(name):
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--edit", help="sed edit applied to a copy of the netlist")
+parser.add_argument("--used", help="list of used spares, which count as functional cells")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -47,10 +50,41 @@ for cell, name, body in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text
         if pin in OUTPUT_PINS:
             driver[net] = name
 
-# Spare flops are set apart by name. They must be tied low and in no chain, while every other scan flop
-# must be in a chain.
-spares = sorted(name for name, cell in cells.items() if cell.startswith("SDFH") and is_spare(name))
-scan_flops = sum(1 for name, cell in cells.items() if cell.startswith("SDFH") and not is_spare(name))
+# Used spares
+# A spare named in the list is a functional cell: it must exist, and its output must drive a load.
+used = {}
+used_faults = []
+if args.used:
+    try:
+        with open(args.used, newline="") as listing:
+            rows = list(csv.reader(listing))
+    except OSError as error:
+        sys.exit(f"check_scan: FAIL, cannot read the list of used spares {args.used} ({error.strerror})")
+    if not rows or rows[0] != USED_HEADER:
+        sys.exit(f"check_scan: FAIL, {args.used} does not begin with the header {','.join(USED_HEADER)}")
+    for row in filter(None, rows[1:]):
+        if len(row) != len(USED_HEADER) or row[0] in used:
+            sys.exit(f"check_scan: FAIL, {args.used}: unreadable or repeated row {','.join(row)}")
+        used[row[0]] = row[1]
+    if not used:
+        sys.exit(f"check_scan: FAIL, {args.used} names no spare")
+    loaded = {net for connections in pins.values() for pin, net in connections.items() if pin not in OUTPUT_PINS}
+    outputs = {port for names in re.findall(r"^\s*output\s+(?:\[[^]]*\]\s*)?([^;]+);", text, re.M)
+               for port in re.split(r"\s*,\s*", names.strip())}
+    for name, master in sorted(used.items()):
+        if not is_spare(name) or name not in cells:
+            used_faults.append(f"{name} is not a spare cell of the netlist")
+            continue
+        if cells[name] != master:
+            used_faults.append(f"{name} is {cells[name]}, listed as {master}")
+        driven = [net for pin, net in pins[name].items() if pin in OUTPUT_PINS]
+        if not any(net in loaded or net.split("[")[0] in outputs for net in driven):
+            used_faults.append(f"{name} drives nothing")
+
+# Spare flops that are not in the list are set apart by name. They must be tied low and in no chain,
+# while every other scan flop must be in a chain.
+spares = sorted(name for name, cell in cells.items() if cell.startswith("SDFH") and is_spare(name) and name not in used)
+scan_flops = sum(1 for name, cell in cells.items() if cell.startswith("SDFH") and name not in spares)
 if not scan_flops:
     sys.exit(f"check_scan: no scan flop in {netlist}")
 
@@ -59,6 +93,7 @@ table = []
 broken = 0
 in_chains = 0
 chained_spares = set()
+chained_used = set()
 for chain in range(CHAINS):
     net = f"scan_out[{chain}]"
     flops = 0
@@ -80,7 +115,9 @@ for chain in range(CHAINS):
             net = pins[name].get("SI")
             inverting ^= 1
             flops += 1
-            if is_spare(name):
+            if name in used:
+                chained_used.add(name)
+            elif is_spare(name):
                 chained_spares.add(name)
                 spares_here += 1
         elif cell.startswith("DLL"):
@@ -118,6 +155,14 @@ else:
     print(f"scan_spare_flops {len(spares)}, {len(untied)} inputs not tied low {untied[:4]}, "
           f"{len(chained_spares)} in a chain {[name.lstrip(BACKSLASH) for name in sorted(chained_spares)][:4]}")
 
+if used:
+    used_flops = sorted(name for name in used if cells.get(name, "").startswith("SDFH"))
+    used_faults += [f"{name} in no chain" for name in used_flops if name not in chained_used]
+    if used_faults:
+        print(f"scan_used_spares {len(used)} listed, {len(used_flops)} flops, {len(used_faults)} faults: {', '.join(used_faults[:6])}")
+    else:
+        print(f"scan_used_spares {len(used)} listed, each drives a load, {len(used_flops)} flops in a chain")
+
 # Shift simulation
 libraries = model_files(os.environ["PLATFORM_DIR"], os.path.join(args.out, "models"))
 log = os.path.join(args.out, "shift.log")
@@ -131,6 +176,6 @@ for line in wrong[:CHAINS]:
 shifted = status == 0 and "SCAN PASS" in lines and len(results) == CHAINS and not wrong
 print(f"scan_shift {len(results) - len(wrong)} of {CHAINS} chains deliver the pattern ({log})")
 
-passed = shifted and not broken and in_chains == scan_flops and spares_passed
+passed = shifted and not broken and in_chains == scan_flops and spares_passed and not used_faults
 print(f"check_scan: {'pass' if passed else 'FAIL'}")
 sys.exit(0 if passed else 1)

@@ -5,12 +5,61 @@ if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
 }
 
 set limit 28.0
+set block [ord::get_db_block]
 
-# Cells that carry logic: SRAMs, taps, fill and decaps are left out. Spare and tie cells (spare_*) are
-# counted again apart, so that the share is judged with and without them.
+# Used spares
+# A metal-only change lists the spares that it put to use (USED_SPARES). Each listed spare must be a
+# spare cell of the database with the listed master, and its output must drive a load.
+set used_spares {}
+set used_faults {}
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+    if {[catch {open $::env(USED_SPARES)} file]} {
+        puts "check_vt: FAIL, cannot read the list of used spares $::env(USED_SPARES)"
+        exit 1
+    }
+    set rows [split [string trim [read $file]] "\n"]
+    close $file
+    if {[string trim [lindex $rows 0]] ne "instance,master,group,kind,use"} {
+        puts "check_vt: FAIL, $::env(USED_SPARES) does not begin with the header instance,master,group,kind,use"
+        exit 1
+    }
+    foreach row [lrange $rows 1 end] {
+        if {[string trim $row] eq ""} continue
+        set fields [split [string trim $row] ,]
+        if {[llength $fields] < 5 || [dict exists $used_spares [lindex $fields 0]]} {
+            puts "check_vt: FAIL, $::env(USED_SPARES): unreadable or repeated row $row"
+            exit 1
+        }
+        dict set used_spares {*}[lrange $fields 0 1]
+    }
+    if {![dict size $used_spares]} {
+        puts "check_vt: FAIL, $::env(USED_SPARES) names no spare"
+        exit 1
+    }
+    dict for {name master} $used_spares {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![string match spare_* $name]} {
+            lappend used_faults "$name is not a spare cell of the database"
+            continue
+        }
+        if {[[$inst getMaster] getName] ne $master} { lappend used_faults "$name is [[$inst getMaster] getName], listed as $master" }
+        set loaded 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {[llength [[$iterm getNet] getBTerms]]} { set loaded 1 }
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isInputSignal]} { set loaded 1 }
+            }
+        }
+        if {!$loaded} { lappend used_faults "$name drives nothing" }
+    }
+}
+
+# Cells that carry logic: SRAMs, taps, fill and decaps are left out. Unused spares and every tie cell of
+# the spare groups are counted again apart, so that the share is judged with and without them.
 set counts [dict create LVT 0 RVT 0 SLVT 0 other 0]
 set spare_counts [dict create LVT 0 RVT 0 SLVT 0 other 0]
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
     if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
@@ -22,7 +71,10 @@ foreach inst [[ord::get_db_block] getInsts] {
         default { set flavour other }
     }
     dict incr counts $flavour
-    if {[string match spare_* [$inst getName]]} { dict incr spare_counts $flavour }
+    set name [$inst getName]
+    if {[string match spare_* $name] && (![dict exists $used_spares $name] || [string match spare_*_tie_* $name])} {
+        dict incr spare_counts $flavour
+    }
 }
 set without [dict map {flavour count} $counts { expr {$count - [dict get $spare_counts $flavour]} }]
 set cells [tcl::mathop::+ {*}[dict values $counts]]
@@ -32,7 +84,7 @@ if {$cells_without == 0} {
     exit 1
 }
 
-# Share with every cell, then without the spare and tie cells
+# Share with every cell, then without the unused spares and the tie cells
 set share [expr {100.0 * [dict get $counts SLVT] / $cells}]
 set share_without [expr {100.0 * [dict get $without SLVT] / $cells_without}]
 puts [format "cells %d: LVT %d, RVT %d, SLVT %d, other %d" $cells {*}[dict values $counts]]
@@ -41,7 +93,15 @@ puts [format "cells_without_spares %d: LVT %d, RVT %d, SLVT %d, other %d" $cells
 puts [format "slvt_share_without_spares %.1f%%" $share_without]
 
 set others [dict get $counts other]
-set failed [expr {$share > $limit || $share_without > $limit || $others > 0}]
+if {[dict size $used_spares]} {
+    if {[llength $used_faults]} {
+        puts "cells_used_spares [dict size $used_spares] listed, [llength $used_faults] faults: [join [lrange $used_faults 0 5] {, }]"
+    } else {
+        puts "cells_used_spares [dict size $used_spares] listed, each drives a load, counted among the cells without spares"
+    }
+}
+
+set failed [expr {$share > $limit || $share_without > $limit || $others > 0 || [llength $used_faults] > 0}]
 if {$others} { puts "check_vt: $others cells of no known flavour" }
 if {$share > $limit} { puts "check_vt: over the specification's $limit%" }
 if {$share_without > $limit} { puts "check_vt: without spares, over the specification's $limit%" }

@@ -12,6 +12,11 @@ FINAL_DEF := $(FLOW)/final.def
 CHECK_LOGS := $(CHECKS)/logs
 DESIGN_JSON := design.json
 
+# Spares that a metal-only change put to use, listed by the change's stage. The scan, floorplan, clock
+# and SLVT checks count a listed spare as a functional cell. Empty before release 1.4.
+USED_SPARES :=
+used_spares_option = $(if $(USED_SPARES),--used $(USED_SPARES))
+
 # The inputs that make builds for the hold-buffer and views checks. The ECO's checks make their own
 # inputs first and give these empty.
 HOLD_REPORT := $(FLOW)/reports/sram_hold.txt
@@ -77,24 +82,23 @@ check-unknowns-bad:
 
 # Scan shift through every chain of the final netlist
 check-scan:
-	$(call check_run,scan,$(SIMULATION_ENV) python3 scripts/check_scan.py --netlist $(FINAL_NETLIST) \
+	$(call check_run,scan,$(SIMULATION_ENV) python3 scripts/check_scan.py --netlist $(FINAL_NETLIST) $(used_spares_option) \
 	    --out $(CHECKS)/scan,^scan_\|broken\|^shift\|^check_scan)
 
 check-scan-bad:
-	$(call check_bad,scan_bad,$(SIMULATION_ENV) python3 scripts/check_scan.py --netlist $(FINAL_NETLIST) \
+	$(call check_bad,scan_bad,$(SIMULATION_ENV) python3 scripts/check_scan.py --netlist $(FINAL_NETLIST) $(used_spares_option) \
 	    --edit tests/cases/scan_chain_cut.sed --out $(CHECKS)/scan_bad,^scan_\|broken\|^shift\|^check_scan\|changes nothing)
 
 # A functional flop taken out of its chain while the chain still shifts
 check-scan-flop-out-bad:
-	$(call check_bad,scan_flop_out_bad,$(SIMULATION_ENV) python3 scripts/check_scan.py --netlist $(FINAL_NETLIST) \
+	$(call check_bad,scan_flop_out_bad,$(SIMULATION_ENV) python3 scripts/check_scan.py --netlist $(FINAL_NETLIST) $(used_spares_option) \
 	    --edit tests/cases/scan_flop_bypassed.sed --out $(CHECKS)/scan_flop_out_bad,^scan_\|broken\|^shift\|^check_scan\|changes nothing)
 
 # The scan items of the floorplan check on the final database, with a functional flop taken out of its
-# chain. Fill makes the final database fail the utilization items, so the run counts as caught only
-# when its scan_chains item fails.
+# chain. The run counts as caught only when its scan_chains item fails.
 check-floorplan-flop-out-bad:
 	@mkdir -p $(CHECK_LOGS)
-	@timeout $(CHECK_SECONDS) env CHECK_DB=$(FINAL_DB) CHECK_EDIT=tests/cases/floorplan_flop_bypassed.tcl $(PNR) \
+	@timeout $(CHECK_SECONDS) env CHECK_DB=$(FINAL_DB) USED_SPARES=$(USED_SPARES) CHECK_EDIT=tests/cases/floorplan_flop_bypassed.tcl $(PNR) \
 	    scripts/check_floorplan.tcl > $(CHECK_LOGS)/floorplan_flop_out_bad.log 2>&1; \
 	    grep -h "^PASS scan\|^FAIL\|^check_\|rror\|changes nothing" $(CHECK_LOGS)/floorplan_flop_out_bad.log; \
 	    if grep -q "changes nothing" $(CHECK_LOGS)/floorplan_flop_out_bad.log; then \
@@ -112,24 +116,24 @@ check-latency-bad:
 
 # SLVT share of the final database
 check-vt:
-	$(call check_run,vt,CHECK_DB=$(FINAL_DB) $(PNR) scripts/check_vt.tcl,^cells\|^slvt\|^check_)
+	$(call check_run,vt,CHECK_DB=$(FINAL_DB) USED_SPARES=$(USED_SPARES) $(PNR) scripts/check_vt.tcl,^cells\|^slvt\|^check_)
 
 check-vt-bad:
-	$(call check_bad,vt_bad,CHECK_DB=$(FINAL_DB) CHECK_EDIT=tests/cases/vt_all_slvt.tcl $(PNR) scripts/check_vt.tcl,^cells\|^slvt\|^check_\|rror)
+	$(call check_bad,vt_bad,CHECK_DB=$(FINAL_DB) USED_SPARES=$(USED_SPARES) CHECK_EDIT=tests/cases/vt_all_slvt.tcl $(PNR) scripts/check_vt.tcl,^cells\|^slvt\|^check_\|rror)
 
 # Clock insertion, skew and port registers of the routed database, extracted, at SS and FF
 check-clocks:
-	$(call check_run,clocks,CHECK_DB=$(FINAL_DB) $(PNR) scripts/check_clocks.tcl,^clock\|^clk_axi\|^port\|^check_)
+	$(call check_run,clocks,CHECK_DB=$(FINAL_DB) USED_SPARES=$(USED_SPARES) $(PNR) scripts/check_clocks.tcl,^clock\|^clk_axi\|^port\|^check_)
 
 check-clocks-bad:
-	$(call check_bad,clocks_bad,CHECK_DB=$(FINAL_DB) CHECK_EDIT=tests/cases/clock_port_register_late.tcl \
+	$(call check_bad,clocks_bad,CHECK_DB=$(FINAL_DB) USED_SPARES=$(USED_SPARES) CHECK_EDIT=tests/cases/clock_port_register_late.tcl \
 	    $(PNR) scripts/check_clocks.tcl,^clock\|^clk_axi\|^port\|^check_\|rror)
 
 # A functional flop with its clock pin tied low like a spare flop's, then with it left open
 check-clocks-flop-out-bad:
-	$(call check_bad,clocks_flop_tied_bad,CHECK_DB=$(FINAL_DB) CHECK_EDIT=tests/cases/clock_flop_tied.tcl \
+	$(call check_bad,clocks_flop_tied_bad,CHECK_DB=$(FINAL_DB) USED_SPARES=$(USED_SPARES) CHECK_EDIT=tests/cases/clock_flop_tied.tcl \
 	    $(PNR) scripts/check_clocks.tcl,^clock\|^clk_axi\|^port\|^check_\|rror\|changes nothing)
-	$(call check_bad,clocks_flop_unclocked_bad,CHECK_DB=$(FINAL_DB) CHECK_EDIT=tests/cases/clock_flop_unclocked.tcl \
+	$(call check_bad,clocks_flop_unclocked_bad,CHECK_DB=$(FINAL_DB) USED_SPARES=$(USED_SPARES) CHECK_EDIT=tests/cases/clock_flop_unclocked.tcl \
 	    $(PNR) scripts/check_clocks.tcl,^clock\|^clk_axi\|^port\|^check_\|rror\|changes nothing)
 
 # Equivalence of the final netlist with the RTL
@@ -176,5 +180,46 @@ check-views-bad: $(VIEWS_RULE)
 	    --liberty-edit tests/cases/views_arc_changed.sed --out $(VIEWS_CHECK)/bad_liberty,FAIL\|changes nothing)
 	$(call check_bad,views_bad_pulse,$(VIEWS_ENV) python3 scripts/check_views.py --views $(VIEWS) --def $(FINAL_DEF) \
 	    --liberty-edit tests/cases/views_pulse_narrowed.sed --out $(VIEWS_CHECK)/bad_pulse,FAIL\|changes nothing)
+
+# Used spares left tied
+# Each check runs on a database whose spares are all still tied (release 1.3's) with a list that names
+# one spare flop and one spare buffer as used. A run is caught only when the check names a listed spare
+# as unused, so that a crash or a missing file does not count.
+USED_TIED_CASE := tests/cases/spares_used_tied.csv
+OWN_CHECKS_USED_BAD := check-scan-used-tied-bad check-floorplan-used-tied-bad check-clocks-used-tied-bad \
+    check-vt-used-tied-bad
+
+.PHONY: own-checks-used-bad $(OWN_CHECKS_USED_BAD)
+
+own-checks-used-bad:
+	@missed=""; for check in $(OWN_CHECKS_USED_BAD); do \
+	    echo "== $$check"; $(MAKE) --no-print-directory -f Makefile -f scripts/checks.mk $$check || missed="$$missed $$check"; \
+	done; \
+	if [ -n "$$missed" ]; then echo "own-checks-used-bad: passed a bad input:$$missed"; exit 1; fi; \
+	echo "own-checks-used-bad: every check failed on its bad input"
+
+define check_used_bad
+	@mkdir -p $(CHECK_LOGS)
+	@if timeout $(CHECK_SECONDS) env $(2) > $(CHECK_LOGS)/$(1).log 2>&1; then grep -h "$(3)" $(CHECK_LOGS)/$(1).log; \
+	    echo "$(1): the check passed spares that are still tied"; exit 1; fi; \
+	    if ! grep -h "$(4)" $(CHECK_LOGS)/$(1).log; then grep -h "$(3)" $(CHECK_LOGS)/$(1).log; \
+	    echo "$(1): the check failed for another cause"; exit 1; fi
+endef
+
+check-scan-used-tied-bad:
+	$(call check_used_bad,scan_used_tied_bad,$(SIMULATION_ENV) python3 scripts/check_scan.py --netlist $(FINAL_NETLIST) \
+	    --used $(USED_TIED_CASE) --out $(CHECKS)/scan_used_tied_bad,^scan_\|broken\|^shift\|^check_scan,^scan_used_spares .*in no chain)
+
+check-floorplan-used-tied-bad:
+	$(call check_used_bad,floorplan_used_tied_bad,CHECK_DB=$(FINAL_DB) USED_SPARES=$(USED_TIED_CASE) \
+	    $(PNR) scripts/check_floorplan.tcl,^FAIL\|^check_\|rror,^FAIL scan_used_spares: .*in no chain)
+
+check-clocks-used-tied-bad:
+	$(call check_used_bad,clocks_used_tied_bad,CHECK_DB=$(FINAL_DB) USED_SPARES=$(USED_TIED_CASE) \
+	    $(PNR) scripts/check_clocks.tcl,^clock\|^check_\|rror,^clock_used_spares .*without a clock arrival)
+
+check-vt-used-tied-bad:
+	$(call check_used_bad,vt_used_tied_bad,CHECK_DB=$(FINAL_DB) USED_SPARES=$(USED_TIED_CASE) \
+	    $(PNR) scripts/check_vt.tcl,^cells\|^slvt\|^check_\|rror,^cells_used_spares .*drives nothing)
 
 endif

@@ -19,6 +19,7 @@ PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
 REGISTER_FUNCTIONS = {"DFFHQN", "SDFH"}
 FLOP_TIED_LOW = ("D", "SE", "SI", "CLK")
 TIE_FANOUT = 8
+USED_HEADER = ["instance", "master", "group", "kind", "use"]
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True, help="layout with the spare groups")
@@ -31,6 +32,7 @@ parser.add_argument("--zone", nargs="+", default=["u_regs", "u_assembler", "u_sc
 parser.add_argument("--zone-limit", type=float, default=12.5)
 parser.add_argument("--sizing-reach", type=float, default=40.0)
 parser.add_argument("--drop-kind", help="spares of this kind are left out of the sizing test")
+parser.add_argument("--used", help="list of the spares that a metal-only change put to use")
 args = parser.parse_args()
 
 started = time.time()
@@ -257,8 +259,26 @@ if not readable(args.patch):
                                         and all(isinstance(cell, dict) and "name" in cell for cell in patch_cells)):
         problems.append(f"{args.patch}: cells is not a list of named cells")
         patch_cells = None
+
+# Used spares, one row each
+used = {}
+if args.used:
+    problem = readable(args.used)
+    rows = [] if problem else list(csv.reader(open(args.used, newline="")))
+    if problem:
+        problems.append(problem)
+    elif not rows or rows[0] != USED_HEADER:
+        problems.append(f"{args.used} does not begin with the header {','.join(USED_HEADER)}")
+    for row in filter(None, rows[1:]):
+        if len(row) != len(USED_HEADER) or row[0] in used:
+            problems.append(f"{args.used}: unreadable or repeated row {','.join(row)}")
+        else:
+            used[row[0]] = dict(zip(USED_HEADER, row))
+    if not problem and not used:
+        problems.append(f"{args.used} names no spare")
 item("input", not problems, ", ".join(problems) if problems else
-     f"{args.def_file}, start {args.start}, patch {args.patch}, {len(masters)} LEF cells")
+     f"{args.def_file}, start {args.start}, patch {args.patch}, {len(masters)} LEF cells"
+     + (f", {counted(len(used), 'used spare')} listed" if args.used else ""))
 os.makedirs(args.out, exist_ok=True)
 
 # Spare and tie cells
@@ -297,16 +317,18 @@ if layout:
                         "drive": drive, "flavour": flavour, "site": site}
         groups[group].append(name)
 
+    # The hand-off list holds the spares that are still free
     with open(os.path.join(args.out, "spare_list.csv"), "w", newline="") as out:
         table = csv.writer(out)
         table.writerow(["cell", "kind", "master", "group", "x_um", "y_um"])
-        for name in sorted(spares, key=lambda name: (spares[name]["group"], spares[name]["kind"], name)):
+        for name in sorted(set(spares) - set(used), key=lambda name: (spares[name]["group"], spares[name]["kind"], name)):
             spare = spares[name]
             table.writerow([name, spare["kind"], spare["master"], spare["group"],
                             f"{spare['site'][0]:.3f}", f"{spare['site'][1]:.3f}"])
 
 logic = {name: spare for name, spare in spares.items() if spare["kind"] != "tie"}
 ties = {name: spare for name, spare in spares.items() if spare["kind"] == "tie"}
+unused = {name: spare for name, spare in logic.items() if name not in used}
 
 # 1. Counts
 by_kind = Counter(spare["kind"] for spare in logic.values())
@@ -396,7 +418,7 @@ for name, tie in ties.items():
             faults.append(f"{net} reaches {instance} {pin}, which is not an input")
     if len(loads) > TIE_FANOUT:
         faults.append(f"{name} drives {len(loads)} inputs on {net}, more than {TIE_FANOUT}")
-unused = sorted(set(ties) - set(fanout))
+idle_ties = sorted(set(ties) - set(fanout))
 
 for net, connections in nets.items():
     drivers = [instance for instance, pin in connections
@@ -409,7 +431,7 @@ for net, connections in nets.items():
             faults.append(f"{net} holds functional pins: {' '.join(others[:6])}")
 
 outputs_alone = 0
-for name, spare in logic.items():
+for name, spare in unused.items():
     cell = masters[spare["master"]]
     for pin in cell["inputs"]:
         net = pin_net.get((name, pin))
@@ -443,17 +465,56 @@ for (instance, pin), net in pin_net.items():
         faults.append(f"{instance} {pin} is on {net} but is no signal pin of {master}")
 
 widest = max(fanout.items(), key=lambda entry: entry[1]) if fanout else ("none", 0)
-inputs = sum(len(masters[spare["master"]]["inputs"]) for spare in logic.values())
+inputs = sum(len(masters[spare["master"]]["inputs"]) for spare in unused.values())
 lines = faults[:40] + ([f"and {len(faults) - 40} more"] if len(faults) > 40 else [])
-if unused:
-    lines.append(f"tie cells that drive nothing: {' '.join(unused[:20])}")
+if idle_ties:
+    lines.append(f"tie cells that drive nothing: {' '.join(idle_ties[:20])}")
 if outputs_alone:
     lines.append(f"{outputs_alone} spare outputs on a net of their own")
-item("ties", bool(logic) and not faults,
+item("ties", bool(unused) and not faults,
      f"{counted(inputs, 'spare input')} on {counted(len(fanout), 'tie net')}, largest fanout {widest[1]} "
      f"({widest[0]}, limit {TIE_FANOUT})" + (f", {counted(len(faults), 'fault')}" if faults else ""), lines)
 
-# 5. Coverage of the placed standard cells
+# 5. Used spares
+# A listed spare must be a spare of the layout as listed, and it must work as a functional cell: its
+# output drives a load, and a flop has none of its inputs left on a tie net.
+if args.used:
+    missing = sorted(name for name in used if name not in spares)
+    idle = []
+    faults = [f"{name} matches no spare cell of the layout" for name in missing]
+    for name in sorted(set(used) - set(missing)):
+        spare = spares[name]
+        listed = (used[name]["master"], used[name]["group"], used[name]["kind"])
+        if listed != (spare["master"], spare["group"], spare["kind"]):
+            faults.append(f"{name} is listed as {' '.join(listed)} but is {spare['master']} {spare['group']} {spare['kind']}")
+        loads = [f"{instance} {pin}" for output in masters[spare["master"]]["outputs"]
+                 for instance, pin in nets.get(pin_net.get((name, output)), []) if instance != name]
+        if not loads:
+            idle.append(name)
+            faults.append(f"{name} drives nothing")
+        if spare["function"] == "SDFH":
+            faults += [f"{name} {pin} is still on the tie net {pin_net[(name, pin)]}" for pin in FLOP_TIED_LOW
+                       if (name, pin) in pin_net and pin_net[(name, pin)].startswith("spare_")]
+    taken = Counter(spares[name]["kind"] for name in used if name in spares)
+    free = Counter(spare["kind"] for spare in unused.values())
+    lines = faults[:40] + ([f"and {len(faults) - 40} more"] if len(faults) > 40 else [])
+    lines += [f"{kind}: {taken[kind]} used, {free[kind]} unused" for kind in sorted(set(taken) | set(free))]
+    for group in sorted(groups):
+        in_use = Counter(spares[name]["kind"] for name in groups[group] if name in used)
+        spare_count = sum(1 for name in groups[group] if name in unused)
+        lines.append(f"{group}: {sum(in_use.values())} used"
+                     + (f" ({', '.join(f'{kind} {count}' for kind, count in sorted(in_use.items()))})" if in_use else "")
+                     + f", {spare_count} unused")
+    groups_used = sum(1 for group in groups if any(name in used for name in groups[group]))
+    notes = ([f"{counted(len(missing), 'listed name')} matching no spare"] if missing else []) \
+        + ([f"{counted(len(idle), 'listed spare')} driving nothing"] if idle else []) \
+        + ([f"{counted(len(faults), 'fault')} in all"] if faults else [])
+    item("used", bool(used) and not faults,
+         f"{sum(taken.values())} of {len(spares)} spare cells used in {counted(groups_used, 'group')} "
+         f"({', '.join(f'{kind} {count}' for kind, count in sorted(taken.items())) or 'none'}), "
+         f"{len(unused)} spares unused, " + (", ".join(notes) if notes else "each drives a load"), lines)
+
+# 6. Coverage of the placed standard cells
 cells = []
 unknown = Counter()
 unplaced = []
@@ -516,9 +577,9 @@ coverage("coverage", cells, args.reach)
 zone_cells = [cell for cell in cells if unescape(cell[0]).split(".")[0] in args.zone]
 coverage("zones", zone_cells, args.zone_limit)
 
-# 6. Sizing: the last patch mapped one to one onto distinct spares
+# 7. Sizing: the last patch mapped one to one onto distinct unused spares
 trouble = []
-candidates = dict(logic)
+candidates = dict(unused)
 edited = ""
 if args.drop_kind:
     dropped = [name for name, spare in candidates.items() if spare["kind"] == args.drop_kind]
