@@ -243,33 +243,35 @@ early: $(PLACED_DB)
 # routing, the placed design's checks, the project's own checks on the routed design (equivalence of
 # its netlist with the RTL among them) and on their bad inputs, the early sign-off, and the routed
 # design's macros, supplies, routing, slack, unconstrained endpoints and exceptions that match nothing.
-# Then the release 1.2 ECO (its patch with the patch's proof, its layout stage and regenerated cases)
-# and the release 1.3 spare cells on it: the stage, the bench of release 1.2, the final database's
-# routing, slack, unconstrained endpoints and exceptions, and the equivalence of its netlist with
-# release 1.2's patched RTL. The frozen comparisons and the GDS of both are left to make signoff.
+# Then the release 1.2 ECO (its patch with the patch's proof, its layout stage and regenerated cases),
+# the release 1.3 spare cells on it, and the release 1.4 metal-only stage on those with its mapping
+# proof and regenerated cases. Release 1.4's database holds every cell of release 1.3, so its bench,
+# routing, slack, unconstrained endpoints, exceptions and equivalence with its patched RTL stand for
+# both. The frozen comparisons and the GDS of releases 1.2 to 1.4 are left to make signoff.
 ci:
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) final hold-report check-floorplan check-slices check-floorplan-bad check-slices-bad
 	$(MAKE) own-checks own-checks-bad
 	$(SIGNOFF_RUN) --early $(FLOW)/12_detail_place.def --out build/signoff/ci_early
 	$(SIGNOFF_RUN) --only macros,grid,routing,slack,constrained,exceptions --out build/signoff/ci_layout
-	$(MAKE) eco eco-cases spares
-	signoff run $(SPARES_SIGNOFF_CONFIG) --only lock,design,bench,routing,slack,constrained,exceptions \
-	    --out build/signoff/ci_spares
-	$(MAKE) -f Makefile -f scripts/checks.mk check-equivalence $(SPARES_CHECK_SETTINGS)
+	$(MAKE) eco eco-cases spares toggle toggle-cases
+	signoff run $(TOGGLE_SIGNOFF_CONFIG) --only lock,design,bench,routing,slack,constrained,exceptions \
+	    --out build/signoff/ci_toggle
+	$(MAKE) -f Makefile -f scripts/checks.mk check-equivalence $(TOGGLE_CHECK_SETTINGS)
 
 # Sign-off
 # The whole sign-off of the final layout and GDS, then the project's own checks, and the same for the
-# release 1.2 ECO on that layout (eco/spectrum.mk) and the release 1.3 spare cells on the ECO's layout
-# (eco/spares.mk). The sign-off command exits 0 on an open verdict too, so the own checks run after it
-# either way.
+# release 1.2 ECO on that layout (eco/spectrum.mk), the release 1.3 spare cells on the ECO's layout
+# (eco/spares.mk) and the release 1.4 metal-only change on the spares (eco/toggle.mk). The sign-off
+# command exits 0 on an open verdict too, so the own checks run after it either way.
 -include scripts/checks.mk
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff: gds
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out build/signoff/full; status=$$?; $(MAKE) own-checks || status=1; \
-	    $(MAKE) eco-signoff || status=1; $(MAKE) spares-signoff || status=1; exit $$status
+	    $(MAKE) eco-signoff || status=1; $(MAKE) spares-signoff || status=1; $(MAKE) toggle-signoff || status=1; \
+	    exit $$status
 
 # IR drop with the block fed at a 50 um bump pitch, for the integration notes. The feed points come
 # from the final DEF's M9 straps (scripts/bump_sources.py); bumps-config rewrites the committed file.

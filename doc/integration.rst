@@ -427,3 +427,20 @@ chain of 620 flops, between two flops of the same clock, with SE on the nearest 
 16 chains then stay within one flop of each other and full scan holds. Every placed cell has a group
 centre within 25 um along x plus y, and every cell of the register port, the assembler and the
 scrambler one within 12.5 um (``make spare-report``).
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with ``STATUS.SF_TOGGLE`` and ``ID`` version 3 (interface revision 3),
+made in metal alone on 14 of its spares (the plan, section "Release 1.4: superframe toggle in metal
+alone"). Its cells, their places, fill, ports, pins, outline and power grid are release 1.3's. Its
+hand-off is ``build/toggle/flow/final.odb`` with the views of ``make toggle-views`` in
+``build/toggle/views/``, whose spare list ``balsas_mod_spares.csv`` leaves out the 14 used spares.
+The stage also writes ``build/toggle/flow/reports/spares_used.csv``, the used spares with their
+masters and groups. Used spares keep their ``spare_<group>_<kind>_<index>`` names, so a later change
+takes the hand-off list, not the name pattern, as the list of free spares.
+
+The toggle is the spare flop ``spare_g24_sdfh_0``, on the port register's own clk_core leaf
+(``clknet_leaf_81_clk_core``) and in scan chain 14, which now holds 621 flops. Software reads the
+toggle in ``STATUS`` bit 4, with the delay from a marked pair that the interface specification gives
+in its section "Superframe toggle".

@@ -755,3 +755,227 @@ CI took 25 min 42 s at release 1.2, of which its ECO part was about 13 minutes. 
 equivalence of the last netlist) replace release 1.2's checks of its intermediate database, whose
 frozen comparison alone took 189 s. Release 1.2's patch proof and bench stay. Both frozen comparisons
 and the GDS move to ``make signoff``. The budget is 30 minutes, and we expect about 26.
+
+Release 1.4: superframe toggle in metal alone
+---------------------------------------------
+
+Release 1.3 (layout of commit ``98a97d7``) put 40 spare groups into the base. Release 1.4 is the
+first change made in metal alone, as it would be once the base layers are taped out: ``STATUS`` gains
+``SF_TOGGLE``, which inverts at every marked pair, and ``ID`` moves to version 3 (interface
+specification, revision 3, section "Superframe toggle"). No cell is added, removed, moved or resized,
+fill stays, and only connections change on M1 to M7. Releases 1.1 to 1.3 keep their RTL, patches,
+stages and sign-off configurations, and ``make`` still builds and signs off each of them.
+
+Function and patch
+~~~~~~~~~~~~~~~~~~
+
+The RTL change (``eco/toggle/rtl.patch``, on top of release 1.2's patches) adds one register to the
+sample engine beside the ``sample_sf_start`` port register, cleared by the same core reset, and reads
+it in ``STATUS`` bit 4. ``ID`` bit 8 goes from 0 to 1. The copy's RTL is synthesized as the reference
+netlist (9,929 registers), and ``scripts/eco_patch.py`` derives the patch against release 1.2's routed
+netlist, whose functional cells and nets release 1.3 kept. The patch is proved equal to the new
+netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch cell
+     - Function
+   * - ``u_engine.sf_toggle_q`` (``DFFHQNx1``)
+     - the toggle
+   * - ``AO33x2`` and ``INVx1``
+     - next state, not reset and (toggle xor ``sample_sf_start``)
+   * - ``OA222x2`` and ``AO31x2``
+     - ``STATUS`` bit 4 into the read data cone, at pin B of ``_13497_``
+   * - ``_13582_/E`` moved from ``_00259_`` to ``_04995_``
+     - ``ID`` bit 8, a rewire of an existing cell
+
+Mapping onto the spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``eco/toggle/spares.txt`` lists every pin that the change connects. None of AO33, OA222 or AO31 is in
+the spare mix, so the functions are rebuilt from kinds that it holds:
+
+- The next state is an XNOR2 of the toggle's QN and the port register's QN (``_03340_``), which gives
+  the inverse of (toggle xor marker), and a NOR2 of that with the core reset. The patch's inverter
+  is no longer needed. The port register's own net takes one more pin, 11 um away.
+- ``STATUS`` bit 4 takes two OR2, an OA211, an AND2 and an AO21. In the first mapping the toggle went
+  through the OA211 and the AND2, and the path from the toggle to ``rdata_q[4]`` had 8.0 ps of setup
+  slack on the stage's extractor. The OR2 that carries the toggle now enters the AO21 last, so the
+  toggle crosses two spare gates before the existing cone, and the path has 79.7 ps.
+- The toggle's QN reaches the read cone through the BUFx4 spares of g23, g22 and g21, 44 um apart
+  along y = 44 um. The QN net also carries the XNOR2 and the next flop of the chain.
+- The core reset has no copy near the port. The reset's buffer tree ends by the register port
+  (x = 100 to 120 um), and the port registers take the reset through their data logic. Its registered
+  copies in the sample engine are a cycle late, and with one of them a read could show
+  ``CORE_RESET`` = 1 and ``SF_TOGGLE`` = 1 in the same word. So the reset comes from the buffer
+  ``_14857_`` (net ``_06705_``, x = 120 um) east through the BUFx2 spares of g21, g22 and g23. This
+  departs from the architecture, which planned a reset copy of the port's region.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Kind
+     - Group
+     - Use
+     - Farthest pin on its nets
+   * - ``spare_g24_sdfh_0``
+     - SDFHx1
+     - g24
+     - the toggle
+     - 41.9 um (the chain's next flop)
+   * - ``spare_g24_xnor2_0``, ``spare_g24_nor2_0``
+     - XNOR2x2, NOR2x1
+     - g24
+     - next state
+     - 42.4 and 45.7 um
+   * - ``spare_g23_buf_1``, ``spare_g22_buf_1``, ``spare_g21_buf_1``
+     - BUFx4
+     - g23, g22, g21
+     - the toggle, west
+     - 44.9 to 46.6 um
+   * - ``spare_g21_buf_0``, ``spare_g22_buf_0``, ``spare_g23_buf_0``
+     - BUFx2
+     - g21, g22, g23
+     - the core reset, east
+     - 44.9 to 45.7 um on the new nets
+   * - ``spare_g20_or2_0``, ``spare_g15_or2_0``
+     - OR2x2
+     - g20, g15
+     - read cone
+     - 25.2 and 24.2 um
+   * - ``spare_g15_oa211_0``
+     - OA211x2
+     - g15
+     - read cone
+     - 58.1 um (``_00546_``)
+   * - ``spare_g09_and2_0``, ``spare_g09_ao21_0``
+     - AND2x2, AO21x2
+     - g09
+     - read cone
+     - 21.1 and 20.7 um
+
+The OA211 first stood in g14. Its output then ran on M6 beside the clock trunk
+``clknet_2_3__f_clk_core`` for 5 um and added 0.56 fF to it, which made a clk_core leaf 0.69 ps
+later and cost one hold end 0.65 ps (``u_engine.u_nco.row0_q[1]``). In g09 the router could not reach
+its pins beside the AND2 and AO21. In g15 it routes clean and no end loses more than 0.15 ps. Each
+spare's group is named in the mapping file, and the stage refuses a spare that is not tied and open at
+the start.
+
+The mapped netlist (``build/toggle/flow/mapped.v``) is proved equal to the release 1.4 netlist by the
+equivalence checker before any wire is drawn.
+
+Clock, reset and chain
+~~~~~~~~~~~~~~~~~~~~~~
+
+The toggle takes an ungated clk_core leaf, whose gate is therefore open in every cycle in which a
+marked pair can leave the port. The stage walks each candidate up to the ``clk_core`` port and refuses
+one that passes anything but buffers. The candidates, nearest first, are ``clknet_leaf_81_clk_core``
+(the port register's own, 2 sinks, driver 11.7 um away), ``clknet_leaf_80_clk_core`` (8 sinks,
+23.2 um) and ``clknet_leaf_79_clk_core`` (8 sinks, 37.3 um). Leaf 81 is kept: its worst hold end
+under 10 ps loses 0.15 ps, against 0.21 ps on the other two (``make toggle-hold-bad``).
+
+The toggle joins chain 14 (620 flops), between ``u_engine.u_lane0.g_tap[15].u_mult.pp_sum_q_q[13]``
+and ``u_engine.u_lane0.g_tap[16].u_mult.pp_carry_q_q[13]``, 19 um away. Its SI takes the first's
+scan net, the second's SI takes the toggle's QN, and its SE takes the second's scan-enable net
+(``net2875``). The chains end at 9 of 621 and 7 of 620 flops, with 9,929 functional flops in chains
+and 79 spare flops tied and in no chain.
+
+Used spares keep their names, since sign-off counts added and removed cells by name. The stage writes
+``spares_used.csv``, and the scan, floorplan and clock checks, the SLVT check and the spare report take
+the listed spares as functional cells.
+
+Budget
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+   * - spares used
+     - 14 in 7 groups: 1 SDFHx1, 1 XNOR2x2, 1 NOR2x1, 3 BUFx4, 3 BUFx2, 2 OR2x2, 1 OA211x2, 1 AND2x2,
+       1 AO21x2
+   * - pins connected
+     - 44, of which 2 on existing cells (``_13497_/B``, ``_13582_/E``) and 1 chain input
+   * - new nets
+     - 14 (``eco_toggle_*``)
+   * - existing functional nets that gain or lose a pin
+     - 14: ``_00259_``, ``_00546_``, ``_00610_``, ``_03340_``, ``_04299_``, ``_04807_``, ``_04846_``,
+       ``_04876_``, ``_04909_``, ``_04995_``, ``_06705_``, ``clknet_leaf_81_clk_core``, ``net2875``
+       and the chain's scan net
+   * - tie nets that lose a pin
+     - 15
+   * - nets rerouted, the sign-off goal ``nets_rerouted``
+     - 43
+   * - cells added, removed, moved, resized
+     - 0 each
+
+Estimated from the placement before routing, the toggle's QN has a slew of 102 ps at SS and every
+other new net under 53 ps, against Liberty's 320 ps. The clk_core to clk_axi path from the toggle to
+``rdata_q[4]`` has 85.2 ps of slack, and the reset path to the toggle 227.9 ps
+(``build/toggle/flow/reports/toggle_estimate.rpt``).
+
+ECO stage
+~~~~~~~~~
+
+``make toggle`` runs ``flow/eco_toggle.tcl`` on ``build/spares/flow/final.odb`` of release 1.3, which
+make builds first in the same checkout, one step a session, with a database after each:
+
+1. connect: the start is extracted and its hold ends under 20 ps recorded. The mapping file's pins are
+   connected, with the candidate leaf on the toggle's clock. The changed nets, the list of used spares,
+   the placement estimate and the mapped netlist are written, and the mapped netlist is proved.
+2. changed nets routed in a session of their own (``flow/eco_toggle_route.tcl``), read from the
+   connect step's DEF, with every other net a special net whose wires the router keeps. No cell may
+   move, so a pin without access stops the stage.
+3. route: the changed nets' wiring is encoded into the database, and the wiring checked for opens.
+4. timing: the whole design extracted and timed. Every hold end under 10 ps is compared with the same
+   end at the start. If one lost more than 0.5 ps, or was not under 20 ps at the start, the next
+   candidate leaf is tried from step 1, and the stage fails when none is left. Hold is mended without
+   cells.
+5. write: DEF, netlist and database.
+
+The stage takes about a minute. ``make toggle-hold-bad`` runs it with no loss allowed, which must fail
+on every leaf.
+
+Targets
+~~~~~~~
+
+Beside every locked limit and the goals of release 1.1 (power at most 95 mW, setup at least +15 ps at
+func SS, hold at least +6 ps at FF), set as goals in ``signoff/balsas_mod_toggle.toml`` or counted by
+the own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - cells added, removed, moved and resized
+     - 0 each
+   * - nets rerouted
+     - at most 43, the budget above
+   * - ports, pins, pin order, outline, placement and base layers of release 1.3, fill included, and
+       the power grid's wires and vias on M8, M9, V7 and V8
+     - unchanged, with no ``except``
+   * - hold buffers in the design and on SRAM inputs
+     - 977 and 0, as release 1.3
+   * - slice registers outside their slice, scan chains, latency
+     - 0, 16 chains of 620 to 621 flops with 9,929 functional flops, 6 cycles
+   * - SLVT share with and without spares
+     - at most 28% each
+   * - IR drop over the nine bump offsets
+     - at most 3% a rail
+   * - views and spare list
+     - written from the 1.4 database, the 14 used spares taken off the list
+
+The sign-off configuration's reference netlist and bench are those of the release 1.4 patched copy.
+
+CI
+~~
+
+CI took 21 min 48 s at release 1.3. Release 1.4's stage (about a minute with its mapping proof), its
+cases check, and its bench, routing, slack, constraint, exception and equivalence checks replace
+release 1.3's checks of its final database, since release 1.4's database holds every cell of release
+1.3. Release 1.3's stage still runs, since release 1.4 starts from it. The frozen comparisons and the
+GDS stay in ``make signoff``. The budget is 30 minutes, and we expect about 23.

@@ -137,6 +137,19 @@ if {$step eq "connect"} {
         }
     }
     write_lines $build/reports/changed_nets.txt [lsort [dict keys $changed]]
+
+    # Slews and the paths through the used spares, estimated from their placement before any wire is
+    # drawn
+    estimate_parasitics -placement
+    set outputs [get_pins -of_objects [get_cells [dict keys $used]] -filter "direction == output"]
+    set report $build/reports/toggle_estimate.rpt
+    report_checks -through $outputs -path_delay max -corner slow -group_path_count 6 -fields {slew cap fanout} -digits 1 > $report
+    report_check_types -max_slew -max_capacitance -violators >> $report
+    set file [open $report a]
+    foreach pin $outputs {
+        puts $file [format "%-24s slew %.1f ps (slow)" [get_full_name $pin] [get_property $pin slew_max_fall]]
+    }
+    close $file
     set rows [list "instance,master,group,kind,use"]
     dict for {inst_name master} $used {
         regexp {^spare_(g\d+)_([a-z0-9]+)_\d+$} $inst_name -> group kind
