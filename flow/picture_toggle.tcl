@@ -39,27 +39,31 @@ foreach name [split [string trim [read $file]] \n] {
 }
 close $file
 set file [open $::env(PICTURE_NETS)]
+set changed [split [string trim [read $file]] \n]
+close $file
+set file [open $::env(PICTURE_DEF)]
+set text [read $file]
+close $file
+set nets_section [string range $text [string first "\nNETS" $text] [string first "\nEND NETS" $text]]
 set segments 0
-set iterator [odb::new_dbWireShapeItr]
-set shape [odb::new_dbShape]
-foreach name [split [string trim [read $file]] \n] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { error "picture_toggle: no net $name in $::env(PICTURE_DEF)" }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    $iterator begin $wire
-    while {[$iterator next $shape]} {
-        if {[$shape isVia]} continue
-        if {[$shape getDX] >= [$shape getDY]} {
-            set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
-            puts $marks "line [pixel [$shape xMin] $y] [pixel [$shape xMax] $y]"
-        } else {
-            set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
-            puts $marks "line [pixel $x [$shape yMin]] [pixel $x [$shape yMax]]"
+foreach {match name routing} [regexp -all -inline {\n    - (\S+) [^;+]*\+ USE \w+\s+(?:\+ NONDEFAULTRULE \S+\s+)?\+ ROUTED ([^;]*);} $nets_section] {
+    if {[lsearch -exact $changed [string map {\\ {}} $name]] < 0} continue
+    foreach path [split [regsub -all {\s+NEW\s+} [string trim $routing] \n] \n] {
+        set points [regexp -all -inline {\( (\S+) (\S+)(?: \S+)? \)} $path]
+        if {[string match "* RECT *" $path] || [llength $points] < 6} continue
+        set x {}
+        set y {}
+        set last {}
+        foreach {point px py} $points {
+            if {$px ne "*"} { set x $px }
+            if {$py ne "*"} { set y $py }
+            if {[llength $last]} {
+                puts $marks "line [pixel {*}$last] [pixel $x $y]"
+                incr segments
+            }
+            set last [list $x $y]
         }
-        incr segments
     }
 }
-close $file
 close $marks
 puts "picture_toggle: $segments wire segments of the changed nets in a picture of $width x $height pixels"
