@@ -476,7 +476,8 @@ AXI4-Lite
 The register port is a 32-bit AXI4-Lite slave on ``clk_axi`` with one transfer outstanding in each
 direction. A write is taken when ``s_axil_awvalid`` and ``s_axil_wvalid`` are both high and no write
 response is waiting; ``s_axil_awready`` and ``s_axil_wready`` are then high together for that cycle.
-A read is taken when ``s_axil_arvalid`` is high and no read response is waiting. Responses follow in a
+A read is taken in a cycle in which ``s_axil_arready`` is 1, one or more cycles after
+``s_axil_arvalid`` rises, while no read response is waiting. Responses follow in a
 later cycle and are held until ``s_axil_bready`` or ``s_axil_rready``. Address bits 1 and 0 are
 ignored. Byte lanes whose ``s_axil_wstrb`` bit is 0 keep their old value, and a command bit acts only
 if its byte lane is written. The response is OKAY (``0b00``), SLVERR (``0b10``) for a refused access,
