@@ -30,12 +30,13 @@ toggle-own-checks: $(TOGGLE_CHECK_INPUTS)
 	    $(MAKE) --no-print-directory toggle-spare-report || status=1; exit $$status
 
 # The bad inputs of release 1.3 on the 1.4 settings, then each list check with spares listed as used
-# that are still tied
+# that are still tied, and the stage, cases and bench of release 1.4 on theirs
 toggle-own-checks-bad: $(TOGGLE_CHECK_INPUTS)
 	status=0; $(MAKE) --no-print-directory -f Makefile -f scripts/checks.mk own-checks-bad $(TOGGLE_CHECK_SETTINGS) || status=1; \
 	    $(MAKE) --no-print-directory toggle-check-floorplan-bad || status=1; \
 	    $(MAKE) --no-print-directory toggle-spare-report-bad || status=1; \
 	    $(MAKE) --no-print-directory -f Makefile -f scripts/checks.mk own-checks-used-bad $(TOGGLE_TIED_SETTINGS) || status=1; \
+	    $(MAKE) --no-print-directory toggle-hold-bad toggle-cases-bad toggle-bench-bad || status=1; \
 	    exit $$status
 
 # Floorplan and scan chains
