@@ -36,3 +36,12 @@ drc-markers-bad:
 	@if ! grep -q "^FAIL lyrdb: cannot read $(DRC_MARKERS_BAD)/drc/window0.lyrdb" $(DRC_MARKERS_BAD)/drc_markers.log; then \
 	    cat $(DRC_MARKERS_BAD)/drc_markers.log; echo "drc-markers-bad: failed, but not on the truncated report"; exit 1; fi
 	grep -h "^FAIL\|^drc_markers: FAIL" $(DRC_MARKERS_BAD)/drc_markers.log
+
+# Release 1.4 against release 1.3, placed on the used spares and the changed nets' wires
+.PHONY: drc-markers-toggle
+drc-markers-toggle:
+	@mkdir -p $(DRC_MARKERS_OUT)/toggle
+	tail -n +2 build/toggle/flow/reports/spares_used.csv | cut -d, -f1 > $(DRC_MARKERS_OUT)/toggle/instances.txt
+	python3 scripts/drc_markers.py --base build/signoff/spares_full/drc --new build/signoff/toggle_full/drc \
+	    --def build/toggle/flow/final.def --instances $(DRC_MARKERS_OUT)/toggle/instances.txt \
+	    --nets build/toggle/flow/reports/changed_nets.txt --out $(DRC_MARKERS_OUT)/toggle
