@@ -410,3 +410,72 @@ fixed in the plan.
      - Spares are LVT and RVT only.
      - spare report
      - passed (run 018: 880 spares of L, 320 tie cells of R)
+
+Release 1.4
+-----------
+
+The plan's section "Release 1.4: superframe toggle in metal alone" follows a review of the
+release 1.4 plan by one reviewer, who read the requirements, the whole plan with its
+release 1.4 section, the released register-port RTL, the release 1.3 stage and sign-off
+configuration, the case generator, the own checks, run 018 and the sign-off command's notes on frozen
+comparison, the bench and electrical checks, and ran nothing. That the lanes' gate passes the edge
+after the last marked pair, that the core reset clears the toggle and the register-port reset keeps
+it, that a read gives a fixed clk_core offset, that only ``ID`` bit 8 changes, the chain count, and
+that ``base_layers`` matches by master and place so that rewiring passes with no ``except``, all held
+up. The findings below (W1 to W5) were fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - W1
+     - A used spare fails either the frozen figures or the own checks. Renamed to its register's name,
+       the spare SDFH counts as one cell added and one removed, and a placement change. Kept as
+       ``spare_gNN_sdfh_K``, it is held by the scan, floorplan and clock checks to be tied and in no
+       chain, and the chains count 9,928 functional flops.
+     - high
+     - Used spares keep their names. The stage writes the list of spares it used, and the scan,
+       floorplan, clock and SLVT checks and the spare report take listed spares as functional cells,
+       each with a bad case in which a listed spare is left tied.
+     - sign-off frozen and goals of release 1.4; own checks with ``USED_SPARES``;
+       ``make toggle-own-checks-bad``
+     - passed (run 019: 0 cells added, removed, moved or resized, frozen 10 of 10; scan, floorplan and clock checks with 14 listed spares, 9,929 of 9,929 flops in chains; each listed-spare bad case failed)
+   * - W2
+     - Release 1.2's ``STATUS`` expectations break the cases. The case generator writes literal
+       ``STATUS`` values, and the frames case reads 1 after its first marked pair where the patched
+       model gives ``0x11``.
+     - high
+     - Every ``STATUS`` expectation comes from the patched model. Every case that reads ``STATUS``
+       after a marked pair, or reads ``ID``, is written again by make in the copy, and the cases check
+       lists them and shows every other case byte for byte.
+     - ``make toggle-cases``; sign-off bench of release 1.4
+     - passed (run 019: bench 12 of 12 runs on the patched RTL and the routed netlist; make toggle-cases passed, 13 files differ as listed)
+   * - W3
+     - The bench has no run to spare: release 1.2's bench has 12 runs, sign-off's most.
+     - medium
+     - The toggle's tests go into runs that are written again anyway, and no run is added.
+     - sign-off design and bench checks of release 1.4
+     - passed (run 019: design check with 12 runs, bench 15.3 s)
+   * - W4
+     - The toggle crosses about 200 um with a x1 driver, which would give a slew near 420 ps at SS, and
+       on the port register's net would add about 170 ps to ``sample_sf_start``.
+     - medium
+     - The flop and its gates stand in g24, 10 um from the port register, and load the port register's
+       QN net by one pin. The toggle reaches the read cone through the BUFx4 spares of three groups.
+       Slew and the clk_core to clk_axi path are estimated from the placement before routing.
+     - the stage's estimate and timing reports; sign-off slack and electrical checks
+     - passed (run 019: toggle QN slew 136 ps routed, 102 ps estimated; toggle to rdata_q[4] +79.7 ps routed, +85.2 ps estimated; electrical check passed)
+   * - W5
+     - Hold room is under 1 ps in sign-off, while the stage's extractor reads more, so a loss of 1 to
+       4 ps at a clock leaf with one more sink could pass the stage and fail sign-off.
+     - medium
+     - The stage compares every hold end under 10 ps on its extractor with the start, chooses the
+       leaf on which none loses more than 0.5 ps, and fails otherwise.
+     - the stage's timing step; ``make toggle-hold-bad``; sign-off hold goal
+     - passed (run 019: worst loss 0.15 ps on leaf 81; make toggle-hold-bad failed on all three leaves; sign-off hold +6.796 ps)

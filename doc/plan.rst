@@ -810,7 +810,7 @@ the spare mix, so the functions are rebuilt from kinds that it holds:
   copies in the sample engine are a cycle late, and with one of them a read could show
   ``CORE_RESET`` = 1 and ``SF_TOGGLE`` = 1 in the same word. So the reset comes from the buffer
   ``_14857_`` (net ``_06705_``, x = 120 um) east through the BUFx2 spares of g21, g22 and g23. This
-  departs from the architecture, which planned a reset copy of the port's region.
+  departs from the first plan, a reset copy of the port's region.
 
 .. list-table::
    :header-rows: 1

@@ -3,9 +3,10 @@ Release notes
 
 Every release of ``balsas_mod`` is the routed database that ``make signoff`` rebuilds in a checkout of
 the release's commit. Releases 1.0 and 1.1 are built from the RTL. Release 1.2 is a functional ECO on
-the routed database of release 1.1, and release 1.3 adds spare cells to that of release 1.2, so a
-checkout of ``141064c`` rebuilds and signs off releases 1.1 and 1.2 (``make eco``), and a checkout of
-``98a97d7`` all three (``make spares``). Commits after a release's commit that change only documents,
+the routed database of release 1.1, release 1.3 adds spare cells to that of release 1.2, and release
+1.4 rewires 14 of those spares in metal alone. So a checkout of ``141064c`` rebuilds and signs off
+releases 1.1 and 1.2 (``make eco``), a checkout of ``98a97d7`` the first three (``make spares``), and a
+checkout of ``03043e1`` all four (``make toggle``). Commits after a release's commit that change only documents,
 pictures and ``runs/signoff.csv`` (the recorded figures) carry the same layout.
 
 .. list-table::
@@ -56,6 +57,47 @@ pictures and ``runs/signoff.csv`` (the recorded figures) carry the same layout.
      - +7.0 ps
      - 977 (0)
      - 49,732, 10.0% (and 1,200 spare and tie cells)
+   * - 1.4
+     - ``03043e1``
+     - `019 <../runs/019-release-1.4.rst>`__
+     - PASS, 29 passed (toggle); release run 30
+     - 89.7 mW
+     - +37.9 ps
+     - +6.8 ps
+     - 977 (0)
+     - 49,746 with the 14 used spares, 10.0% (and 1,186 free spare and tie cells)
+
+Release 1.4: superframe toggle in metal alone
+---------------------------------------------
+
+Commit ``03043e1``, run `019 <../runs/019-release-1.4.rst>`__.
+
+Release 1.4 adds ``STATUS.SF_TOGGLE`` and ``ID`` version 3 (interface revision 3) to release 1.3 by
+rewiring 14 of its spares: the toggle flop, its next-state XNOR2 and NOR2 beside the
+``sample_sf_start`` port register, three BUFx4 that carry the toggle west to the read cone, three BUFx2
+that carry the core reset east to the toggle, and five gates in the read cone. No cell was added,
+removed, moved or resized, fill stayed, and the 43 changed nets were routed around the held wiring of
+every other net. The plan, section "Release 1.4: superframe toggle in metal alone", gives the patch,
+its mapping, the clock leaf and the chain, and the README's table gives the targets against the
+results of run 019. The sign-off configuration is ``signoff/balsas_mod_toggle.toml``.
+
+Every own check passed on the 1.4 database except release 1.3's sizing test, which now maps release
+1.2's patch onto the 866 free spares and still matches 48 of 50. The spare report counts 14 used spares
+in 7 groups, and the hand-off list leaves them out.
+
+The toggle's reset departs from the first plan, a reset copy of the port's region. There is no copy of the core reset near the port
+register, and the sample engine's registered copies are a cycle late, which would let a read show
+``CORE_RESET`` = 1 with ``SF_TOGGLE`` = 1. So the reset comes from its buffer at x = 120 um through
+three spare BUFx2.
+
+DRC markers of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 019 drew the same 69 windows for releases 1.3 and 1.4, and ``make drc-markers-toggle`` matched
+their markers one to one. Release 1.4 added 19 markers and removed 2, which takes the unjudged count
+from 62,312 to 62,329. The 13 added V5.M6.AUX.2 markers and 4 of the 6 added M4.S.5 markers lie on
+the changed nets' wires and vias, and the other 2 are the far edges of M4.S.5 pairs with a changed
+wire. None lies on a used spare. The run record gives the table.
 
 Release 1.3: spare cells in the base
 ------------------------------------
@@ -71,7 +113,53 @@ balsas_mod_spares: 29 passed`` and every goal met. The release runs (``--release
 layouts in the same checkout gave ``SIGNOFF PASS`` for all three, with 29, 30 and 30 passed and the
 record check among them. The stage is described in the plan, section "Release 1.3: spare cells in the
 base", and its sign-off configuration is ``signoff/balsas_mod_spares.toml``. The release's targets
-against the results of run 018 are the table under Status in the `README <../README.md>`__.
+against the results of run 018 are below. Cell figures of the design are without spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Measured
+     - Source
+   * - every limit and goal of release 1.1: power at most 95 mW, setup at least +15 ps, hold at least +6 ps
+     - 89.7 mW (89.674), +37.9 ps, +7.0 ps (6.956)
+     - sign-off of ``balsas_mod_spares``
+   * - no start cell moved, removed or resized
+     - 0, 0, 0
+     - sign-off frozen and goals
+   * - cells added at most the plan's budget of 1,200
+     - 1,200 (880 spares, 320 tie cells, 40 groups of 30)
+     - sign-off ``cells_added`` goal, spare report
+   * - ports, pins, pin order, outline, placement, clock tree, netlist and M1 to M7 wiring of release 1.2
+     - kept, with only the ``spare_*`` cells and tie nets excepted
+     - sign-off frozen
+   * - every placed cell within 25 um of a group, 12.5 um around the register port, assembler and scrambler
+     - 23.81 um and 11.62 um to a group's centre
+     - spare report
+   * - tie fanout at most 8, spares LVT or RVT only
+     - 8; spares L, tie cells R
+     - spare report
+   * - sizing test: release 1.2's patch onto distinct spares within 40 um
+     - 48 of 50 (AO332 and OA332 not in the mix), a listed miss
+     - spare report
+   * - hold buffers 977, 0 on SRAM inputs
+     - 977, 0
+     - own checks
+   * - slice registers outside their slice: 0; 16 scan chains; latency 6 cycles
+     - 0; 620 to 621 flops, 80 spare flops tied and in no chain; 6 cycles
+     - own checks
+   * - SLVT at most 28% with and without spares
+     - 9.8% and 10.0%
+     - SLVT check
+   * - static IR drop at most 3% per rail over nine bump offsets
+     - 1.01% to 1.79% / 0.92% to 1.61%
+     - ``make -j3 spares-bumps-offsets``
+   * - bench of release 1.2 on the routed netlist; equal to release 1.2's patched RTL
+     - passes; proved, and by sign-off's equiv and rtl
+     - sign-off gatesim, own checks
+   * - CI at most 30 minutes
+     - 21 min 48 s
+     - ``.ci/run`` in a fresh clone
 
 Every own check passed on all three databases except the spare report's sizing test, which is a
 listed miss. Only 48 of the 50 cells of release 1.2's patch find a spare of their function. The

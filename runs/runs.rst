@@ -203,3 +203,15 @@ the working tree's, so the netlist is named by its cell count and the first digi
      - 17,049 (17,178 with spares)
      - 49,732 (and 1,200 spare and tie cells)
      - 44,602 cells, commit 98a97d7
+   * - `019 <019-release-1.4.rst>`_
+     - release 1.4: releases 1.1 to 1.3 rebuilt and signed off, then the superframe toggle in metal
+       alone on 14 of release 1.3's spares to GDS, whole sign-off of all four (PASS), release runs and
+       own checks (sizing test 48 of 50)
+     - +37.9 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - 43 changed nets around the held wiring
+     - 0
+     - 17,049 (17,178 with spares)
+     - 49,746 with 14 used spares (and 1,186 free spare and tie cells)
+     - 44,559 cells, commit 03043e1

@@ -50,3 +50,20 @@ balsas_mod_spectrum,setup_slack_ns,0.037869
 balsas_mod_spectrum,synth_cells,44602
 balsas_mod_spectrum,timed_endpoints,52098
 balsas_mod_spectrum,wire_length_um,397871
+balsas_mod_toggle,bench_cycles,322396
+balsas_mod_toggle,bench_samples_per_cycle,2
+balsas_mod_toggle,bench_sustained_end_ns,245084
+balsas_mod_toggle,bench_sustained_start_ns,6511.4
+balsas_mod_toggle,cell_area_um2,8351.09
+balsas_mod_toggle,core_area_um2,26283.9
+balsas_mod_toggle,die_area_um2,30427.5
+balsas_mod_toggle,excepted_endpoints,40
+balsas_mod_toggle,exceptions,11
+balsas_mod_toggle,hold_slack_ns,0.006796
+balsas_mod_toggle,max_delays_ns,0.7407
+balsas_mod_toggle,period_ns,0.7407
+balsas_mod_toggle,power_mw,89.6797
+balsas_mod_toggle,setup_slack_ns,0.037869
+balsas_mod_toggle,synth_cells,44559
+balsas_mod_toggle,timed_endpoints,52103
+balsas_mod_toggle,wire_length_um,399480

@@ -7,49 +7,50 @@ scrambles them and resamples them through a two-lane polyphase shaper (two 64x25
 into two complex samples every clock cycle for the JESD204C transmit block, which sits in the
 outline's notch. An AXI4-Lite port on the half-rate clock configures it.
 
-![Routed balsas_mod of release 1.3, 302 x 101 um, notch at the top right, the 40 spare groups ringed](doc/images/balsas_mod_spares.png)
+![Routed balsas_mod of release 1.4, 302 x 101 um, notch at the top right, the 14 used spares ringed and the changed wires in yellow](doc/images/balsas_mod_toggle.png)
 
 ## Status
 
-Release 1.3 is release 1.2's routed database with 40 groups of spare cells (880 spares and 320 tie
-cells) in its fill space, for metal-only changes. In run [018](runs/018-release-1.3.rst), `make signoff
-SIGNOFF_FLAGS=--record` in a clean checkout of `98a97d7` gave `SIGNOFF PASS` for `balsas_mod`,
-`balsas_mod_spectrum` and `balsas_mod_spares`, and the release runs passed on all three. Every own
-check passed except the spare report's sizing test, so `make signoff` ends with that failure and
-release 1.3 is not signed off in full. The [release notes](doc/releases.rst) give these points and
-every release in detail:
+Release 1.4 adds `STATUS.SF_TOGGLE` and `ID` version 3 (interface revision 3) to release 1.3 in
+metal alone, on 14 of its spare cells. No cell was added, removed, moved or resized, and 43 nets were
+rerouted around the held wiring of every other net. In run [019](runs/019-release-1.4.rst), `make
+signoff SIGNOFF_FLAGS=--record` in a clean checkout of `03043e1` gave `SIGNOFF PASS` for
+`balsas_mod`, `balsas_mod_spectrum`, `balsas_mod_spares` and `balsas_mod_toggle`, and the release runs
+passed on all four. Every own check passed on all four databases except the spare report's sizing
+test of release 1.3. The [release notes](doc/releases.rst) give every release in detail. Open points:
 
-- The sizing test matches 48 of release 1.2's 50 patch cells, because AO332 and OA332 do not fit in
-  the mix under the cap of 1,200 cells added. It is the one row of `signoff/pending`
-  (`spare_report:sizing`), under a key that sign-off does not judge.
-- Spare flops stand up to 16.9 um from their group's site in crowded rows, so the worst reach to a
-  group's farthest cell is 31.3 um. The target is met to the groups' centres.
-- DRC markers in rules that sign-off does not judge rose by 552 to 62,312. All but two lie inside
-  spare cells, from the stock cells' own layouts.
-- Two mutants survive the bench, which cannot see the banks' clock gates. Only the equivalence
-  proofs show that the ECO's patch is right.
-- The flow's hold at FF reads up to 3.4 ps above sign-off's. The hand-off models' clock-to-output
-  arcs carry no derate.
-- Figures on SRAM paths, power and IR drop are estimates (typical-only SRAM views).
+- The sizing test matches 48 of release 1.2's 50 patch cells, because AO332 and OA332 are not in the
+  spare mix under the cap of 1,200 cells added. It is the one row of `signoff/pending`
+  (`spare_report:sizing`), under a key that sign-off does not judge, and `make signoff` ends with it.
+- The core reset has no copy near the `sample_sf_start` port register, so the toggle's reset comes
+  from the reset's buffer at x = 120 um through three spare buffers, not from a copy of the port's
+  region as first planned (the plan, section "Release 1.4: superframe toggle in metal
+  alone").
+- Two mutants survive the bench, the same as in release 1.2. The draw placed no mutant in the toggle
+  logic, so the mutant figure says nothing about the toggle's tests.
+- Sign-off's hold at FF is +6.796 ps, 0.16 ps less than release 1.3's, at an end that the stage's own
+  extractor reads above 10 ps and so does not watch.
+- The flow's hold at FF reads up to 3.4 ps above sign-off's, and the hand-off models' clock-to-output
+  arcs carry no derate. Figures on SRAM paths, power and IR drop are estimates (typical-only SRAM
+  views).
 
-Release 1.3's targets (the plan, section "Release 1.3: spare cells in the base"), from run 018.
-Cell figures of the design are without spares.
+Release 1.4's targets (the plan, section "Release 1.4: superframe toggle in metal alone"), from run
+019. Cell figures of the design are without spares.
 
 | Target | Measured | Source |
 |---|---|---|
-| every limit and goal of release 1.1: power at most 95 mW, setup at least +15 ps, hold at least +6 ps | 89.7 mW (89.674), +37.9 ps, +7.0 ps (6.956) | sign-off of `balsas_mod_spares` |
-| no start cell moved, removed or resized | 0, 0, 0 | sign-off frozen and goals |
-| cells added at most the plan's budget of 1,200 | 1,200 (880 spares, 320 tie cells, 40 groups of 30) | sign-off `cells_added` goal, spare report |
-| ports, pins, pin order, outline, placement, clock tree, netlist and M1 to M7 wiring of release 1.2 | kept, with only the `spare_*` cells and tie nets excepted | sign-off frozen |
-| every placed cell within 25 um of a group, 12.5 um around the register port, assembler and scrambler | 23.81 um and 11.62 um to a group's centre | spare report |
-| tie fanout at most 8, spares LVT or RVT only | 8; spares L, tie cells R | spare report |
-| sizing test: release 1.2's patch onto distinct spares within 40 um | 48 of 50 (AO332 and OA332 not in the mix), a listed miss | spare report |
+| every limit and goal of release 1.1: power at most 95 mW, setup at least +15 ps, hold at least +6 ps | 89.7 mW (89.68), +37.9 ps, +6.8 ps (6.796) | sign-off of `balsas_mod_toggle` |
+| cells added, removed, moved and resized | 0 each | sign-off goals |
+| nets rerouted at most the plan's budget of 43 | 43 | sign-off `nets_rerouted` goal |
+| ports, pins, pin order, outline, placement, base layers (fill included) and the grid's M8, M9, V7 and V8 of release 1.3, no `except` | kept, 10 of 10 | sign-off frozen |
+| no hold end under 10 ps on the stage's extractor loses more than 0.5 ps | worst loss 0.15 ps, leaf 81 kept | the stage's timing step |
 | hold buffers 977, 0 on SRAM inputs | 977, 0 | own checks |
-| slice registers outside their slice: 0; 16 scan chains; latency 6 cycles | 0; 620 to 621 flops, 80 spare flops tied and in no chain; 6 cycles | own checks |
+| slice registers outside their slice: 0; 16 chains with every functional flop; latency 6 cycles | 0; 9 of 621 and 7 of 620 flops, 9,929 of 9,929, 79 spare flops tied and in no chain; 6 cycles | own checks |
 | SLVT at most 28% with and without spares | 9.8% and 10.0% | SLVT check |
-| static IR drop at most 3% per rail over nine bump offsets | 1.01% to 1.79% / 0.92% to 1.61% | `make -j3 spares-bumps-offsets` |
-| bench of release 1.2 on the routed netlist; equal to release 1.2's patched RTL | passes; proved, and by sign-off's equiv and rtl | sign-off gatesim, own checks |
-| CI at most 30 minutes | 21 min 48 s | `.ci/run` in a fresh clone |
+| static IR drop at most 3% per rail over nine bump offsets | VDD 1.01% to 1.79%, VSS 0.92% to 1.61% | `make -j3 toggle-bumps-offsets` |
+| bench on the patched RTL and the routed netlist; routed netlist equal to the patched RTL | 12 runs pass on both; proved, and by sign-off's equiv and rtl | sign-off bench, gatesim, equiv, rtl; own checks |
+| views and spare list from the 1.4 database, used spares taken off | written, 1,186 of 1,200 spare and tie cells listed | `make toggle-views`, views check |
+| CI at most 30 minutes | 26 min 17 s | `.ci/run` in a fresh clone |
 
 ## Releases
 
@@ -59,6 +60,7 @@ Cell figures of the design are without spares.
 | 1.1 | `ea04192` | bank clock gating and early SRAM clocks | [016](runs/016-release-1.1.rst) |
 | 1.2 | `141064c` | spectral inversion as a functional ECO on release 1.1 | [017](runs/017-release-1.2.rst) |
 | 1.3 | `98a97d7` | spare cells in the base of release 1.2 | [018](runs/018-release-1.3.rst) |
+| 1.4 | `03043e1` | `STATUS.SF_TOGGLE` and `ID` version 3 in metal alone on release 1.3's spares | [019](runs/019-release-1.4.rst) |
 
 ## Tools
 
@@ -73,7 +75,7 @@ off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage, mutants, the flow to detailed routing, own checks and their bad inputs, early sign-off, then the stages of releases 1.2 and 1.3 with their routing, slack, constraint and equivalence checks |
+| `make ci` | the test command: bench, coverage, mutants, the flow to detailed routing, own checks and their bad inputs, early sign-off, then the stages of releases 1.2 to 1.4 with release 1.4's cases check, bench, routing, slack, constraint and equivalence checks |
 | `make final` / `make gds` / `make views` | the final database, its GDS, and the hand-off views in build/views/ |
 | `make signoff` | every release to GDS, the whole sign-off and the own checks (`SIGNOFF_FLAGS=--record` records the figures) |
 | `make own-checks` / `make own-checks-bad` | the project's own checks, and each on its bad input |
@@ -81,16 +83,17 @@ off.
 | `make bumps` / `make -j3 bumps-offsets` / `make picture` | IR drop from a 50 um bump grid, at nine offsets; the pictures in doc/images/ |
 | `make eco` / `make eco-signoff` | release 1.2: patched copy, synthesis, patch and ECO stage; its sign-off and own checks |
 | `make spares` / `make spares-signoff` / `make spare-report` | release 1.3: spare sites and stage; its sign-off and own checks; the spare report |
-| `make drc-markers-spares` / `make drc-markers-bad` | DRC markers of release 1.3 against 1.2, by rule and place; the same on a truncated report |
+| `make toggle` / `make toggle-signoff` / `make toggle-own-checks-bad` | release 1.4: patched copy, cases, mapping proof and metal-only stage; its sign-off and own checks; their bad inputs |
+| `make drc-markers-spares` / `make drc-markers-toggle` / `make drc-markers-bad` | DRC markers of release 1.3 against 1.2 and of 1.4 against 1.3, by rule and place; the same on a truncated report |
 | `python3 model/make_cases.py` | regenerates the testbench's cases from the reference model |
 
 The releases' other targets (views, pictures, cases, bad inputs, bump offsets) are in `eco/`. CI
 (`.ci/run`) installs what the checks use and runs `make ci`. It leaves most sign-off checks of
-releases 1.2 and 1.3 (frozen comparisons, GDS, gate simulation, DRC, LVS, power and IR among them)
-and their own checks other than equivalence to `make signoff`. On `98a97d7` it passed in 21 min 48 s.
+releases 1.2 to 1.4 (frozen comparisons, GDS, gate simulation, DRC, LVS, power and IR among them)
+and their own checks other than equivalence to `make signoff`. On `03043e1` it passed in 26 min 17 s.
 
-The hand-off of release 1.3 is `build/spares/flow/final.odb`, the views of `make spares-views` with
-the spare list, the slice placement script (`flow/slices.tcl`) and the sign-off record (`runs/`).
+The hand-off of release 1.4 is `build/toggle/flow/final.odb`, the views of `make toggle-views` with
+the spare list less the used spares, the list of used spares (`build/toggle/flow/reports/spares_used.csv`), the slice placement script (`flow/slices.tcl`) and the sign-off record (`runs/`).
 The [integration notes](doc/integration.rst) give clocks, resets, pin map, port timing, scan, SRAM
 models and power. `build/` holds every result.
 
@@ -100,7 +103,7 @@ models and power. `build/` holds every result.
 - `rtl/`, `models/`: the RTL, one module per file, and the coefficient SRAM's behavioural model
 - `model/`, `tests/`: the reference model, the generated cases and the testbench
 - `constraints/`, `flow/`, `scripts/`: SDC by mode, the layout stages, and the project's checks
-- `eco/`: the make rules and patches of releases 1.2 and 1.3
+- `eco/`: the make rules and patches of releases 1.2 to 1.4, and release 1.4's mapping onto the spares
 - `signoff/`: the sign-off configuration, the locked limits and the pending list
 - `runs/`: one record for each run that decided something, and the table of runs
 - `tools/`: the tool layer
