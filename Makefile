@@ -248,16 +248,25 @@ early: $(PLACED_DB)
 # proof and regenerated cases. Release 1.4's database holds every cell of release 1.3, so its bench,
 # routing, slack, unconstrained endpoints, exceptions and equivalence with its patched RTL stand for
 # both. The frozen comparisons and the GDS of releases 1.2 to 1.4 are left to make signoff.
+# Each sign-off run reads only files that are already built, so it runs beside the make steps that
+# follow it, and its log is shown when both have ended. No two makes run at once, so no stamp is
+# written twice. The function checks read the RTL and the bench alone.
 ci:
-	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
-	$(MAKE) final hold-report check-floorplan check-slices check-floorplan-bad check-slices-bad
-	$(MAKE) own-checks own-checks-bad
-	$(SIGNOFF_RUN) --early $(FLOW)/12_detail_place.def --out build/signoff/ci_early
-	$(SIGNOFF_RUN) --only macros,grid,routing,slack,constrained,exceptions --out build/signoff/ci_layout
-	$(MAKE) eco eco-cases spares toggle toggle-cases
+	mkdir -p build/signoff
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function \
+	    > build/signoff/ci_function.log 2>&1 & run=$$!; \
+	$(MAKE) final hold-report check-floorplan check-slices check-floorplan-bad check-slices-bad && \
+	    $(MAKE) own-checks own-checks-bad; status=$$?; \
+	wait $$run || status=1; cat build/signoff/ci_function.log; exit $$status
+	{ $(SIGNOFF_RUN) --early $(FLOW)/12_detail_place.def --out build/signoff/ci_early; status=$$?; \
+	    $(SIGNOFF_RUN) --only macros,grid,routing,slack,constrained,exceptions --out build/signoff/ci_layout \
+	    || status=1; exit $$status; } > build/signoff/ci_layout.log 2>&1 & run=$$!; \
+	$(MAKE) eco eco-cases spares toggle toggle-cases; status=$$?; \
+	wait $$run || status=1; cat build/signoff/ci_layout.log; exit $$status
 	signoff run $(TOGGLE_SIGNOFF_CONFIG) --only lock,design,bench,routing,slack,constrained,exceptions \
-	    --out build/signoff/ci_toggle
-	$(MAKE) -f Makefile -f scripts/checks.mk check-equivalence $(TOGGLE_CHECK_SETTINGS)
+	    --out build/signoff/ci_toggle > build/signoff/ci_toggle.log 2>&1 & run=$$!; \
+	$(MAKE) -f Makefile -f scripts/checks.mk check-equivalence $(TOGGLE_CHECK_SETTINGS); status=$$?; \
+	wait $$run || status=1; cat build/signoff/ci_toggle.log; exit $$status
 
 # Sign-off
 # The whole sign-off of the final layout and GDS, then the project's own checks, and the same for the
