@@ -979,3 +979,12 @@ cases check, and its bench, routing, slack, constraint, exception and equivalenc
 release 1.3's checks of its final database, since release 1.4's database holds every cell of release
 1.3. Release 1.3's stage still runs, since release 1.4 starts from it. The frozen comparisons and the
 GDS stay in ``make signoff``. The budget is 30 minutes, and we expect about 23.
+
+CI of commit ``5d02793`` took 26 min 17 s on the machine of run 019 and 30 min 10 s on the machine of
+run 020, over the budget. Its steps ran one after another, although each sign-off run only reads files
+that earlier steps have built. So ``make ci`` now starts each sign-off run in the background, beside
+the make steps that come after it: the function checks beside the flow and the own checks, the early
+and layout checks beside the stages of releases 1.2 to 1.4, and release 1.4's checks beside its
+equivalence proof. Only one make runs at a time, so no stamp is written twice, and a failed
+background run fails the step. The checks are the same ones. CI then took 21 min 12 s in a fresh clone
+of ``a2f073b`` (run 020).

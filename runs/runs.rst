@@ -215,3 +215,15 @@ the working tree's, so the netlist is named by its cell count and the first digi
      - 17,049 (17,178 with spares)
      - 49,746 with 14 used spares (and 1,186 free spare and tie cells)
      - 44,559 cells, commit 03043e1
+   * - `020 <020-rebuild-new-machine.rst>`_
+     - releases 1.1 to 1.4 rebuilt from an empty build on a replaced machine, whole sign-off of all
+       four (PASS, the same DEFs as run 019), release runs and own checks (sizing test 48 of 50); CI
+       after its sign-off runs went beside the make steps
+     - +37.9 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - 43 changed nets around the held wiring
+     - 0
+     - 17,049 (17,178 with spares)
+     - 49,746 with 14 used spares (and 1,186 free spare and tie cells)
+     - 44,559 cells, commit 5d02793
