@@ -227,3 +227,14 @@ the working tree's, so the netlist is named by its cell count and the first digi
      - 17,049 (17,178 with spares)
      - 49,746 with 14 used spares (and 1,186 free spare and tie cells)
      - 44,559 cells, commit 5d02793
+   * - `021 <021-rebuild-checks.rst>`_
+     - releases 1.1 to 1.4 rebuilt on another replaced machine (PASS, the same DEFs), CI, the own
+       checks' bad inputs, release 1.4's nine bump offsets and the five pictures redrawn
+     - +37.9 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - 43 changed nets around the held wiring
+     - 0
+     - 17,049 (17,178 with spares)
+     - 49,746 with 14 used spares (and 1,186 free spare and tie cells)
+     - 44,559 cells, commit deff086

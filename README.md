@@ -18,7 +18,9 @@ signoff SIGNOFF_FLAGS=--record` in a clean checkout of `03043e1` gave `SIGNOFF P
 `balsas_mod`, `balsas_mod_spectrum`, `balsas_mod_spares` and `balsas_mod_toggle`, and the release runs
 passed on all four. Every own check passed on all four databases except the spare report's sizing
 test of release 1.3. Run [020](runs/020-rebuild-new-machine.rst) rebuilt all four releases from an
-empty `build/` on a replaced machine, with the same DEFs, figures and verdicts. The
+empty `build/` on a replaced machine, with the same DEFs, figures and verdicts, and run
+[021](runs/021-rebuild-checks.rst) did so again on the next machine, with CI, the own checks' bad
+inputs, the bump offsets and the pictures. The
 [release notes](doc/releases.rst) give every release in detail. Open points:
 
 - The sizing test matches 48 of release 1.2's 50 patch cells, because AO332 and OA332 are not in the
@@ -49,10 +51,10 @@ Release 1.4's targets (the plan, section "Release 1.4: superframe toggle in meta
 | hold buffers 977, 0 on SRAM inputs | 977, 0 | own checks |
 | slice registers outside their slice: 0; 16 chains with every functional flop; latency 6 cycles | 0; 9 of 621 and 7 of 620 flops, 9,929 of 9,929, 79 spare flops tied and in no chain; 6 cycles | own checks |
 | SLVT at most 28% with and without spares | 9.8% and 10.0% | SLVT check |
-| static IR drop at most 3% per rail over nine bump offsets | VDD 1.01% to 1.79%, VSS 0.92% to 1.61% | `make -j3 toggle-bumps-offsets` |
+| static IR drop at most 3% per rail over nine bump offsets | VDD 1.01% to 1.79%, VSS 0.92% to 1.61% (runs 019 and 021) | `make -j3 toggle-bumps-offsets` |
 | bench on the patched RTL and the routed netlist; routed netlist equal to the patched RTL | 12 runs pass on both; proved, and by sign-off's equiv and rtl | sign-off bench, gatesim, equiv, rtl; own checks |
 | views and spare list from the 1.4 database, used spares taken off | written, 1,186 of 1,200 spare and tie cells listed | `make toggle-views`, views check |
-| CI at most 30 minutes | 21 min 12 s (run 020, `a2f073b`); 26 min 17 s in run 019, 30 min 10 s for the same commit in run 020 before the sign-off runs went beside the make steps | `.ci/run` in a fresh clone |
+| CI at most 30 minutes | 19 min 13 s (run 021, `deff086`); 21 min 12 s in run 020 (`a2f073b`); 26 min 17 s in run 019, 30 min 10 s for the same commit in run 020 before the sign-off runs went beside the make steps | `.ci/run` in a fresh clone |
 
 ## Releases
 
@@ -93,7 +95,8 @@ The releases' other targets (views, pictures, cases, bad inputs, bump offsets) a
 (`.ci/run`) installs what the checks use and runs `make ci`. It leaves most sign-off checks of
 releases 1.2 to 1.4 (frozen comparisons, GDS, gate simulation, DRC, LVS, power and IR among them)
 and their own checks other than equivalence to `make signoff`. It runs each sign-off step beside the
-make steps after it, and passed in 21 min 12 s on `a2f073b` (run 020).
+make steps after it, and passed in 21 min 12 s on `a2f073b` (run 020) and in 19 min 13 s on
+`deff086` (run 021).
 
 The hand-off of release 1.4 is `build/toggle/flow/final.odb`, the views of `make toggle-views` with
 the spare list less the used spares, the list of used spares (`build/toggle/flow/reports/spares_used.csv`), the slice placement script (`flow/slices.tcl`) and the sign-off record (`runs/`).
