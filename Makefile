@@ -324,3 +324,33 @@ include eco/drc_markers.mk
 
 # Release 1.4, the superframe toggle in metal alone on release 1.3's spare cells
 include eco/toggle.mk
+
+# Releases rebuilt from their commits
+# make release-rebuild RELEASE=1.4 unpacks the release's commit into a work tree of its own under
+# build/releases/ and runs that commit's make signoff there, at the thread count of its sign-off run.
+# The work tree has no locked copy beside it, so the rebuilt release is held to the limits and bench
+# that its own commit carries. The target fails unless each final DEF equals the one of the release's
+# sign-off run (signoff/release-NAME.sha256), every configuration of the release reads SIGNOFF PASS,
+# and make signoff ends with the status recorded for the release. Release 1.4's make signoff ends
+# with 2, for the sizing miss that its pending list names (spare_report:sizing).
+RELEASE ?= 1.4
+RELEASE_COMMIT_1.4 := 03043e1
+RELEASE_CONFIGS_1.4 := balsas_mod balsas_mod_spectrum balsas_mod_spares balsas_mod_toggle
+RELEASE_STATUS_1.4 := 2
+RELEASE_TREE := build/releases/$(RELEASE)
+
+.PHONY: release-rebuild
+release-rebuild:
+	test -n "$(RELEASE_COMMIT_$(RELEASE))" -a -f signoff/release-$(RELEASE).sha256
+	rm -rf $(RELEASE_TREE)
+	mkdir -p $(RELEASE_TREE)
+	git archive $(RELEASE_COMMIT_$(RELEASE)) | tar -x -C $(RELEASE_TREE)
+	cd $(RELEASE_TREE) && { env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u FLOW_BUILD -u NETLIST -u THREADS \
+	    make THREADS=8 signoff > signoff.log 2>&1; echo $$? > signoff.status; }
+	@grep -h "^SIGNOFF \|^own-checks:\|^FAIL " $(RELEASE_TREE)/signoff.log
+	@status=$$(cat $(RELEASE_TREE)/signoff.status); echo "make signoff: exit $$status"; \
+	    test "$$status" = "$(RELEASE_STATUS_$(RELEASE))"
+	@for config in $(RELEASE_CONFIGS_$(RELEASE)); do \
+	    grep -q "^SIGNOFF PASS $$config:" $(RELEASE_TREE)/signoff.log || { echo "release-rebuild: $$config not PASS"; exit 1; }; \
+	done
+	cd $(RELEASE_TREE) && sha256sum -c $(CURDIR)/signoff/release-$(RELEASE).sha256
