@@ -241,13 +241,9 @@ early: $(PLACED_DB)
 
 # Continuous integration: the testbench with its coverage and mutants, the flow through detailed
 # routing, the placed design's checks, the project's own checks on the routed design (equivalence of
-# its netlist with the RTL among them) and on their bad inputs, the early sign-off, and the routed
-# design's macros, supplies, routing, slack, unconstrained endpoints and exceptions that match nothing.
-# Then the release 1.2 ECO (its patch with the patch's proof, its layout stage and regenerated cases),
-# the release 1.3 spare cells on it, and the release 1.4 metal-only stage on those with its mapping
-# proof and regenerated cases. Release 1.4's database holds every cell of release 1.3, so its bench,
-# routing, slack, unconstrained endpoints, exceptions and equivalence with its patched RTL stand for
-# both. The frozen comparisons and the GDS of releases 1.2 to 1.4 are left to make signoff.
+# its netlist with the RTL among them) and on their bad inputs, the early sign-off of both grades, and
+# the routed design's macros, supplies, routing, slack, unconstrained endpoints and exceptions that
+# match nothing. The frozen GDS, DRC, LVS, power and IR are left to make signoff.
 # Each sign-off run reads only files that are already built, so it runs beside the make steps that
 # follow it, and its log is shown when both have ended. No two makes run at once, so no stamp is
 # written twice. The function checks read the RTL and the bench alone.
@@ -258,28 +254,19 @@ ci:
 	$(MAKE) final hold-report check-floorplan check-slices check-floorplan-bad check-slices-bad && \
 	    $(MAKE) own-checks own-checks-bad; status=$$?; \
 	wait $$run || status=1; cat build/signoff/ci_function.log; exit $$status
-	{ $(SIGNOFF_RUN) --early $(FLOW)/12_detail_place.def --out build/signoff/ci_early; status=$$?; \
+	$(SIGNOFF_RUN) --early $(FLOW)/12_detail_place.def --out build/signoff/ci_early; status=$$?; \
 	    $(SIGNOFF_RUN) --only macros,grid,routing,slack,constrained,exceptions --out build/signoff/ci_layout \
-	    || status=1; exit $$status; } > build/signoff/ci_layout.log 2>&1 & run=$$!; \
-	$(MAKE) eco eco-cases spares toggle toggle-cases; status=$$?; \
-	wait $$run || status=1; cat build/signoff/ci_layout.log; exit $$status
-	signoff run $(TOGGLE_SIGNOFF_CONFIG) --only lock,design,bench,routing,slack,constrained,exceptions \
-	    --out build/signoff/ci_toggle > build/signoff/ci_toggle.log 2>&1 & run=$$!; \
-	$(MAKE) -f Makefile -f scripts/checks.mk check-equivalence $(TOGGLE_CHECK_SETTINGS); status=$$?; \
-	wait $$run || status=1; cat build/signoff/ci_toggle.log; exit $$status
+	    || status=1; exit $$status
 
 # Sign-off
-# The whole sign-off of the final layout and GDS, then the project's own checks, and the same for the
-# release 1.2 ECO on that layout (eco/spectrum.mk), the release 1.3 spare cells on the ECO's layout
-# (eco/spares.mk) and the release 1.4 metal-only change on the spares (eco/toggle.mk). The sign-off
-# command exits 0 on an open verdict too, so the own checks run after it either way.
+# The whole sign-off of the final layout and GDS, then the project's own checks. The sign-off command
+# exits 0 on an open verdict too, so the own checks run after it either way.
 -include scripts/checks.mk
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff: gds
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out build/signoff/full; status=$$?; $(MAKE) own-checks || status=1; \
-	    $(MAKE) eco-signoff || status=1; $(MAKE) spares-signoff || status=1; $(MAKE) toggle-signoff || status=1; \
 	    exit $$status
 
 # IR drop with the block fed at a 50 um bump pitch, for the integration notes. The feed points come
@@ -313,17 +300,6 @@ build/bumps/balsas_mod-bumps-x%.log: gds
 	signoff run build/bumps/$$name.toml --only power,ir -v --out build/signoff/$$name > $@.new 2>&1; \
 	status=$$?; mv $@.new $@; exit $$status
 
-# Release 1.2, the spectral-inversion ECO on this layout
-include eco/spectrum.mk
-
-# Release 1.3, spare cells in the base of release 1.2's layout
-include eco/spares.mk
-
-# DRC markers of a release against the release before it
-include eco/drc_markers.mk
-
-# Release 1.4, the superframe toggle in metal alone on release 1.3's spare cells
-include eco/toggle.mk
 
 # Releases rebuilt from their commits
 # make release-rebuild RELEASE=1.4 unpacks the release's commit into a work tree of its own under

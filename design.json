@@ -72,7 +72,9 @@
       "+test=coef",
       "+test=coef_resets",
       "+test=core_reset",
-      "+test=axi_reset"
+      "+test=axi_reset",
+      "+test=spectrum",
+      "+test=spectrum_sustained"
     ]
   },
   "spec": "doc/interface.rst",

@@ -38,6 +38,7 @@ DUMMY_FRAME_SYMBOLS = HEADER_SYMBOLS + SLOT_SYMBOLS * DUMMY_SLOTS
 BUFFER_WORDS = 2048
 START_WORDS = 683
 TAG_DESCRIPTOR = 0x8
+VERSION = 3
 
 # Register map
 ID = 0x000
@@ -49,6 +50,7 @@ SF_FORMAT = 0x018
 SOSF_INDEX = 0x01C
 SCRAMBLE_REF = 0x020
 SCRAMBLE_DATA = 0x024
+SPECTRUM = 0x028
 FRAMES = 0x030
 DUMMIES = 0x034
 UNDERRUNS = 0x038
@@ -69,6 +71,7 @@ CONFIG_MASKS = {
     SOSF_INDEX: 0xFF,
     SCRAMBLE_REF: 0x3FFFF,
     SCRAMBLE_DATA: 0x3FFFF,
+    SPECTRUM: 0x1,
 }
 CONFIG_RESET = {
     STEP: 0x80000000,
@@ -77,6 +80,7 @@ CONFIG_RESET = {
     SOSF_INDEX: 0,
     SCRAMBLE_REF: 0x00001,
     SCRAMBLE_DATA: 0x00001,
+    SPECTRUM: 0,
 }
 COUNTERS = (FRAMES, DUMMIES, UNDERRUNS, DROPPED)
 COUNTER_NAMES = {FRAMES: "FRAMES", DUMMIES: "DUMMIES", UNDERRUNS: "UNDERRUNS", DROPPED: "DROPPED"}
@@ -85,6 +89,8 @@ STATUS_RUNNING = 1
 STATUS_COMMIT_PENDING = 2
 STATUS_CORE_RESET = 4
 STATUS_STOPPING = 8
+STATUS_SF_TOGGLE = 0x10
+SPECTRUM_INVERT = 1
 
 # Timing bounds that keep the stimulus out of the tolerance windows.  Times are
 # NCO cycles of the run: pair k is made in NCO cycle k.
@@ -94,6 +100,8 @@ MARGIN_CYCLES = 32
 STOP_WINDOW = 64         # stop and commit act on frames 64 symbols past lane 1's base
 POSITION_MARGIN = 16
 WAIT_PAIRS_SPREAD = 24   # NCO cycle when the bench has seen N pairs: N to N + 24
+MARK_LEAD = 40           # port cycles from a STATUS read at a pair to its planned sampling cycle
+MARK_SPAN = 16           # that read's sampling cycle is planned within 16 cycles
 ACCESS_MIN = 2
 ACCESS_MAX = 40          # core cycles of one register access, response included
 ENABLE_LATENCY = 64      # pair 0 leaves the port at most 64 cycles after the enable write
@@ -747,6 +755,9 @@ class Session:
             r = np.where(reference, rotation_sequence(config[SCRAMBLE_REF], length),
                          rotation_sequence(config[SCRAMBLE_DATA], length))
             rot_i, rot_q = rotate(field_i, field_q, r)
+            # conjugate, with the setting of its own superframe
+            if config[SPECTRUM] & SPECTRUM_INVERT:
+                rot_q = -rot_q
             stop = min(length, total - start)
             stream_i[start:start + stop] = rot_i[:stop]
             stream_q[start:start + stop] = rot_q[:stop]
@@ -852,6 +863,9 @@ class Model:
         self.session = None
         self.next_session = None
         self.time = None
+        self.port = None
+        self.sampling = None
+        self.toggle = 0
         self.stream_idle = True
         self.prescan = False
         self.commit_cursor = 0
@@ -878,6 +892,7 @@ class Model:
     def advance(self, low, high):
         if self.time is not None:
             self.time = (self.time[0] + low, self.time[1] + high)
+            self.port = (self.port[0] + low, self.port[1] + high)
 
     def in_run(self):
         return self.session is not None and self.time is not None
@@ -911,6 +926,25 @@ class Model:
             return False
         raise ModelError(f"access in cycles {self.time} meets the start of the committed superframe "
                          f"(cycles {window[0]}..{window[1]})")
+
+    def toggle_now(self):
+        """SF_TOGGLE for a read whose sampling cycle starts in port cycles self.sampling of the run.
+
+        Port cycle n is the cycle in which the port shows pair n, and a marked pair counts for a read if
+        it is shown in the first clk_core cycle of the read's sampling cycle or before.
+        """
+        if self.core_reset:
+            return 0
+        if self.prescan or not self.in_run():
+            return self.toggle
+        low, high = self.sampling
+        counted = 0
+        for mark in self.session.marks:
+            if mark <= low:
+                counted += 1
+            elif mark <= high:
+                raise ModelError(f"STATUS read sampled in port cycles {low}..{high} meets the marked pair {mark}")
+        return self.toggle ^ (counted & 1)
 
     def active_now(self):
         if not self.in_run():
@@ -1005,7 +1039,7 @@ class Model:
     def access_read(self, addr):
         addr &= 0xFFC
         if addr == ID:
-            return OKAY, 0xBA150100 | self.taps
+            return OKAY, 0xBA150000 | (VERSION << 8) | self.taps
         if addr == CONTROL:
             return OKAY, (1 if self.enable else 0) | (2 if self.pending_now() else 0)
         if addr == STATUS:
@@ -1017,6 +1051,8 @@ class Model:
                 value |= STATUS_COMMIT_PENDING
             if running and not self.enable:
                 value |= STATUS_STOPPING
+            if self.toggle_now():
+                value |= STATUS_SF_TOGGLE
             return OKAY, value
         if addr in CONFIG_MASKS:
             return OKAY, self.shadow[addr]
@@ -1084,6 +1120,7 @@ class Model:
         self.active = dict(self.shadow)
         self.session = session
         self.time = (-ENABLE_LATENCY, ACCESS_MAX)
+        self.port = self.time
         self.commit_cursor = 0
         if not self.prescan:
             self.sessions.append(session)
@@ -1110,6 +1147,7 @@ class Model:
             self.commit_pending = False
         last = session.timeline.sf_config[session.stop_superframe]
         self.active = dict(last)
+        self.toggle ^= len(session.marks) & 1
         self.stream_idle = write.settled == len(write.words)
 
     # the walk
@@ -1196,6 +1234,8 @@ class Model:
 
     def do_read(self, command):
         self.advance(ACCESS_MIN, ACCESS_MAX)
+        if self.port is not None:
+            self.sampling = (self.port[0] - ACCESS_MIN, self.port[1])
         resp, value = self.access_read(command["addr"])
         if not self.prescan:
             self.check(command, "resp", resp)
@@ -1212,6 +1252,8 @@ class Model:
 
     def do_rw_same(self, command):
         self.advance(ACCESS_MIN, ACCESS_MAX)
+        if self.port is not None:
+            self.sampling = (self.port[0] - ACCESS_MIN, self.port[1])
         resp, value = self.access_read(command["addr"])
         write_resp = self.access_write(command["addr"], command["data"], 0xF)
         if not self.prescan:
@@ -1224,6 +1266,36 @@ class Model:
             raise ModelError("wait_pairs outside a run")
         n = command["n"]
         self.time = (max(self.time[0], n), max(self.time[1], n + WAIT_PAIRS_SPREAD))
+        self.port = (max(self.port[0], n), max(self.port[1], n))
+
+    def do_read_status_at(self, command):
+        """A STATUS read placed so that its sampling cycle starts `offset` port cycles after pair `pair` of
+        the run. The bench can only aim, since the register port takes a read a few cycles after it is
+        presented, so SF_TOGGLE is given for every start from offset - 16 to offset + 15."""
+        if not self.in_run():
+            raise ModelError("STATUS read at a pair outside a run")
+        target = command["pair"] + command["offset"]
+        if self.port[1] > target - MARK_LEAD:
+            raise ModelError(f"STATUS read at port cycle {target} while the port may already be at {self.port[1]}")
+        if not self.prescan and self.session.stop is not None and target + MARK_SPAN > self.session.last_pair:
+            raise ModelError(f"STATUS read at port cycle {target} too near the last pair")
+        before = self.time
+        rest = set()
+        toggles = 0
+        for n, start in enumerate(range(target - MARK_SPAN, target + MARK_SPAN)):
+            self.time = (start, start + PORT_LATENCY)
+            self.sampling = (start, start)
+            _, value = self.access_read(STATUS)
+            rest.add(value & ~STATUS_SF_TOGGLE)
+            if value & STATUS_SF_TOGGLE:
+                toggles |= 1 << n
+        if len(rest) != 1:
+            raise ModelError(f"STATUS read at port cycle {target} meets a change of another bit")
+        self.time = (max(before[0], target - MARK_SPAN + ACCESS_MIN), target + MARK_SPAN + PORT_LATENCY + ACCESS_MAX)
+        self.port = (target - MARK_SPAN + ACCESS_MIN, target + MARK_SPAN + ACCESS_MAX)
+        if not self.prescan:
+            command["data"] = rest.pop()
+            command["toggles"] = toggles
 
     def do_wait_cycles(self, command):
         self.advance(command["n"], command["n"] + 2)
@@ -1287,9 +1359,12 @@ class Model:
             self.settle_session(session)
         self.session = None
         self.time = None
+        self.port = None
         self.commit_pending = False
 
     def do_reset_assert(self, command):
+        if not command.get("core"):
+            self.advance(0, 2)
         if command.get("axi"):
             self.axi_reset = True
             if self.commit_pending:
@@ -1317,6 +1392,8 @@ class Model:
             elif not self.stream_idle and not self.prescan:
                 raise ModelError("core reset while stopped with stream words in flight")
             self.time = None
+            self.port = None
+            self.toggle = 0
             self.core_reset = True
             self.enable = False
             self.commit_pending = False
@@ -1327,6 +1404,8 @@ class Model:
             self.shadow = dict(CONFIG_RESET)
 
     def do_reset_release(self, command):
+        length = command.get("length", 0)
+        self.advance(length, length + 2)
         if command.get("core"):
             self.core_reset = False
             self.active = dict(CONFIG_RESET)
@@ -1335,7 +1414,12 @@ class Model:
             self.axi_reset = False
         access = command.get("access")
         if access is not None:
+            # the access is taken within 16 cycles of the reset's end
+            if self.port is not None:
+                self.sampling = (self.port[0], self.port[1] + 16)
+            self.advance(0, 16)
             resp, value = self.access_read(access["addr"])
+            self.advance(ACCESS_MIN, ACCESS_MAX)
             if not self.prescan:
                 self.check(access, "resp", resp)
                 self.check(access, "data", value if value is not None else 0)
@@ -1383,6 +1467,7 @@ class Model:
             self.counters = {c: 0 for c in COUNTERS}
             self.write_side = WriteSide()
             self.enable = False
+            self.toggle = 0
 
     def do_session(self, command):
         pass

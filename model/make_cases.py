@@ -18,7 +18,7 @@ OPCODES = {
     "header": 0x00, "write": 0x01, "read": 0x02, "wait_pairs": 0x03, "wait_cycles": 0x04,
     "stream": 0x05, "stream_wait": 0x06, "session": 0x07, "wait_end": 0x08, "reset_assert": 0x09,
     "reset_release": 0x0A, "coef_table": 0x0B, "coef_check": 0x0C, "coef_trial": 0x0D, "rw_same": 0x0E,
-    "end": 0x0F,
+    "end": 0x0F, "read_status_at": 0x10,
 }
 EXACT_LIMIT = 24000         # runs longer than this are checked by block CRC
 CRC_BLOCK = 1024
@@ -84,6 +84,10 @@ class Case:
         if mask is not None:
             fields["mask"] = mask
         return self.add("read", **fields)
+
+    def read_status_at(self, pair, offset):
+        """A STATUS read whose sampling cycle starts `offset` cycles after the port shows pair `pair` of the run."""
+        return self.add("read_status_at", pair=int(pair), offset=int(offset))
 
     def config(self, **values):
         names = {"step": bm.STEP, "blocks": bm.SF_BLOCKS, "format": bm.SF_FORMAT, "sosf": bm.SOSF_INDEX,
@@ -206,6 +210,10 @@ class Writer:
                 a = (command["addr"] & 0xFFF) | (command["resp"] << 16)
                 self.lines.append(pack("read", a=a, b=command["data"], c=command["mask"]))
                 self.cycles += 20
+            elif op == "read_status_at":
+                self.lines.append(pack("read_status_at", a=command["offset"], b=command["pair"], c=command["data"],
+                                       d=command["toggles"]))
+                self.cycles += 20
             elif op in ("wait_pairs", "wait_cycles"):
                 self.lines.append(pack(op, b=command["n"]))
                 self.cycles += command["n"] if op == "wait_cycles" else 0
@@ -319,6 +327,19 @@ def preview(case, horizon):
     return model.sessions[-1]
 
 
+def toggle_after(case):
+    """SF_TOGGLE once the commands so far have run, with no run left going."""
+    commands = [dict(c) for c in case.commands]
+    for c in commands:
+        c.pop("words", None)
+        c.pop("starts", None)
+        c.pop("session", None)
+    commands.append({"op": "end"})
+    model = bm.Model(case.taps, case.tables)
+    model.run(commands)
+    return model.toggle
+
+
 def frame_starts(session):
     timeline = session.timeline
     return [(timeline.pl_position(f.pl_start), f) for f in session.frames]
@@ -363,6 +384,23 @@ def mid_superframe_wait(session, j):
     return timeline.time_of(middle)
 
 
+# Offsets of the reads at marked pairs. A read starts on a clk_axi edge, so it lands on the offset or one
+# cycle before it, and the phase of clk_axi at a marked pair follows the pair's parity. Pairs of each
+# parity take every offset, so that both halves of the sampling cycle meet a marked pair.
+MARK_OFFSETS = {0: (-2, 2, 1, 0, -1), 1: (0, -2, 2, -1, 1)}
+
+
+def reads_at_marks(c, marks, used):
+    """A STATUS read well before each marked pair, then one whose sampling cycle meets the pair."""
+    for mark in marks:
+        parity = mark & 1
+        offset = MARK_OFFSETS[parity][used[parity] % len(MARK_OFFSETS[parity])]
+        used[parity] += 1
+        c.wait_pairs(mark - 400)
+        c.read(bm.STATUS)
+        c.read_status_at(mark, offset)
+
+
 def after_frame_start(session, position_after, kind=None):
     """A pair count just past the decision window of the first frame (of kind) that starts after position_after."""
     for position, entry in frame_starts(session):
@@ -382,9 +420,9 @@ STEP_NEAR_FULL = (1 << 32) - (1 << 22)
 STEP_SKIP = (1 << 31) + (1 << 20)
 
 RESET_VALUES = [
-    (bm.CONTROL, 0), (bm.STATUS, 0), (bm.STEP, 0x80000000), (bm.SF_BLOCKS, 415), (bm.SF_FORMAT, 0),
-    (bm.SOSF_INDEX, 0), (bm.SCRAMBLE_REF, 1), (bm.SCRAMBLE_DATA, 1), (bm.FRAMES, 0), (bm.DUMMIES, 0),
-    (bm.UNDERRUNS, 0), (bm.DROPPED, 0), (bm.COEF_ROW, 0), (bm.COEF_CMD, 0),
+    (bm.CONTROL, 0), (bm.STATUS, None), (bm.STEP, 0x80000000), (bm.SF_BLOCKS, 415), (bm.SF_FORMAT, 0),
+    (bm.SOSF_INDEX, 0), (bm.SCRAMBLE_REF, 1), (bm.SCRAMBLE_DATA, 1), (bm.SPECTRUM, 0), (bm.FRAMES, 0),
+    (bm.DUMMIES, 0), (bm.UNDERRUNS, 0), (bm.DROPPED, 0), (bm.COEF_ROW, 0), (bm.COEF_CMD, 0),
 ] + [(bm.COEF_STAGE + 4 * i, 0) for i in range(8)] + [(bm.COEF_READBACK + 4 * i, 0) for i in range(8)]
 
 
@@ -420,14 +458,14 @@ def frames_case(taps, tables):
     c.read(bm.DROPPED, 3)
     c.enable()
     c.wait_pairs(16)
-    c.read(bm.STATUS, 1)
+    c.read(bm.STATUS)
     c.read(bm.CONTROL, 1)
     c.wait_pairs(600)
     c.config(blocks=2, format=9, sosf=0x3C, ref=0x0F0F0, data=0x3FFFF)
     session = preview(c, 20000)
     c.wait_pairs(commit_wait(session, 2))
     c.commit()
-    c.read(bm.STATUS, 3)
+    c.read(bm.STATUS)
     c.read(bm.CONTROL, 3)
     c.write(bm.STEP, 0x40000000, resp=bm.SLVERR)
     c.write(bm.SF_FORMAT, 1, resp=bm.SLVERR)
@@ -435,7 +473,7 @@ def frames_case(taps, tables):
     c.read(bm.SF_FORMAT, 9)
     session = preview(c, 30000)
     c.wait_pairs(mid_superframe_wait(session, 3))
-    c.read(bm.STATUS, 1)
+    c.read(bm.STATUS)
     c.read(bm.FRAMES)
     c.read(bm.DUMMIES)
     release, _, _ = after_frame_start(session, session.timeline.start(3), kind="dummy")
@@ -445,12 +483,12 @@ def frames_case(taps, tables):
     timeline = session.timeline
     c.wait_pairs(stop_wait(session, position_after=timeline.base1(release) + 9000, kind="dummy"))
     c.stop()
-    c.read(bm.STATUS, 9)
+    c.read(bm.STATUS)
     c.read(bm.CONTROL, 0)
     c.write(bm.CONTROL, 1, resp=bm.SLVERR)
     c.wait_end()
     c.counters()
-    c.read(bm.STATUS, 0)
+    c.read(bm.STATUS)
     shadows(c)
     c.add("end")
     return c
@@ -498,7 +536,8 @@ def skip_step(taps, commit_window, superframes=9):
 
 
 def marker_case(taps, tables):
-    """Lane 0 skipping tap TAPS/2 at a marked pair, step changes at m + 8, refused writes."""
+    """Lane 0 skipping tap TAPS/2 at a marked pair, step changes at m + 8, refused writes, and SF_TOGGLE
+    read before and against the marked pairs of one-block superframes."""
     c = Case("marker", taps, tables, seed=3)
     c.coef_table(0)
     c.config(blocks=1, format=2, sosf=0x81)
@@ -527,7 +566,7 @@ def marker_case(taps, tables):
     c.write(bm.STEP, STEP_06, resp=bm.SLVERR)
     c.write(bm.SOSF_INDEX, 7, resp=bm.SLVERR)
     c.read(bm.STEP, STEP_SKIP)
-    c.read(bm.STATUS, 3)
+    c.read(bm.STATUS)
     # the first step sets the NCO phase so that a later marker falls on a skip of lane 0
     probe = preview(c, 3000)
     window = (probe.commit_log[0].t_min, probe.commit_log[0].t_max)
@@ -536,8 +575,12 @@ def marker_case(taps, tables):
     session = preview(c, 30000)
     if session.timeline.sf_config[1][bm.STEP] != STEP_SKIP:
         raise bm.ModelError("the commit of the skip step missed superframe 1")
-    c.wait_pairs(mid_superframe_wait(session, superframe + 1))
-    c.read(bm.STATUS, 1)
+    middle = mid_superframe_wait(session, superframe + 1)
+    used = {0: 0, 1: 0}
+    # from superframe 2 on, once the commit of the skip step has taken effect
+    reads_at_marks(c, [m for m in session.marks[2:] if m < middle - 500], used)
+    c.wait_pairs(middle)
+    c.read(bm.STATUS)
     c.write(bm.STEP, STEP_06)
     c.write(bm.SOSF_INDEX, 0x42)
     session = preview(c, 40000)
@@ -545,9 +588,13 @@ def marker_case(taps, tables):
     c.commit()
     c.read(bm.CONTROL, 3)
     session = preview(c, 60000)
-    c.wait_pairs(stop_wait(session, position_after=session.timeline.start(superframe + 3) + 400))
+    stop = stop_wait(session, position_after=session.timeline.start(superframe + 3) + 400)
+    reads_at_marks(c, [m for m in session.marks[superframe + 3:] if m < stop - 100], used)
+    c.wait_pairs(stop)
     c.stop()
+    c.read(bm.STATUS)
     c.wait_end()
+    c.read(bm.STATUS)
     c.read(bm.STEP, STEP_06)
     c.read(bm.SCRAMBLE_REF, 0x5)
     c.counters()
@@ -612,14 +659,14 @@ def coef_case(taps, tables):
     and after a stop, each table then run and compared."""
     c = Case("coef", taps, tables, seed=5)
     c.read(bm.ID)
-    for addr in (0x00C, 0x028, 0x02C, 0x048, 0x07C, 0x0E0, 0x100, 0x800, 0xFFC):
+    for addr in (0x00C, 0x02C, 0x048, 0x07C, 0x0E0, 0x100, 0x800, 0xFFC):
         c.read(addr, resp=bm.DECERR)
         c.write(addr, 0x12345678, resp=bm.DECERR)
     for addr in (bm.ID, bm.STATUS, bm.FRAMES, bm.DUMMIES, bm.UNDERRUNS, bm.DROPPED, bm.COEF_READBACK,
                  bm.COEF_READBACK + 28):
         c.write(addr, 0xFFFFFFFF, resp=bm.SLVERR)
     c.read(bm.ID)
-    c.read(bm.STATUS, 0)
+    c.read(bm.STATUS)
     c.write(bm.STEP + 3, 0x9ABCDEF0)
     c.read(bm.STEP + 1, 0x9ABCDEF0)
     c.write(bm.STEP, 0x00110000, strb=0x4)
@@ -692,10 +739,20 @@ def coef_case(taps, tables):
 
 
 def restart_case(taps, tables):
-    """A stop whose last data frame spans the superframe end, then a restart with the frames left."""
+    """A stop whose last data frame spans the superframe end, then a restart with the frames left.
+    SF_TOGGLE is 1 from a run of dummy frames before, held through the stop and not cleared by the start."""
     c = Case("restart", taps, tables, seed=6)
     c.coef_table(0)
     c.config(blocks=1, format=1, sosf=0x18, step=STEP_HALF, ref=0x0ABCD, data=0x10001)
+    # dummy frames alone over three superframes leave SF_TOGGLE at 1 for the stop and restart below
+    c.enable()
+    session = preview(c, 20000)
+    c.wait_pairs(stop_wait(session, position_after=bm.FIRST_PL))
+    c.stop()
+    c.wait_end()
+    if toggle_after(c) != 1:
+        raise bm.ModelError("the run of dummy frames leaves SF_TOGGLE at 0")
+    c.read(bm.STATUS)
     c.stream(frame(80, 4, 0x0F) + frame(81, 20, 0x4E, pilots=True) + frame(82, 8, 0x71)
              + frame(83, 6, 0x22) + frame(84, 3, 0x35))
     c.stream_wait()
@@ -709,20 +766,20 @@ def restart_case(taps, tables):
                 and previous.stored.slots >= 8)
     c.wait_pairs(stop_wait(session, position_after=800, want=spans))
     c.stop()
-    c.read(bm.STATUS, 9)
+    c.read(bm.STATUS)
     c.write(bm.CONTROL, 1, resp=bm.SLVERR)
     c.write(bm.CONTROL, 0)
     c.read(bm.CONTROL, 0)
     c.wait_end()
-    c.read(bm.STATUS, 0)
+    c.read(bm.STATUS)
     c.read(bm.FRAMES)
     c.write(bm.CONTROL, 2)
-    c.read(bm.STATUS, 0)
+    c.read(bm.STATUS)
     c.read(bm.CONTROL, 0)
     c.write(bm.SF_FORMAT, 3)
     c.write(bm.CONTROL, 3)
     c.wait_pairs(20)
-    c.read(bm.STATUS, 1)
+    c.read(bm.STATUS)
     c.read(bm.CONTROL, 1)
     c.write(bm.CONTROL, 1)
     c.read(bm.SF_FORMAT, 3)
@@ -736,7 +793,8 @@ def restart_case(taps, tables):
 
 
 def core_reset_case(taps, tables):
-    """The core reset alone in mid-traffic with the mapper in mid-frame, then after a stop."""
+    """The core reset alone in mid-traffic with the mapper in mid-frame, then after a stop, then in
+    mid-traffic again with STATUS in the first cycle after it. Each clears SF_TOGGLE from 1."""
     c = Case("core_reset", taps, tables, seed=7)
     c.coef_table(0)
     c.config(blocks=3, format=8, sosf=0x66, step=STEP_06, ref=0x3C3C3, data=0x05A5A)
@@ -745,11 +803,13 @@ def core_reset_case(taps, tables):
     c.stream_wait()
     c.enable()
     session = preview(c, 20000)
+    c.wait_pairs(mid_superframe_wait(session, 0))
+    c.read(bm.STATUS)
     c.wait_pairs(mid_superframe_wait(session, 0) + 300)
     c.read(bm.FRAMES)
     c.reset_assert(core=True)
     c.wait_cycles(8)
-    c.read(bm.STATUS, bm.STATUS_CORE_RESET)
+    c.read(bm.STATUS)
     c.read(bm.FRAMES, resp=bm.SLVERR)
     c.read(bm.DROPPED, resp=bm.SLVERR)
     c.write(bm.CONTROL, 1, resp=bm.SLVERR)
@@ -763,7 +823,7 @@ def core_reset_case(taps, tables):
     c.read(bm.DROPPED, 30 * 80 - partial)
     c.read(bm.FRAMES, 0)
     c.read(bm.CONTROL, 0)
-    c.read(bm.STATUS, 0)
+    c.read(bm.STATUS)
     shadows(c)
     c.enable()
     session = preview(c, 20000)
@@ -772,19 +832,30 @@ def core_reset_case(taps, tables):
     c.wait_end()
     c.counters()
     # a core reset while stopped, after the lanes' clock gate has closed
+    c.read(bm.STATUS)
     c.wait_cycles(50)
     c.reset_assert(core=True)
     c.wait_cycles(10)
-    c.read(bm.STATUS, bm.STATUS_CORE_RESET)
+    c.read(bm.STATUS)
     c.reset_release(core=True, access=bm.DUMMIES)
-    c.read(bm.STATUS, 0)
+    c.read(bm.STATUS)
     c.counters()
+    # a core reset in mid-traffic once the toggle is 1, with STATUS in the first cycle after it
+    c.config(step=STEP_HALF, blocks=1)
+    c.enable()
+    session = preview(c, 20000)
+    c.wait_pairs(mid_superframe_wait(session, 0))
+    c.read(bm.STATUS)
+    c.reset_assert(core=True)
+    c.reset_release(core=True, access=bm.STATUS)
+    c.read(bm.STATUS)
     c.add("end")
     return c
 
 
 def axi_reset_case(taps, tables):
-    """The register-port reset alone in mid-traffic, then both resets together in mid-traffic."""
+    """The register-port reset alone in mid-traffic, again across a marked pair, then both resets
+    together in mid-traffic. SF_TOGGLE goes on through the register-port reset alone."""
     c = Case("axi_reset", taps, tables, seed=8)
     c.coef_table(0)
     c.config(blocks=2, format=10, sosf=0x90, step=STEP_HALF, ref=0x22222, data=0x13131)
@@ -799,10 +870,10 @@ def axi_reset_case(taps, tables):
     session = preview(c, 20000)
     c.wait_pairs(commit_wait(session, 0))
     c.commit()
-    c.read(bm.STATUS, 3)
+    c.read(bm.STATUS)
     c.reset_assert(axi=True)
     c.reset_release(axi=True, access=bm.SF_FORMAT)
-    c.read(bm.STATUS, 1)
+    c.read(bm.STATUS)
     c.read(bm.CONTROL, 1)
     c.read(bm.COEF_ROW, 0)
     c.read(bm.COEF_STAGE, 0)
@@ -816,9 +887,19 @@ def axi_reset_case(taps, tables):
     c.commit()
     session = preview(c, 30000)
     c.wait_pairs(mid_superframe_wait(session, 2))
-    c.read(bm.STATUS, 1)
+    c.read(bm.STATUS)
     shadows(c)
-    c.wait_pairs(stop_wait(session, position_after=session.timeline.start(2) + 800))
+    # the register-port reset again, with superframe 3's marked pair inside it and STATUS in the first
+    # cycle after it
+    stop = stop_wait(session, position_after=session.timeline.start(2) + 800)
+    mark = session.marks[3]
+    if mark + 200 > stop:
+        raise bm.ModelError("the stop comes before superframe 3's marked pair")
+    c.wait_pairs(mark - 20)
+    c.reset_assert(axi=True)
+    c.reset_release(axi=True, access=bm.STATUS)
+    c.read(bm.STATUS)
+    c.wait_pairs(stop)
     c.stop()
     c.wait_end()
     c.counters()
@@ -827,6 +908,8 @@ def axi_reset_case(taps, tables):
     c.stream(frame(103, 15, 0x4E))
     c.stream_wait()
     c.enable()
+    c.wait_pairs(600)
+    c.read(bm.STATUS)
     c.wait_pairs(700)
     c.reset_assert(core=True, axi=True)
     c.reset_release(core=True, axi=True)
@@ -855,12 +938,16 @@ def coef_resets_case(taps, tables):
     return c
 
 
-def workload_case(taps, tables):
-    """Sustained workload: one 415-block superframe at 0.95 of 2^32 with the mapper streaming data."""
-    c = Case("workload", taps, tables, seed=10)
+def sustained_case(name, seed, taps, tables, fields, payload_seed, invert=False, toggle=False):
+    """One 415-block superframe at 0.95 of 2^32, with the mapper streaming data frames while the buffer is read.
+    With toggle, the run goes on through a second superframe of dummy frames, and STATUS is read in both
+    and against the second one's marked pair."""
+    c = Case(name, taps, tables, seed=seed)
     c.workload = True
     c.coef_table(0)
-    c.config(blocks=415, format=0xE, sosf=0xB4, step=STEP_095, ref=0x2F0F1, data=0x0F3C5)
+    c.config(blocks=415, **fields)
+    if invert:
+        c.write(bm.SPECTRUM, bm.SPECTRUM_INVERT)
     sizes = [200, 0, 360, 17, 1, 64, 511, 96, 3, 0, 250, 33, 1, 128]
     items = []
     symbols = 0
@@ -871,7 +958,7 @@ def workload_case(taps, tables):
         pilots = n % 3 != 1
         if symbols + bm.frame_symbol_count(slots, pilots) > capacity - 8000:
             break
-        items += frame(1000 + n, slots, (0x11 * n) & 0x7F, pilots=pilots)
+        items += frame(payload_seed + n, slots, (0x11 * n) & 0x7F, pilots=pilots)
         symbols += bm.frame_symbol_count(slots, pilots)
         n += 1
     # the first frame's start is in the buffer before the enable, and the mapper streams the rest
@@ -888,20 +975,151 @@ def workload_case(taps, tables):
     c.enable()
     c.wait_pairs(10)
     c.stream(items)
-    session = preview(c, 330000)
-    timeline = session.timeline
-    last_data = max(p for p, f in frame_starts(session) if f.kind == "data")
-    c.wait_pairs(stop_wait(session, position_after=last_data + 1))
+    if toggle:
+        session = preview(c, 700000)
+        last_data = max(p for p, f in frame_starts(session) if f.kind == "data")
+        mark = session.marks[1]
+        c.wait_pairs(mid_superframe_wait(session, 0))
+        c.read(bm.STATUS)
+        c.read_status_at(mark, 0)
+        c.wait_pairs(mark + 1000)
+        c.read(bm.STATUS)
+        c.wait_pairs(stop_wait(session, position_after=max(last_data, session.timeline.start(1)) + 1000))
+    else:
+        session = preview(c, 330000)
+        last_data = max(p for p, f in frame_starts(session) if f.kind == "data")
+        c.wait_pairs(stop_wait(session, position_after=last_data + 1))
     c.stop()
     c.wait_end()
     c.counters()
-    c.read(bm.STATUS, 0)
+    c.read(bm.STATUS)
+    if invert:
+        c.read(bm.SPECTRUM, bm.SPECTRUM_INVERT)
+    c.add("end")
+    return c
+
+
+def workload_case(taps, tables):
+    """Sustained workload, the activity for power."""
+    return sustained_case("workload", 10, taps, tables, dict(format=0xE, sosf=0xB4, step=STEP_095, ref=0x2F0F1, data=0x0F3C5), 1000)
+
+
+def spectrum_sustained_case(taps, tables):
+    """The sustained workload with INVERT at 1 from the enable, then a second superframe with SF_TOGGLE read."""
+    fields = dict(format=0x7, sosf=0x3D, step=STEP_095, ref=0x1B2A9, data=0x26E4D)
+    return sustained_case("spectrum_sustained", 12, taps, tables, fields, 3000, invert=True, toggle=True)
+
+
+def spectrum_case(taps, tables):
+    """SPECTRUM's reset value and read-back, ID version 2, INVERT at enable and changed by commits in
+    both directions, a write refused while a commit is pending, and each reset alone with INVERT at 1."""
+    c = Case("spectrum", taps, tables, seed=11)
+    invert = bm.SPECTRUM_INVERT
+
+    # register and map
+    c.read(bm.ID)
+    c.read(bm.SPECTRUM, 0)
+    c.read(0x02C, resp=bm.DECERR)
+    c.write(0x02C, 0xFFFFFFFF, resp=bm.DECERR)
+    c.write(bm.SPECTRUM, 0xFFFFFFFF)
+    c.read(bm.SPECTRUM, invert)
+    c.write(bm.SPECTRUM, 0xFFFFFFFE, strb=0xE)
+    c.read(bm.SPECTRUM, invert)
+    c.write(bm.SPECTRUM, 0xFFFFFFFE, strb=0x0)
+    c.read(bm.SPECTRUM, invert)
+    c.write(bm.SPECTRUM + 2, 0xFFFFFFFE)
+    c.read(bm.SPECTRUM + 3, 0)
+    c.write(bm.SPECTRUM, 0x1, strb=0x0)
+    c.read(bm.SPECTRUM, 0)
+    c.write(bm.SPECTRUM, 0x00000301, strb=0x1)
+    c.read(bm.SPECTRUM, invert)
+    c.read(0x02C, resp=bm.DECERR)
+
+    # INVERT from the enable, cleared at superframe 2 and set again at superframe 4
+    c.coef_table(1)
+    c.config(blocks=1, format=0xD, sosf=0x2E, step=STEP_06, ref=0x1D2C3, data=0x0B0B5)
+    c.stream(frame(120, 9, 0x0C, pilots=True) + frame(121, 24, 0x37, pilots=True) + frame(122, 3, 0x52)
+             + frame(123, 14, 0x66))
+    c.stream_wait()
+    c.enable()
+    c.wait_pairs(20)
+    c.read(bm.STATUS)
+    c.read(bm.SPECTRUM, invert)
+    c.write(bm.SPECTRUM, 0)
+    session = preview(c, 20000)
+    c.wait_pairs(commit_wait(session, 1))
+    c.commit()
+    c.read(bm.STATUS)
+    c.write(bm.SPECTRUM, invert, resp=bm.SLVERR)
+    c.read(bm.SPECTRUM, 0)
+    session = preview(c, 30000)
+    c.wait_pairs(mid_superframe_wait(session, 2))
+    c.read(bm.STATUS)
+    c.write(bm.SPECTRUM, invert)
+    session = preview(c, 40000)
+    c.wait_pairs(commit_wait(session, 3))
+    c.commit()
+    c.write(bm.SPECTRUM, 0, resp=bm.SLVERR)
+    c.read(bm.SPECTRUM, invert)
+    session = preview(c, 60000)
+    c.wait_pairs(stop_wait(session, position_after=session.timeline.start(4) + 800))
+    c.stop()
+    c.wait_end()
+    c.counters()
+
+    # core reset alone in mid-traffic, then a register-port reset reloads the reset value
+    c.coef_table(2)
+    c.config(blocks=2, format=0x3, sosf=0x71, step=STEP_SKIP, ref=0x3A001, data=0x00F0F)
+    c.stream(frame(125, 20, 0x1F, pilots=True) + frame(126, 6, 0x44))
+    c.stream_wait()
+    c.enable()
+    session = preview(c, 20000)
+    c.wait_pairs(mid_superframe_wait(session, 0) + 200)
+    c.reset_assert(core=True)
+    c.wait_cycles(8)
+    c.read(bm.STATUS)
+    c.read(bm.SPECTRUM, invert)
+    c.reset_release(core=True, access=bm.FRAMES)
+    c.read(bm.SPECTRUM, invert)
+    c.read(bm.STATUS)
+    c.reset_assert(axi=True)
+    c.reset_release(axi=True, access=bm.SPECTRUM)
+    shadows(c)
+
+    # register-port reset alone in mid-traffic with a commit of INVERT = 0 pending
+    c.config(blocks=2, format=0x9, sosf=0xC8, step=STEP_03, ref=0x0F00D, data=0x1CAFE)
+    c.write(bm.SPECTRUM, invert)
+    c.stream(frame(127, 18, 0x3A, pilots=True) + frame(128, 40, 0x5B, pilots=True) + frame(129, 2, 0x0E))
+    c.stream_wait()
+    c.enable()
+    c.wait_pairs(200)
+    c.write(bm.SPECTRUM, 0)
+    session = preview(c, 20000)
+    c.wait_pairs(commit_wait(session, 0))
+    c.commit()
+    c.read(bm.STATUS)
+    c.reset_assert(axi=True)
+    c.reset_release(axi=True, access=bm.SPECTRUM)
+    c.read(bm.STATUS)
+    c.read(bm.CONTROL, 1)
+    session = preview(c, 20000)
+    c.wait_pairs(mid_superframe_wait(session, 1))
+    c.write(bm.SPECTRUM, 0)
+    session = preview(c, 30000)
+    c.wait_pairs(commit_wait(session, 1))
+    c.commit()
+    session = preview(c, 40000)
+    c.wait_pairs(stop_wait(session, position_after=session.timeline.start(2) + 800))
+    c.stop()
+    c.wait_end()
+    c.counters()
+    c.read(bm.SPECTRUM, 0)
     c.add("end")
     return c
 
 
 CASES = [frames_case, steps_case, marker_case, underrun_case, coef_case, restart_case, core_reset_case,
-         axi_reset_case, coef_resets_case, workload_case]
+         axi_reset_case, coef_resets_case, workload_case, spectrum_case, spectrum_sustained_case]
 
 
 def design_taps():

@@ -34,18 +34,21 @@ module axil_regs #(
     output wire                commit_pending,
     input  wire                commit_ack,
     input  wire                core_running,
+    input  wire                sf_toggle,
     output wire [31:0]         shadow_step,
     output wire [8:0]          shadow_blocks,
     output wire [3:0]          shadow_format,
     output wire [7:0]          shadow_sosf_index,
     output wire [17:0]         shadow_scramble_ref,
     output wire [17:0]         shadow_scramble_data,
+    output wire                shadow_invert,
     input  wire [31:0]         active_step,
     input  wire [8:0]          active_blocks,
     input  wire [3:0]          active_format,
     input  wire [7:0]          active_sosf_index,
     input  wire [17:0]         active_scramble_ref,
     input  wire [17:0]         active_scramble_data,
+    input  wire                active_invert,
     input  wire [31:0]         frames,
     input  wire [31:0]         dummies,
     input  wire [31:0]         underruns,
@@ -76,6 +79,7 @@ module axil_regs #(
     localparam [9:0] SOSF_INDEX    = 10'd7;
     localparam [9:0] SCRAMBLE_REF  = 10'd8;
     localparam [9:0] SCRAMBLE_DATA = 10'd9;
+    localparam [9:0] SPECTRUM      = 10'd10;
     localparam [9:0] FRAMES        = 10'd12;
     localparam [9:0] DUMMIES       = 10'd13;
     localparam [9:0] UNDERRUNS     = 10'd14;
@@ -115,6 +119,7 @@ module axil_regs #(
     reg  [7:0]          sosf_index_q;
     reg  [17:0]         scramble_ref_q;
     reg  [17:0]         scramble_data_q;
+    reg                 invert_q;
     reg  [5:0]          coef_row_q;
     wire [ROW_BITS-1:0] stage_q;
     wire [ROW_BITS-1:0] readback_q;
@@ -150,6 +155,7 @@ module axil_regs #(
             SOSF_INDEX: write_old = {24'd0, sosf_index_q};
             SCRAMBLE_REF: write_old = {14'd0, scramble_ref_q};
             SCRAMBLE_DATA: write_old = {14'd0, scramble_data_q};
+            SPECTRUM: write_old = {31'd0, invert_q};
             COEF_ROW: write_old = {26'd0, coef_row_q};
             default: write_old = stage_wide[32*write_index[2:0] +: 32];
         endcase
@@ -159,7 +165,7 @@ module axil_regs #(
     wire        new_enable = merged[0];
     wire        commit_bit = w_strb_q[0] & w_data_q[1];
 
-    wire is_config = (write_index >= STEP) & (write_index <= SCRAMBLE_DATA);
+    wire is_config = (write_index >= STEP) & (write_index <= SPECTRUM);
     wire is_stage = (write_index[9:3] == 7'd4);
     wire is_readback = (write_index[9:3] == 7'd6);
     wire is_counter = (write_index >= FRAMES) & (write_index <= DROPPED);
@@ -277,6 +283,7 @@ module axil_regs #(
             sosf_index_q <= active_sosf_index;
             scramble_ref_q <= active_scramble_ref;
             scramble_data_q <= active_scramble_data;
+            invert_q <= active_invert;
         end else begin
             if (write_index == STEP) begin
                 step_q <= merged;
@@ -296,6 +303,9 @@ module axil_regs #(
             if (write_index == SCRAMBLE_DATA) begin
                 scramble_data_q <= merged[17:0];
             end
+            if (write_index == SPECTRUM) begin
+                invert_q <= merged[0];
+            end
         end
     end
 
@@ -305,6 +315,7 @@ module axil_regs #(
     assign shadow_sosf_index = sosf_index_q;
     assign shadow_scramble_ref = scramble_ref_q;
     assign shadow_scramble_data = scramble_data_q;
+    assign shadow_invert = invert_q;
 
     // Coefficient row select
     wire row_write = write_ok & (write_index == COEF_ROW);
@@ -394,15 +405,16 @@ module axil_regs #(
     always @(*) begin
         read_mapped = 1'b1;
         case (read_index)
-            ID: read_value = {16'hBA15, 8'h01, TAPS_CODE};
+            ID: read_value = {16'hBA15, 8'h03, TAPS_CODE};
             CONTROL: read_value = {30'd0, pending_q, enable_q};
-            STATUS: read_value = {28'd0, stopping, core_rst, pending_q, running};
+            STATUS: read_value = {27'd0, sf_toggle, stopping, core_rst, pending_q, running};
             STEP: read_value = step_q;
             SF_BLOCKS: read_value = {23'd0, blocks_q};
             SF_FORMAT: read_value = {28'd0, format_q};
             SOSF_INDEX: read_value = {24'd0, sosf_index_q};
             SCRAMBLE_REF: read_value = {14'd0, scramble_ref_q};
             SCRAMBLE_DATA: read_value = {14'd0, scramble_data_q};
+            SPECTRUM: read_value = {31'd0, invert_q};
             FRAMES: read_value = frames;
             DUMMIES: read_value = dummies;
             UNDERRUNS: read_value = underruns;

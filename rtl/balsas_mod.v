@@ -141,12 +141,14 @@ module balsas_mod #(
     wire [7:0]  shadow_sosf_index;
     wire [17:0] shadow_scramble_ref;
     wire [17:0] shadow_scramble_data;
+    wire        shadow_invert;
     wire [31:0] active_step;
     wire [8:0]  active_blocks;
     wire [3:0]  active_format;
     wire [7:0]  active_sosf_index;
     wire [17:0] active_scramble_ref;
     wire [17:0] active_scramble_data;
+    wire        active_invert;
     wire        core_running;
     wire        gen_valid;
     wire [19:0] gen_sym0;
@@ -188,12 +190,14 @@ module balsas_mod #(
         .shadow_sosf_index    (shadow_sosf_index),
         .shadow_scramble_ref  (shadow_scramble_ref),
         .shadow_scramble_data (shadow_scramble_data),
+        .shadow_invert        (shadow_invert),
         .active_step          (active_step),
         .active_blocks        (active_blocks),
         .active_format        (active_format),
         .active_sosf_index    (active_sosf_index),
         .active_scramble_ref  (active_scramble_ref),
         .active_scramble_data (active_scramble_data),
+        .active_invert        (active_invert),
         .core_running         (core_running),
         .not_empty            (not_empty),
         .more_than_one        (more_than_one),
@@ -234,6 +238,7 @@ module balsas_mod #(
         .scan_en   (scan_en),
         .seed_ref  (active_scramble_ref),
         .seed_data (active_scramble_data),
+        .invert    (active_invert),
         .in_valid  (gen_valid),
         .in_sym0   (gen_sym0),
         .in_sym1   (gen_sym1),
@@ -255,6 +260,7 @@ module balsas_mod #(
     wire [12*TAPS-1:0]  coef_rdata0;
     wire [12*TAPS-1:0]  coef_rdata1;
     wire                coef_rvalid;
+    wire                sf_toggle;
 
     sample_engine #(
         .TAPS (TAPS)
@@ -284,7 +290,8 @@ module balsas_mod #(
         .sample_i1       (sample_i1),
         .sample_q1       (sample_q1),
         .sample_valid    (sample_valid),
-        .sample_sf_start (sample_sf_start)
+        .sample_sf_start (sample_sf_start),
+        .sf_toggle       (sf_toggle)
     );
 
     // Register port
@@ -318,18 +325,21 @@ module balsas_mod #(
         .commit_pending       (commit_pending),
         .commit_ack           (commit_ack),
         .core_running         (core_running),
+        .sf_toggle            (sf_toggle),
         .shadow_step          (shadow_step),
         .shadow_blocks        (shadow_blocks),
         .shadow_format        (shadow_format),
         .shadow_sosf_index    (shadow_sosf_index),
         .shadow_scramble_ref  (shadow_scramble_ref),
         .shadow_scramble_data (shadow_scramble_data),
+        .shadow_invert        (shadow_invert),
         .active_step          (active_step),
         .active_blocks        (active_blocks),
         .active_format        (active_format),
         .active_sosf_index    (active_sosf_index),
         .active_scramble_ref  (active_scramble_ref),
         .active_scramble_data (active_scramble_data),
+        .active_invert        (active_invert),
         .frames               (frames),
         .dummies              (dummies),
         .underruns            (underruns),

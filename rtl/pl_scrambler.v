@@ -2,14 +2,15 @@
 // Two generators run side by side, the reference one for the SOSF, SFFI and superframe-aligned
 // pilot fields and the payload one for the PL stream. They share the y register, since both
 // start y at all ones and step it alike. Each pair steps both generators twice, and the first pair
-// of a superframe starts them from the active initial states. The rotation is applied one stage
-// later.
+// of a superframe starts them from the active initial states, and takes the active spectral
+// inversion with them. The rotation and the conjugate are applied one stage later.
 module pl_scrambler (
     input  wire        clk,
     input  wire        rst,
     input  wire        scan_en,
     input  wire [17:0] seed_ref,
     input  wire [17:0] seed_data,
+    input  wire        invert,
     input  wire        in_valid,
     input  wire [19:0] in_sym0,
     input  wire [19:0] in_sym1,
@@ -80,6 +81,7 @@ module pl_scrambler (
     reg [1:0]  rotation_1_q;
     reg [19:0] sym0_q;
     reg [19:0] sym1_q;
+    reg        invert_q;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -108,11 +110,13 @@ module pl_scrambler (
             rotation_1_q <= 2'd0;
             sym0_q <= 20'd0;
             sym1_q <= 20'd0;
+            invert_q <= 1'b0;
         end else begin
             rotation_0_q <= in_ref ? rotation_ref_0 : rotation_data_0;
             rotation_1_q <= in_ref ? rotation_ref_1 : rotation_data_1;
             sym0_q <= in_sym0;
             sym1_q <= in_sym1;
+            invert_q <= in_sof ? invert : invert_q;
         end
     end
 
@@ -120,15 +124,17 @@ module pl_scrambler (
     wire [19:0] rotated_1;
 
     symbol_rotate u_rotate_0 (
-        .rotation (rotation_0_q),
-        .symbol   (sym0_q),
-        .rotated  (rotated_0)
+        .rotation  (rotation_0_q),
+        .conjugate (invert_q),
+        .symbol    (sym0_q),
+        .rotated   (rotated_0)
     );
 
     symbol_rotate u_rotate_1 (
-        .rotation (rotation_1_q),
-        .symbol   (sym1_q),
-        .rotated  (rotated_1)
+        .rotation  (rotation_1_q),
+        .conjugate (invert_q),
+        .symbol    (sym1_q),
+        .rotated   (rotated_1)
     );
 
     // Output register

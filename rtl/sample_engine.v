@@ -39,7 +39,8 @@ module sample_engine #(
     output wire [11:0]        sample_i1,
     output wire [11:0]        sample_q1,
     output wire               sample_valid,
-    output wire               sample_sf_start
+    output wire               sample_sf_start,
+    output wire               sf_toggle
 );
 
     // Symbols the queues must hold, beyond what the NCO has used, before the first pair
@@ -474,5 +475,19 @@ module sample_engine #(
     assign sample_q1 = sample_q1_q;
     assign sample_valid = sample_valid_q;
     assign sample_sf_start = sample_sf_start_q;
+
+    // Superframe toggle, read in STATUS: inverted in every cycle in which the port shows a marked pair.
+    // It stands beside the port register and shares its reset, so that the core reset clears it.
+    reg sf_toggle_q;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            sf_toggle_q <= 1'b0;
+        end else if (sample_sf_start_q) begin
+            sf_toggle_q <= ~sf_toggle_q;
+        end
+    end
+
+    assign sf_toggle = sf_toggle_q;
 
 endmodule

@@ -18,12 +18,14 @@ module sf_assembler #(
     input  wire [7:0]  shadow_sosf_index,
     input  wire [17:0] shadow_scramble_ref,
     input  wire [17:0] shadow_scramble_data,
+    input  wire        shadow_invert,
     output wire [31:0] active_step,
     output wire [8:0]  active_blocks,
     output wire [3:0]  active_format,
     output wire [7:0]  active_sosf_index,
     output wire [17:0] active_scramble_ref,
     output wire [17:0] active_scramble_data,
+    output wire        active_invert,
     output wire        core_running,
     input  wire        not_empty,
     input  wire        more_than_one,
@@ -89,12 +91,14 @@ module sf_assembler #(
         .shadow_sosf_index    (shadow_sosf_index),
         .shadow_scramble_ref  (shadow_scramble_ref),
         .shadow_scramble_data (shadow_scramble_data),
+        .shadow_invert        (shadow_invert),
         .active_step          (active_step),
         .active_blocks        (active_blocks),
         .active_format        (active_format),
         .active_sosf_index    (active_sosf_index),
         .active_scramble_ref  (active_scramble_ref),
-        .active_scramble_data (active_scramble_data)
+        .active_scramble_data (active_scramble_data),
+        .active_invert        (active_invert)
     );
 
     sf_sequencer #(

@@ -16,12 +16,14 @@ module sf_config (
     input  wire [7:0]  shadow_sosf_index,
     input  wire [17:0] shadow_scramble_ref,
     input  wire [17:0] shadow_scramble_data,
+    input  wire        shadow_invert,
     output wire [31:0] active_step,
     output wire [8:0]  active_blocks,
     output wire [3:0]  active_format,
     output wire [7:0]  active_sosf_index,
     output wire [17:0] active_scramble_ref,
-    output wire [17:0] active_scramble_data
+    output wire [17:0] active_scramble_data,
+    output wire        active_invert
 );
 
     reg pending_q;
@@ -49,6 +51,7 @@ module sf_config (
     reg [7:0]  sosf_index_q;
     reg [17:0] scramble_ref_q;
     reg [17:0] scramble_data_q;
+    reg        invert_q;
     wire       active_clock;
 
     clock_gate u_active_gate (
@@ -66,6 +69,7 @@ module sf_config (
             sosf_index_q <= 8'd0;
             scramble_ref_q <= 18'h00001;
             scramble_data_q <= 18'h00001;
+            invert_q <= 1'b0;
         end else begin
             step_q <= shadow_step;
             blocks_q <= shadow_blocks;
@@ -73,6 +77,7 @@ module sf_config (
             sosf_index_q <= shadow_sosf_index;
             scramble_ref_q <= shadow_scramble_ref;
             scramble_data_q <= shadow_scramble_data;
+            invert_q <= shadow_invert;
         end
     end
 
@@ -82,5 +87,6 @@ module sf_config (
     assign active_sosf_index = sosf_index_q;
     assign active_scramble_ref = scramble_ref_q;
     assign active_scramble_data = scramble_data_q;
+    assign active_invert = invert_q;
 
 endmodule
