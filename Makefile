@@ -85,6 +85,9 @@ $(FLOW)/7_regions.odb: $(STAMPS)/7_regions $(FLOW)/6_scan.odb
 
 place: $(FLOW)/12_detail_place.odb
 
+# Spare groups: their sites, settings and the make rules of the spare report
+include scripts/spares.mk
+
 $(eval $(call stamp,8_slices,flow/slices.tcl flow/slice_plan.tcl $(FLOW_COMMON),,7_regions))
 $(FLOW)/8_slices.odb: $(STAMPS)/8_slices $(FLOW)/7_regions.odb
 	$(call run_stage,8_slices,slices)
@@ -97,8 +100,11 @@ $(FLOW)/10_stitch.odb: $(STAMPS)/10_stitch $(FLOW)/9_global_place.odb
 $(eval $(call stamp,11_repair,flow/repair.tcl $(FLOW_COMMON),,10_stitch))
 $(FLOW)/11_repair.odb: $(STAMPS)/11_repair $(FLOW)/10_stitch.odb
 	$(call run_stage,11_repair,repair)
-$(eval $(call stamp,12_detail_place,flow/detail_place.tcl $(FLOW_COMMON),,11_repair))
-$(FLOW)/12_detail_place.odb: $(STAMPS)/12_detail_place $(FLOW)/11_repair.odb
+$(eval $(call stamp,11_spares,flow/spares.tcl $(SPARES_INPUTS) $(FLOW_COMMON),$(SPARES_SETTINGS),11_repair))
+$(FLOW)/11_spares.odb: $(STAMPS)/11_spares $(FLOW)/11_repair.odb $(SPARES_PREREQUISITES)
+	$(call run_stage,11_spares,spares)
+$(eval $(call stamp,12_detail_place,flow/detail_place.tcl $(FLOW_COMMON),,11_spares))
+$(FLOW)/12_detail_place.odb: $(STAMPS)/12_detail_place $(FLOW)/11_spares.odb
 	$(call run_stage,12_detail_place,detail_place)
 
 cts: $(FLOW)/13_cts.odb

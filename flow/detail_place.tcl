@@ -1,6 +1,6 @@
 # Detailed placement
 source flow/setup.tcl
-load_stage 11_repair
+load_stage 11_spares
 
 adopt_lane_cells
 detailed_placement
