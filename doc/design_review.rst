@@ -479,3 +479,73 @@ up. The findings below (W1 to W5) were fixed in the plan.
        leaf on which none loses more than 0.5 ps, and fails otherwise.
      - the stage's timing step; ``make toggle-hold-bad``; sign-off hold goal
      - passed (run 019: worst loss 0.15 ps on leaf 81; make toggle-hold-bad failed on all three leaves; sign-off hold +6.796 ps)
+
+Release 2.0
+-----------
+
+The plan's section "Release 2.0: a 1,500 MHz speed grade" follows a review of the release 2.0 plan by
+one reviewer, who read the requirements and the whole plan with its release 2.0 section and ran
+nothing. The slack table (74.0 ps less for every class, 148.1 ps less on the register port), the power
+and IR scaling, the notched core's area, and the claim that hold does not depend on the period for
+single-cycle paths between the aligned clocks all held up. The findings below (X1 to X5) were fixed in
+the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - X1
+     - A latency change passes every check and breaks the 1,350 MHz chip. If a faster product adder
+       still leaves M2 short and M2 is split, the latency becomes 7 (8 with S3). The bench cannot see
+       latency, ``ID`` stays 3 and the latency check allowed up to 9, so both sign-offs pass, while in
+       the current chip every superframe start lands 1 to 2 cycles off the beam-hopping timer.
+     - medium
+     - The latency stays exactly 6 and the latency check fails on anything else. Logic moves across
+       the existing stage boundaries instead. A class that cannot close without a seventh stage after
+       three attempts stays a listed miss, because a latency change is a new interface revision.
+     - own latency check on the routed netlist, with a bad input for each direction
+     - open
+   * - X2
+     - The two power goals disagree. The SRAMs' 24 mW and about 1.35 mW of leakage do not scale with
+       the clock, so 95 mW at 1,350 MHz is 102.7 mW at 1,500 MHz, not 105.5. A layout reading 105.0 mW
+       would pass the grade and read 97.0 mW at 1,350 MHz, failing release 1.1's goal.
+     - medium
+     - The grade's goal is 102.7 mW, and the adders, spares and upsizing are budgeted against 95 mW at
+       1,350 MHz.
+     - power goals of both sign-off configurations on the one layout
+     - open
+   * - X3
+     - The spare sizing test loses its reference. It anchors release 1.2's patch cells at the sites
+       that release 1.2's ECO stage gave them, and that stage and its database leave the mainline.
+     - medium
+     - The cell lists of release 1.2's and 1.4's patches (each cell's kind and the registers it
+       connects, by RTL name) are kept as a generated file with its generator, and the test anchors
+       each cell at those registers' 2.0 positions.
+     - spare report and its bad input
+     - open
+   * - X4
+     - A release rebuilt from its commit is held to nothing outside it, and its base can drift. A work
+       tree under ``build/`` has no locked copy beside it, and a tool update that moves one cell of
+       release 1.1 gives a release 1.3 base that no longer matches the released one.
+     - medium
+     - The rebuilt release is held to the limits and bench that its own commit carries, and the record
+       says so. The release notes give the SHA-256 of release 1.4's four final DEFs, and ``make
+       release-rebuild`` fails on a difference.
+     - ``make release-rebuild RELEASE=1.4``
+     - open
+   * - X5
+     - The adder's cell count is half the real figure. A 22-bit Sklansky adder is about 112 cells
+       against 22 FAx1, so 72 product adders and 4 sum adders add about 7,500 cells, 2 to 2.6 points of
+       utilization, not 4,000.
+     - low
+     - The plan gives about 7,500 cells and 65 to 67% utilization, names smaller adders and
+       carry-save products into S1 as alternatives, and the adder is chosen from a trial synthesis of
+       one lane before the utilization and power budgets are set.
+     - adder trial on one lane
+     - open
