@@ -6,7 +6,9 @@ if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
     source $::env(CHECK_EDIT)
 }
 
-set limit 9
+# The beam-hopping timer of the 1,350 MHz chip is set for 6 cycles, and release 2.0 is signed off for
+# that chip too, so the latency must be exactly 6: a stage more or less fails.
+set latency 6
 set block [ord::get_db_block]
 
 proc is_register {inst} {
@@ -71,7 +73,7 @@ foreach lane {0 1} {
     foreach inst $window($lane) { set is_window($inst) 1 }
     array unset port_stages
     set frontier $window($lane)
-    for {set stage 0} {[llength $frontier] && $stage <= 4 * $limit} {incr stage} {
+    for {set stage 0} {[llength $frontier] && $stage <= 4 * $latency} {incr stage} {
         set reached {}
         foreach register $frontier {
             lassign [next_stage $register] registers ports
@@ -83,7 +85,7 @@ foreach lane {0 1} {
         set frontier [lsort -unique $reached]
     }
     if {[llength $frontier]} {
-        puts "lane $lane: the window's fan-out runs on past [expr {4 * $limit}] stages"
+        puts "lane $lane: the window's fan-out runs on past [expr {4 * $latency}] stages"
         incr failures
     }
 
@@ -128,8 +130,8 @@ if {[llength $all_stages] == 1} {
     puts "latency [lindex $all_stages 0] to $worst cycles, not the same on every path"
     incr failures
 }
-if {$worst > $limit} {
-    puts "latency over the specification's $limit cycles"
+if {$all_stages ne $latency} {
+    puts "latency not the $latency cycles that the chip's beam-hopping timer is set for"
     incr failures
 }
 puts "check_latency: [expr {$failures ? "FAIL" : "pass"}]"

@@ -110,9 +110,12 @@ check-floorplan-flop-out-bad:
 check-latency:
 	$(call check_run,latency,CHECK_NETLIST=$(FINAL_NETLIST) $(PNR) scripts/check_latency.tcl,^lane\|^latency\|^check_)
 
+# One stage more, then one fewer, behind every sample bit
 check-latency-bad:
-	$(call check_bad,latency_bad,CHECK_NETLIST=$(FINAL_NETLIST) CHECK_EDIT=tests/cases/latency_extra_stage.tcl \
-	    $(PNR) scripts/check_latency.tcl,^lane\|^latency\|^check_\|rror)
+	$(call check_bad,latency_long_bad,CHECK_NETLIST=$(FINAL_NETLIST) CHECK_EDIT=tests/cases/latency_extra_stage.tcl \
+	    $(PNR) scripts/check_latency.tcl,^lane\|^latency\|^check_\|rror\|changes nothing)
+	$(call check_bad,latency_short_bad,CHECK_NETLIST=$(FINAL_NETLIST) CHECK_EDIT=tests/cases/latency_short_stage.tcl \
+	    $(PNR) scripts/check_latency.tcl,^lane\|^latency\|^check_\|rror\|changes nothing)
 
 # SLVT share of the final database
 check-vt:
