@@ -1,8 +1,4 @@
-# Floorplan and settings check of the placed design
-#
-# Holds the placed database to the floorplan: utilization over the notched core, the outline and its
-# notch, keep-outs, pin sides, SRAM orientation and legality, routing layers, lane free area and
-# density, and the scan flops and chains. Every item prints PASS or FAIL; any FAIL ends with exit 1.
+# Floorplan, settings and scan chains of the placed design, each item PASS or FAIL
 set database $::env(CHECK_DB)
 set netlist $::env(NETLIST)
 read_db $database
@@ -24,12 +20,40 @@ proc verdict {ok item text} {
 proc um {value} { expr {$value / double($::dbu)} }
 proc near {a b tolerance} { expr {abs($a - $b) <= $tolerance} }
 
+# Release 1.4's floorplan
+# Release 2.0 drops into the floorplans of both chips, so its outline, core, SRAM places and pins are
+# release 1.4's to the database unit (1 nm). The figures are read from release 1.4's final database
+# (commit 03043e1). Each group of pins is held by its count of shapes and the CRC-32 of its lines
+# "name layer xmin ymin xmax ymax", sorted, so that a pin moved along its edge fails as well.
+set release_die {0 0 0 100710 211464 100710 211464 55350 302130 55350 302130 0}
+set release_core {1080 1080 301050 99630}
+set release_macros {
+    u_engine.u_lane0.u_sram.u_macro 267786 1104 R0
+    u_engine.u_lane1.u_sram.u_macro 122040 52800 MY
+    u_frame_buffer.g_bank[0].u_bank.u_macro 1080 1104 MY
+    u_frame_buffer.g_bank[1].u_bank.u_macro 1080 57624 R180
+    u_frame_buffer.g_bank[2].u_bank.u_macro 29808 1104 R0
+    u_frame_buffer.g_bank[3].u_bank.u_macro 29808 57624 MX
+    u_frame_buffer.g_bank[4].u_bank.u_macro 46602 1104 MY
+    u_frame_buffer.g_bank[5].u_bank.u_macro 46602 57624 R180
+    u_frame_buffer.g_bank[6].u_bank.u_macro 75330 1104 R0
+    u_frame_buffer.g_bank[7].u_bank.u_macro 75330 57624 MX
+}
+set release_pins {
+    west {s_axis_*} 67 0b88175f
+    south {s_axil_* clk_* rst_* scan_*} 143 be056d69
+    notch_south {sample_i0* sample_q0* sample_valid sample_sf_start} 26 13a04a2a
+    notch_west {sample_i1* sample_q1*} 24 dcea84b6
+    supply {VDD VSS} 111 d587986b
+}
+
 # Outline
-# The die is a 3:1 rectangle with its northeast corner notched, 30% of the width by 45% of the height.
+# A 3:1 rectangle with its northeast corner notched, 30% of the width by 45% of the height
 set die [$block getDieArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 set points [[$block getDieAreaPolygon] getPoints]
+set corners [concat {*}[lmap point $points { lrange $point 0 1 }]]
 set notch_die_x {}
 foreach point $points {
     lassign $point x y
@@ -38,15 +62,20 @@ foreach point $points {
         set notch_die_y [um $y]
     }
 }
-verdict [expr {[llength $points] == 6 && $notch_die_x ne ""}] outline "[llength $points] corners"
+if {$notch_die_x eq ""} {
+    verdict 0 outline "[llength $points] corners and no notch"
+    puts "check_floorplan: $failures failed"
+    exit 1
+}
 set notch_width [expr {$die_width - $notch_die_x}]
 set notch_height [expr {$die_height - $notch_die_y}]
-verdict [near [expr {$die_width / $die_height}] 3.0 0.01] aspect [format "%.3f x %.3f um, ratio %.4f" $die_width $die_height [expr {$die_width / $die_height}]]
-verdict [expr {[near $notch_width [expr {0.30 * $die_width}] 0.06] && [near $notch_height [expr {0.45 * $die_height}] 0.28]}] notch \
-    [format "%.3f x %.3f um, %.1f%% by %.1f%%" $notch_width $notch_height [expr {100 * $notch_width / $die_width}] [expr {100 * $notch_height / $die_height}]]
+verdict [expr {$corners eq $release_die}] outline [format "%.3f x %.3f um, notch %.3f x %.3f um (%.1f%% by %.1f%%), %s release 1.4's" \
+    $die_width $die_height $notch_width $notch_height [expr {100 * $notch_width / $die_width}] \
+    [expr {100 * $notch_height / $die_height}] [expr {$corners eq $release_die ? "as" : "not"}]]
 
 # Core
 set core [$block getCoreArea]
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 set margin [expr {[um [$core xMin]] - [um [$die xMin]]}]
 set core_x0 [um [$core xMin]]
 set core_y0 [um [$core yMin]]
@@ -55,10 +84,68 @@ set core_y1 [um [$core yMax]]
 set notch_x [expr {$notch_die_x - $margin}]
 set notch_y [expr {$notch_die_y - $margin}]
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - ($core_x1 - $notch_x) * ($core_y1 - $notch_y)}]
+verdict [expr {$core_box eq $release_core}] core [format "%.1f um2 notched, %.2f um margin, %s release 1.4's" \
+    $core_area $margin [expr {$core_box eq $release_core ? "as" : "not"}]]
+
+# Free area
+# The notched core less the SRAMs with their halos and the hard blockages, counted once where they
+# overlap, over the whole core and within a list of boxes
+proc free_area {boxes} {
+    set block [ord::get_db_block]
+    set shapes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set halo [expr {[$inst getHalo] eq "NULL" ? 0 : [[$inst getHalo] xMin]}]
+        lappend shapes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} continue
+        set box [$blockage getBBox]
+        lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set xs {}
+    set ys {}
+    foreach shape [concat $shapes $boxes] {
+        lassign $shape x0 y0 x1 y1
+        lappend xs $x0 $x1
+        lappend ys $y0 $y1
+    }
+    set xs [lsort -integer -unique $xs]
+    set ys [lsort -integer -unique $ys]
+    set free 0.0
+    foreach left [lrange $xs 0 end-1] right [lrange $xs 1 end] {
+        set x [expr {($left + $right) / 2.0}]
+        foreach bottom [lrange $ys 0 end-1] top [lrange $ys 1 end] {
+            set y [expr {($bottom + $top) / 2.0}]
+            set inside 0
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { set inside 1; break }
+            }
+            if {!$inside} continue
+            foreach shape $shapes {
+                lassign $shape x0 y0 x1 y1
+                if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { set inside 0; break }
+            }
+            if {$inside} { set free [expr {$free + [um [expr {$right - $left}]] * [um [expr {$top - $bottom}]]}] }
+        }
+    }
+    return $free
+}
+set notch_x_dbu [expr {round($notch_x * $dbu)}]
+set notch_y_dbu [expr {round($notch_y * $dbu)}]
+set core_boxes [list [list [$core xMin] [$core yMin] [$core xMax] $notch_y_dbu] [list [$core xMin] $notch_y_dbu $notch_x_dbu [$core yMax]]]
+set core_free [free_area $core_boxes]
 
 # Utilization
-# The outline is sized from the synthesized netlist: its cells and macros fill 62% of the notched core,
-# rounded down by whole rows. The placed figure counts scan, taps, buffers and the tree on top.
+# The synthesized netlist's cells and SRAMs over the notched core, without and with the spare groups
+# (spare_*), which synthesis does not see. Release 1.4's function filled 61.75% at its freeze, and
+# release 2.0 only adds to it (faster adders, upsizing), so less than 61% means logic was lost. The
+# plan estimates 65 to 67% with the adders and spares, and the power and IR estimates rest on that, so
+# a netlist with spares above 67% must be budgeted anew before it is placed.
+set utilization_low 61.0
+set utilization_high 67.0
 set netlist_area 0.0
 set file [open $netlist]
 while {[gets $file line] >= 0} {
@@ -70,19 +157,46 @@ while {[gets $file line] >= 0} {
     }
 }
 close $file
-set netlist_utilization [expr {100 * $netlist_area / $core_area}]
-verdict [expr {$netlist_utilization > 61.0 && $netlist_utilization <= 62.0}] utilization \
-    [format "netlist %.1f um2 over the notched core of %.1f um2: %.2f%%" $netlist_area $core_area $netlist_utilization]
-# Fill and decap cells (CORE_SPACER) are left out here and in the lane density, so that the figures
-# read the same before and after the fill step.
+
+# Placed cells, fill and decaps (CORE_SPACER) left out so that the figures read the same before and
+# after the fill step
 set placed_area 0.0
+set spare_area 0.0
+set spare_cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] eq "CORE_SPACER"} continue
-    set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set placed_area [expr {$placed_area + $area}]
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        incr spare_cells
+    }
 }
-set placed_utilization [expr {100 * $placed_area / $core_area}]
-verdict [expr {$placed_utilization < 80.0}] placed_utilization [format "%.2f%% of the notched core (at most 80%%)" $placed_utilization]
+set sram_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} { set sram_area [expr {$sram_area + [um [$master getWidth]] * [um [$master getHeight]]}] }
+}
+set utilization [expr {100 * $netlist_area / $core_area}]
+set utilization_spares [expr {100 * ($netlist_area + $spare_area) / $core_area}]
+verdict [expr {$utilization >= $utilization_low && $utilization_spares <= $utilization_high}] utilization \
+    [format "netlist %.1f um2, %.2f%% of the notched core, with %d spare cells %.2f%% (%.0f%% to %.0f%%)" \
+    $netlist_area $utilization $spare_cells $utilization_spares $utilization_low $utilization_high]
+
+# Placed density
+# Global placement spreads the cells to a target density of 70% (flow/global_place.tcl), and a design
+# that fills more of its free area than that cannot be spread to it. The placed cells, with taps,
+# buffers, the clock tree and spares, are therefore held to 70% of the free area. The line also gives
+# that cap as a share of the notched core, for comparison with the utilization above.
+set density_cap 0.70
+set fill [expr {($placed_area - $spare_area) / $core_free}]
+set fill_spares [expr {$placed_area / $core_free}]
+set core_cap [expr {100 * ($density_cap * $core_free + $sram_area) / $core_area}]
+verdict [expr {$fill_spares <= $density_cap}] placed_density \
+    [format "%.1f%%, with spares %.1f%% of the %.1f um2 free (at most %.0f%%); %.2f%% and %.2f%% of the notched core (at most %.2f%%)" \
+    [expr {100 * $fill}] [expr {100 * $fill_spares}] $core_free [expr {100 * $density_cap}] \
+    [expr {100 * ($placed_area - $spare_area + $sram_area) / $core_area}] [expr {100 * ($placed_area + $sram_area) / $core_area}] $core_cap]
 
 # Notch keep-out
 # No row, cell, pin or supply wire reaches into the notch, and every routing layer is blocked there.
@@ -180,6 +294,24 @@ foreach net {VDD VSS} {
 set supply_layers [lsort -unique $supply_layers]
 verdict [expr {$supply_layers eq "M9"}] supply_pins "supply pins on $supply_layers"
 
+# Pin places against release 1.4's
+set moved {}
+foreach {group patterns count crc} $release_pins {
+    set rows {}
+    foreach term [$block getBTerms] {
+        set name [$term getName]
+        if {![llength [lmap pattern $patterns { if {![string match $pattern $name]} continue; set pattern }]]} continue
+        foreach pin [$term getBPins] {
+            foreach box [$pin getBoxes] {
+                lappend rows "$name [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+            }
+        }
+    }
+    set found [format %08x [zlib crc32 "[join [lsort $rows] \n]\n"]]
+    if {[llength $rows] != $count || $found ne $crc} { lappend moved "$group ([llength $rows] shapes, CRC $found)" }
+}
+verdict [expr {![llength $moved]}] pin_places "groups not as in release 1.4: [expr {[llength $moved] ? [join $moved {, }] : {none}}]"
+
 # Routing layers
 set low [[[ord::get_db_tech] findRoutingLayer [$block getMinRoutingLayer]] getName]
 set high [[[ord::get_db_tech] findRoutingLayer [$block getMaxRoutingLayer]] getName]
@@ -250,6 +382,22 @@ foreach inst $macros {
     }
 }
 verdict [expr {![llength $illegal]}] macro_legality "[llength $macros] SRAMs, [llength $illegal] faults [lrange $illegal 0 3]"
+set placed_macros {}
+foreach inst $macros { dict set placed_macros [string map {\\ {}} [$inst getName]] $inst }
+set misplaced_macros {}
+foreach {name x y orient} $release_macros {
+    if {![dict exists $placed_macros $name]} {
+        lappend misplaced_macros "$name missing"
+        continue
+    }
+    set inst [dict get $placed_macros $name]
+    if {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
+        lappend misplaced_macros "$name at [$inst getLocation] [$inst getOrient]"
+    }
+    dict unset placed_macros $name
+}
+foreach name [dict keys $placed_macros] { lappend misplaced_macros "$name not in release 1.4" }
+verdict [expr {![llength $misplaced_macros]}] macro_places "[llength $misplaced_macros] SRAMs not where release 1.4 has them [lrange $misplaced_macros 0 3]"
 set wrong {}
 foreach inst $macros {
     set name [$inst getName]
@@ -292,7 +440,9 @@ verdict [expr {$no_halo == 0 && $soft >= 4}] macro_keep_outs "$no_halo SRAMs wit
 
 # Lanes
 # Both regions have the same free area after their SRAMs and halos, within 5%, and their placed cells
-# fill them to the same density, within 5%. No SRAM crosses a lane boundary.
+# fill them to the same density, within 5%, so that neither lane's timing pays for the other's
+# crowding. Each lane holds its cells within its region, so each is also held to the placer's 70%
+# target density, spares counted. No SRAM crosses a lane boundary.
 proc box_area {left bottom right top} { expr {max(0.0, [um [expr {$right - $left}]]) * max(0.0, [um [expr {$top - $bottom}]])} }
 proc overlap_area {a left bottom right top} {
     lassign $a x0 y0 x1 y1
@@ -308,45 +458,41 @@ foreach lane {0 1} {
     set boxes [lmap box [$region getBoundaries] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
     set area 0.0
     foreach box $boxes { set area [expr {$area + [box_area {*}$box]}] }
-    set blocked 0.0
     foreach inst $macros {
         set mbox [$inst getBBox]
-        set halo [$inst getHalo]
-        set h [expr {$halo eq "NULL" ? 0 : [$halo xMin]}]
         set inside 0.0
-        set haloed 0.0
         foreach box $boxes {
             set inside [expr {$inside + [overlap_area $box [$mbox xMin] [$mbox yMin] [$mbox xMax] [$mbox yMax]]}]
-            set haloed [expr {$haloed + [overlap_area $box [expr {[$mbox xMin] - $h}] [expr {[$mbox yMin] - $h}] [expr {[$mbox xMax] + $h}] [expr {[$mbox yMax] + $h}]]}]
         }
         set whole [box_area [$mbox xMin] [$mbox yMin] [$mbox xMax] [$mbox yMax]]
         if {$inside > 0.01 && $inside < $whole - 0.01} { lappend crossing [$inst getName] }
-        set blocked [expr {$blocked + $haloed}]
     }
-    foreach blockage [$block getBlockages] {
-        if {[$blockage isSoft]} continue
-        set cover [$blockage getBBox]
-        foreach box $boxes {
-            set blocked [expr {$blocked + [overlap_area $box [$cover xMin] [$cover yMin] [$cover xMax] [$cover yMax]]}]
-        }
-    }
-    set free($lane) [expr {$area - $blocked}]
+    set free($lane) [free_area $boxes]
     set used 0.0
+    set spares_used 0.0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
         set ibox [$inst getBBox]
+        set inside 0.0
         foreach box $boxes {
-            set used [expr {$used + [overlap_area $box [$ibox xMin] [$ibox yMin] [$ibox xMax] [$ibox yMax]]}]
+            set inside [expr {$inside + [overlap_area $box [$ibox xMin] [$ibox yMin] [$ibox xMax] [$ibox yMax]]}]
         }
+        set used [expr {$used + $inside}]
+        if {[string match spare_* [$inst getName]]} { set spares_used [expr {$spares_used + $inside}] }
     }
     set density($lane) [expr {$used / $free($lane)}]
-    puts [format "lane %d: region %.1f um2, free %.1f um2, placed %.1f um2, density %.1f%%" $lane $area $free($lane) $used [expr {100 * $density($lane)}]]
+    set density_without($lane) [expr {($used - $spares_used) / $free($lane)}]
+    puts [format "lane %d: region %.1f um2, free %.1f um2, placed %.1f um2 with %.1f um2 of spares, density %.1f%%, %.1f%% without spares" \
+        $lane $area $free($lane) $used $spares_used [expr {100 * $density($lane)}] [expr {100 * $density_without($lane)}]]
 }
 if {[info exists free(0)] && [info exists free(1)]} {
     set free_gap [expr {abs($free(0) - $free(1)) / (($free(0) + $free(1)) / 2)}]
     set density_gap [expr {abs($density(0) - $density(1)) / (($density(0) + $density(1)) / 2)}]
+    set densest [expr {max($density(0), $density(1))}]
     verdict [expr {$free_gap <= 0.05}] lane_free_area [format "%.1f and %.1f um2, %.1f%% apart" $free(0) $free(1) [expr {100 * $free_gap}]]
-    verdict [expr {$density_gap <= 0.05}] lane_density [format "%.1f%% and %.1f%%, %.1f%% apart" [expr {100 * $density(0)}] [expr {100 * $density(1)}] [expr {100 * $density_gap}]]
+    verdict [expr {$density_gap <= 0.05 && $densest <= $density_cap}] lane_density \
+        [format "%.1f%% and %.1f%% with spares, %.1f%% apart (within 5%%), each at most %.0f%%" \
+        [expr {100 * $density(0)}] [expr {100 * $density(1)}] [expr {100 * $density_gap}] [expr {100 * $density_cap}]]
     verdict [expr {![llength $crossing]}] lane_macros "SRAMs across a lane boundary: [expr {[llength $crossing] ? $crossing : {none}}]"
 }
 

@@ -28,9 +28,9 @@ EQUIV_ENV = EQUIV_REFERENCE="$(EQUIV_REFERENCE)" EQUIV_PROVE="$(EQUIV_PROVE)" EQ
 export EQUIV_JOB_RTL EQUIV_JOB_LAYOUT
 
 OWN_CHECKS := check-unknowns check-scan check-latency check-vt check-clocks check-equivalence check-slices-final \
-    check-views check-hold-buffers
+    check-floorplan-final check-views check-hold-buffers
 OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS)) check-scan-flop-out-bad check-clocks-flop-out-bad \
-    check-floorplan-flop-out-bad
+    check-floorplan-flop-out-bad check-floorplan-crowded-bad
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(OWN_CHECKS_BAD)
 
@@ -94,17 +94,34 @@ check-scan-flop-out-bad:
 	$(call check_bad,scan_flop_out_bad,$(SIMULATION_ENV) python3 scripts/check_scan.py --netlist $(FINAL_NETLIST) $(used_spares_option) \
 	    --edit tests/cases/scan_flop_bypassed.sed --out $(CHECKS)/scan_flop_out_bad,^scan_\|broken\|^shift\|^check_scan\|changes nothing)
 
-# The scan items of the floorplan check on the final database, with a functional flop taken out of its
-# chain. The run counts as caught only when its scan_chains item fails.
-check-floorplan-flop-out-bad:
+# Floorplan, settings and scan chains of the final database
+check-floorplan-final:
+	$(call check_run,floorplan_final,CHECK_DB=$(FINAL_DB) USED_SPARES=$(USED_SPARES) $(PNR) scripts/check_floorplan.tcl,^PASS\|^FAIL\|^lane\|^check_)
+
+# A floorplan bad input counts as caught only when each of the named items fails, so that a crash or
+# another item's failure does not count: $(call floorplan_bad,NAME,CASE,ITEMS)
+define floorplan_bad
 	@mkdir -p $(CHECK_LOGS)
-	@timeout $(CHECK_SECONDS) env CHECK_DB=$(FINAL_DB) USED_SPARES=$(USED_SPARES) CHECK_EDIT=tests/cases/floorplan_flop_bypassed.tcl $(PNR) \
-	    scripts/check_floorplan.tcl > $(CHECK_LOGS)/floorplan_flop_out_bad.log 2>&1; \
-	    grep -h "^PASS scan\|^FAIL\|^check_\|rror\|changes nothing" $(CHECK_LOGS)/floorplan_flop_out_bad.log; \
-	    if grep -q "changes nothing" $(CHECK_LOGS)/floorplan_flop_out_bad.log; then \
-	    echo "floorplan_flop_out_bad: the bad input was not applied"; exit 1; fi; \
-	    if ! grep -q "^FAIL scan_chains" $(CHECK_LOGS)/floorplan_flop_out_bad.log; then \
-	    echo "floorplan_flop_out_bad: the scan_chains item passed its bad input"; exit 1; fi
+	@timeout $(CHECK_SECONDS) env CHECK_DB=$(FINAL_DB) USED_SPARES=$(USED_SPARES) CHECK_EDIT=$(2) $(PNR) \
+	    scripts/check_floorplan.tcl > $(CHECK_LOGS)/$(1).log 2>&1; \
+	    grep -h "^FAIL\|^check_\|rror\|changes nothing" $(CHECK_LOGS)/$(1).log; \
+	    if grep -q "changes nothing" $(CHECK_LOGS)/$(1).log; then echo "$(1): the bad input was not applied"; exit 1; fi; \
+	    for item in $(3); do grep -q "^FAIL $$item:" $(CHECK_LOGS)/$(1).log || \
+	    { echo "$(1): the $$item item passed its bad input"; exit 1; }; done
+endef
+
+# Release 1.4's core, SRAM places and pins changed, then the outline without its notch
+check-floorplan-final-bad:
+	$(call floorplan_bad,floorplan_final_bad,tests/cases/floorplan_faults.tcl,core pin_sides pin_places macro_places macro_orientation)
+	$(call floorplan_bad,floorplan_outline_bad,tests/cases/floorplan_outline.tcl,outline)
+
+# Cells named as spares crowded into lane 0
+check-floorplan-crowded-bad:
+	$(call floorplan_bad,floorplan_crowded_bad,tests/cases/floorplan_crowded.tcl,utilization placed_density lane_density)
+
+# A functional flop taken out of its chain while the chain still shifts
+check-floorplan-flop-out-bad:
+	$(call floorplan_bad,floorplan_flop_out_bad,tests/cases/floorplan_flop_bypassed.tcl,scan_chains)
 
 # Window-to-output latency of the shaper on the final netlist
 check-latency:
