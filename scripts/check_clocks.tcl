@@ -5,13 +5,25 @@ if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
     source $::env(CHECK_EDIT)
 }
 set ::clock_tree_built 1
-read_sdc constraints/balsas_mod.func.sdc
+read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
-set limit 30.0
 set block [ord::get_db_block]
+
+# Limits
+# Port registers stand within 30 ps of their clock's mean arrival, and the clk_axi tree within 30 ps of
+# clk_core's, because every transfer between the clocks is timed on aligned edges. Sign-off's own skew
+# rule is 5% of the period, so each limit is the smaller of the two at the periods of the SDC read.
+# At 1,500 MHz 5% is 33.3 ps of clk_core and 66.7 ps of clk_axi, and at 1,350 MHz more, so 30 ps binds
+# at both grades.
+set limits {}
+foreach clock {clk_core clk_axi} {
+    set period [get_property [get_clocks $clock] period]
+    dict set limits $clock [expr {min(30.0, 0.05 * $period)}]
+    puts [format "clock_limit %s: period %.1f ps, port registers within %.1f ps" $clock $period [dict get $limits $clock]]
+}
 set failures 0
 
 proc is_flop {inst} {
@@ -186,7 +198,8 @@ foreach corner {slow fast} {
 
     # clk_axi against clk_core
     set offset [expr {$mean(clk_axi) - $mean(clk_core)}]
-    puts [format "clk_axi_offset %s %+.1f ps" $corner $offset]
+    set limit [dict get $limits clk_core]
+    puts [format "clk_axi_offset %s %+.1f ps (within %.1f)" $corner $offset $limit]
     if {abs($offset) > $limit} {
         puts "clk_axi_offset $corner: over $limit ps"
         incr failures
@@ -200,7 +213,7 @@ foreach corner {slow fast} {
         lassign $clock_of($inst) clock time
         set gap [expr {$time - $mean($clock)}]
         if {abs($gap) > abs([lindex $worst 0])} { set worst [list $gap [$inst getName]] }
-        if {abs($gap) > $limit} {
+        if {abs($gap) > [dict get $limits $clock]} {
             if {$outside < 10} { puts [format "port register %s %s: %+.1f ps from the %s mean" [$inst getName] $corner $gap $clock] }
             incr outside
         }
@@ -208,7 +221,7 @@ foreach corner {slow fast} {
     lassign $worst gap name
     puts [format "port_register_offset %s %+.1f ps, the worst of %d (%s)" $corner $gap [llength $ports] $name]
     if {$outside} {
-        puts "port registers $corner: $outside over $limit ps"
+        puts "port registers $corner: $outside outside their limit"
         incr failures
     }
 }

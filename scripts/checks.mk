@@ -141,19 +141,21 @@ check-vt:
 check-vt-bad:
 	$(call check_bad,vt_bad,CHECK_DB=$(FINAL_DB) USED_SPARES=$(USED_SPARES) CHECK_EDIT=tests/cases/vt_all_slvt.tcl $(PNR) scripts/check_vt.tcl,^cells\|^slvt\|^check_\|rror)
 
-# Clock insertion, skew and port registers of the routed database, extracted, at SS and FF
+# Clock insertion, skew and port registers of the routed database, extracted, at SS and FF. The limits
+# follow from the periods of the SDC read, and the 1,500 MHz grade's are the shorter.
+CLOCKS_SDC := constraints/balsas_mod_1500.func.sdc
 check-clocks:
-	$(call check_run,clocks,CHECK_DB=$(FINAL_DB) USED_SPARES=$(USED_SPARES) $(PNR) scripts/check_clocks.tcl,^clock\|^clk_axi\|^port\|^check_)
+	$(call check_run,clocks,CHECK_DB=$(FINAL_DB) CHECK_SDC=$(CLOCKS_SDC) USED_SPARES=$(USED_SPARES) $(PNR) scripts/check_clocks.tcl,^clock\|^clk_axi\|^port\|^check_)
 
 check-clocks-bad:
-	$(call check_bad,clocks_bad,CHECK_DB=$(FINAL_DB) USED_SPARES=$(USED_SPARES) CHECK_EDIT=tests/cases/clock_port_register_late.tcl \
+	$(call check_bad,clocks_bad,CHECK_DB=$(FINAL_DB) CHECK_SDC=$(CLOCKS_SDC) USED_SPARES=$(USED_SPARES) CHECK_EDIT=tests/cases/clock_port_register_late.tcl \
 	    $(PNR) scripts/check_clocks.tcl,^clock\|^clk_axi\|^port\|^check_\|rror)
 
 # A functional flop with its clock pin tied low like a spare flop's, then with it left open
 check-clocks-flop-out-bad:
-	$(call check_bad,clocks_flop_tied_bad,CHECK_DB=$(FINAL_DB) USED_SPARES=$(USED_SPARES) CHECK_EDIT=tests/cases/clock_flop_tied.tcl \
+	$(call check_bad,clocks_flop_tied_bad,CHECK_DB=$(FINAL_DB) CHECK_SDC=$(CLOCKS_SDC) USED_SPARES=$(USED_SPARES) CHECK_EDIT=tests/cases/clock_flop_tied.tcl \
 	    $(PNR) scripts/check_clocks.tcl,^clock\|^clk_axi\|^port\|^check_\|rror\|changes nothing)
-	$(call check_bad,clocks_flop_unclocked_bad,CHECK_DB=$(FINAL_DB) USED_SPARES=$(USED_SPARES) CHECK_EDIT=tests/cases/clock_flop_unclocked.tcl \
+	$(call check_bad,clocks_flop_unclocked_bad,CHECK_DB=$(FINAL_DB) CHECK_SDC=$(CLOCKS_SDC) USED_SPARES=$(USED_SPARES) CHECK_EDIT=tests/cases/clock_flop_unclocked.tcl \
 	    $(PNR) scripts/check_clocks.tcl,^clock\|^clk_axi\|^port\|^check_\|rror\|changes nothing)
 
 # Equivalence of the final netlist with the RTL
@@ -235,7 +237,7 @@ check-floorplan-used-tied-bad:
 	    $(PNR) scripts/check_floorplan.tcl,^FAIL\|^check_\|rror,^FAIL scan_used_spares: .*in no chain)
 
 check-clocks-used-tied-bad:
-	$(call check_used_bad,clocks_used_tied_bad,CHECK_DB=$(FINAL_DB) USED_SPARES=$(USED_TIED_CASE) \
+	$(call check_used_bad,clocks_used_tied_bad,CHECK_DB=$(FINAL_DB) CHECK_SDC=$(CLOCKS_SDC) USED_SPARES=$(USED_TIED_CASE) \
 	    $(PNR) scripts/check_clocks.tcl,^clock\|^check_\|rror,^clock_used_spares .*without a clock arrival)
 
 check-vt-used-tied-bad:
