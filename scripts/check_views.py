@@ -7,6 +7,7 @@ import re
 import shlex
 import subprocess
 import sys
+import tomllib
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -39,7 +40,9 @@ GROUPS = [
     ("AXI4-Lite out", "output", "clk_axi", 815.0,
      r"s_axil_(bresp|rdata|rresp)\[\d+\]$|s_axil_(awready|wready|bvalid|arready|rvalid)$"),
 ]
-PERIODS = {"clk_core": 740.7, "clk_axi": 1481.4}
+
+# Periods of the grade that the views are written at, from its limits (--limits)
+PERIODS = {}
 
 # The model's clock-to-output arcs are cell delays without the block's 5% OCV, which the chip's timing
 # run applies to them as to any cell, so they are compared and bounded with it. Its setup and hold
@@ -52,7 +55,7 @@ HOLD_UNCERTAINTY = 8.0
 # clock latency. Its arc in the model is that delay with the setup time, against the clock of its
 # synchronizer, and it has no hold arc.
 RESETS = {"rst_core_n": "clk_core", "rst_axi_n": "clk_axi"}
-RESET_BOUND = 740.7
+RESET_BOUND = None
 CLOCKS = ["clk_core", "clk_axi"]
 SCAN_PORTS = r"scan_"
 
@@ -62,6 +65,10 @@ SCAN_PORTS = r"scan_"
 # OpenSTA takes a minimum_period group ahead of the min_period attribute.
 CLOCK_LIMITS = ["min_period", "min_pulse_width_high", "min_pulse_width_low"]
 LIMIT_GROUPS = {"minimum_period", "min_pulse_width"}
+
+# The limits give each period in ns to four places, and the SDC's clk_axi is twice clk_core's period as
+# the SDC rounds it, so a clock pin's min_period may stand up to 0.1 ps off the limits' figure.
+PERIOD_TOLERANCE = 0.11
 PULSE_TOLERANCE = 0.02
 
 CORNERS = [("SS", "slow", "ss"), ("FF", "fast", "ff")]
@@ -566,7 +573,8 @@ def check_liberty(path, label, corner, kit, layout, views, out, rows):
             continue
         period = PERIODS[clock]
         value = float(pin["attrs"]["min_period"])
-        report("liberty", f"{label} {clock} min_period {value:.2f} ps against the period {period:g} ps", abs(value - period) < 0.005)
+        report("liberty", f"{label} {clock} min_period {value:.2f} ps against the period {period:g} ps",
+               abs(value - period) <= PERIOD_TOLERANCE)
         for sense in ("high", "low"):
             value = float(pin["attrs"][f"min_pulse_width_{sense}"])
             figure, sink = flat["pulse"].get((clock, sense), (None, "no sink"))
@@ -659,6 +667,20 @@ def check_liberty(path, label, corner, kit, layout, views, out, rows):
         rows.append((label, reset, "reset", found, RESET_BOUND, "max"))
 
 
+def read_limits(path):
+    """Functional clock periods and the resets' bound in ps, from a sign-off limits file."""
+    limits = tomllib.load(open(path, "rb"))
+    periods = {}
+    for clock in limits["timing"]["clock"]:
+        if "func" in clock["modes"]:
+            for name in clock["name"]:
+                periods[name] = round(clock["period_ns"] * 1000, 3)
+    missing = [clock for clock in CLOCKS if clock not in periods]
+    if missing:
+        raise SystemExit(f"check_views: FAIL, {path} gives no functional period for {' '.join(missing)}")
+    return periods, round(limits["timing"]["max_delay_ns"] * 1000, 3)
+
+
 def rst_table(rows):
     lines = [".. list-table::", "   :header-rows: 1", ""]
     header = ["Corner", "Ports (budget)", "Check", "Liberty (ps)", "With OCV (ps)", "Flat (ps)",
@@ -679,8 +701,15 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--lef-edit", help="sed edit applied to a copy of the abstract")
     parser.add_argument("--liberty-edit", help="sed edit applied to copies of both timing models")
+    parser.add_argument("--limits", required=True, help="sign-off limits of the grade that the views are written at")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
+
+    global RESET_BOUND
+    periods, RESET_BOUND = read_limits(args.limits)
+    PERIODS.update(periods)
+    print(f"limits {args.limits}: " + ", ".join(f"{clock} {PERIODS[clock]:g} ps" for clock in CLOCKS)
+          + f", resets within {RESET_BOUND:g} ps")
 
     lef_path = os.path.join(args.views, "balsas_mod.lef")
     liberty_paths = {kit: os.path.join(args.views, f"balsas_mod_{kit}.lib") for _, _, kit in CORNERS}
@@ -742,6 +771,6 @@ def main():
 # A file or section that is not there, or a line that is not understood, ends the check as a failure.
 try:
     sys.exit(main())
-except (OSError, KeyError, ValueError, IndexError, AttributeError, TypeError) as error:
+except (OSError, KeyError, ValueError, IndexError, AttributeError, TypeError, tomllib.TOMLDecodeError) as error:
     print(f"check_views: FAIL, {type(error).__name__}: {error}")
     sys.exit(1)

@@ -187,20 +187,24 @@ check-hold-buffers-bad: $(HOLD_REPORT_RULE)
 # Hand-off views against the routed block: the abstract against the layout and the floorplan's pin
 # edges, and each corner's timing model, its clock pins' limits included, against flat timing at that
 # corner. Views older than their inputs are made again first.
-VIEWS_CHECK := build/views_check
+VIEWS_CHECK := $(CHECKS)/views
 VIEWS_ENV = TIMER="$(PNR)" FLOW_BUILD=$(dir $(FINAL_DB))
+
+# The views are written at 1,500 MHz, whose minimum period covers both grades, so they are held to that
+# grade's limits.
+VIEWS_LIMITS := signoff/balsas_mod_1500.limits.toml
 check-views check-views-bad: CHECK_LOGS := $(VIEWS_CHECK)/logs
 
 check-views: $(VIEWS_RULE)
-	$(call check_run,views,$(VIEWS_ENV) python3 scripts/check_views.py --views $(VIEWS) --def $(FINAL_DEF) \
-	    --out $(VIEWS_CHECK)/views,^lef\|^liberty\|^timing\|^check_views)
+	$(call check_run,views,$(VIEWS_ENV) python3 scripts/check_views.py --views $(VIEWS) --def $(FINAL_DEF) --limits $(VIEWS_LIMITS) \
+	    --out $(VIEWS_CHECK)/views,^limits\|^lef\|^liberty\|^timing\|^check_views)
 
 check-views-bad: $(VIEWS_RULE)
-	$(call check_bad,views_bad_lef,$(VIEWS_ENV) python3 scripts/check_views.py --views $(VIEWS) --def $(FINAL_DEF) \
+	$(call check_bad,views_bad_lef,$(VIEWS_ENV) python3 scripts/check_views.py --views $(VIEWS) --def $(FINAL_DEF) --limits $(VIEWS_LIMITS) \
 	    --lef-edit tests/cases/views_pin_moved.sed --out $(VIEWS_CHECK)/bad_lef,FAIL\|^lef pin\|changes nothing)
-	$(call check_bad,views_bad_liberty,$(VIEWS_ENV) python3 scripts/check_views.py --views $(VIEWS) --def $(FINAL_DEF) \
+	$(call check_bad,views_bad_liberty,$(VIEWS_ENV) python3 scripts/check_views.py --views $(VIEWS) --def $(FINAL_DEF) --limits $(VIEWS_LIMITS) \
 	    --liberty-edit tests/cases/views_arc_changed.sed --out $(VIEWS_CHECK)/bad_liberty,FAIL\|changes nothing)
-	$(call check_bad,views_bad_pulse,$(VIEWS_ENV) python3 scripts/check_views.py --views $(VIEWS) --def $(FINAL_DEF) \
+	$(call check_bad,views_bad_pulse,$(VIEWS_ENV) python3 scripts/check_views.py --views $(VIEWS) --def $(FINAL_DEF) --limits $(VIEWS_LIMITS) \
 	    --liberty-edit tests/cases/views_pulse_narrowed.sed --out $(VIEWS_CHECK)/bad_pulse,FAIL\|changes nothing)
 
 # Used spares left tied
