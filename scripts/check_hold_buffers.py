@@ -11,6 +11,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from simulation import edited_copies
 
 # Release 1.1 targets (the plan, section "Release 1.1: bank clock gating and early SRAM clocks")
+# They hold for release 2.0 unchanged. Hold does not depend on the period, because every path between
+# the clocks is launched and captured on aligned edges, and the 2.0 layout keeps the early SRAM clocks
+# that brought the count under these targets, so more buffers mean hold repair has grown back.
 MAX_SRAM_INPUTS = 300
 MAX_DESIGN = 1600
 SRAMS = 10
