@@ -137,6 +137,8 @@ for chain in range(CHAINS):
 
 lengths = [int(entry, 16) & 0xFFFF for entry in table]
 print(f"scan_chains {CHAINS}, {min(lengths)} to {max(lengths)} flops, {in_chains} of {scan_flops} scan flops")
+if in_chains != scan_flops:
+    print(f"scan_unchained {scan_flops - in_chains} scan flops in no chain")
 with open(os.path.join(args.out, "chains.hex"), "w") as out:
     out.write("\n".join(table) + "\n")
 

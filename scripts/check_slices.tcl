@@ -30,4 +30,5 @@ if {$count == 0} {
     puts "check_slices: FAIL, no slice register found"
     exit 1
 }
+puts "check_slices: [expr {$outside ? "FAIL" : "pass"}]"
 exit [expr {$outside ? 1 : 0}]

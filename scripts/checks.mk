@@ -59,14 +59,16 @@ define check_run
 	    exit $$status
 endef
 
-# A bad-input run passes only if the check fails on the edited input. An edit that changes nothing
-# stops the check too, and counts as a miss.
+# A bad-input run passes only if the check fails on the edited input and its log shows the fault that
+# the input carries, so that a crash or a time-out does not count. An edit that changes nothing stops
+# the check too, and counts as a miss: $(call check_bad,NAME,COMMAND,LINES SHOWN,LINE OF THE FAULT)
 define check_bad
 	@mkdir -p $(CHECK_LOGS)
 	@if timeout $(CHECK_SECONDS) env $(2) > $(CHECK_LOGS)/$(1).log 2>&1; then grep -h "$(3)" $(CHECK_LOGS)/$(1).log; \
 	    echo "$(1): the check passed its bad input"; exit 1; fi; \
 	    if grep -q "changes nothing" $(CHECK_LOGS)/$(1).log; then grep -h "changes nothing" $(CHECK_LOGS)/$(1).log; \
-	    echo "$(1): the bad input was not applied"; exit 1; fi; grep -h "$(3)" $(CHECK_LOGS)/$(1).log
+	    echo "$(1): the bad input was not applied"; exit 1; fi; grep -h "$(3)" $(CHECK_LOGS)/$(1).log; \
+	    if ! grep -q "$(4)" $(CHECK_LOGS)/$(1).log; then echo "$(1): the check failed, but not on its fault"; exit 1; fi
 endef
 
 # Four-state simulation after both resets, on the RTL and the final netlist
@@ -76,9 +78,9 @@ check-unknowns:
 
 check-unknowns-bad:
 	$(call check_bad,unknowns_bad_rtl,$(SIMULATION_ENV) python3 scripts/check_unknowns.py --design $(DESIGN_JSON) \
-	    --rtl-edit tests/cases/axi_reset_removed_rtl.sed --out $(CHECKS)/unknowns_bad_rtl,^rtl\|^netlist\|changes nothing)
+	    --rtl-edit tests/cases/axi_reset_removed_rtl.sed --out $(CHECKS)/unknowns_bad_rtl,^rtl\|^netlist\|changes nothing,^rtl: unknowns [1-9])
 	$(call check_bad,unknowns_bad_netlist,$(SIMULATION_ENV) python3 scripts/check_unknowns.py --netlist $(FINAL_NETLIST) \
-	    --netlist-edit tests/cases/axi_reset_removed_netlist.sed --out $(CHECKS)/unknowns_bad_netlist,^rtl\|^netlist\|changes nothing)
+	    --netlist-edit tests/cases/axi_reset_removed_netlist.sed --out $(CHECKS)/unknowns_bad_netlist,^rtl\|^netlist\|changes nothing,^netlist: unknowns [1-9])
 
 # Scan shift through every chain of the final netlist
 check-scan:
@@ -87,12 +89,12 @@ check-scan:
 
 check-scan-bad:
 	$(call check_bad,scan_bad,$(SIMULATION_ENV) python3 scripts/check_scan.py --netlist $(FINAL_NETLIST) $(used_spares_option) \
-	    --edit tests/cases/scan_chain_cut.sed --out $(CHECKS)/scan_bad,^scan_\|broken\|^shift\|^check_scan\|changes nothing)
+	    --edit tests/cases/scan_chain_cut.sed --out $(CHECKS)/scan_bad,^scan_\|broken\|^shift\|^check_scan\|changes nothing,^chain [0-9]*: broken)
 
 # A functional flop taken out of its chain while the chain still shifts
 check-scan-flop-out-bad:
 	$(call check_bad,scan_flop_out_bad,$(SIMULATION_ENV) python3 scripts/check_scan.py --netlist $(FINAL_NETLIST) $(used_spares_option) \
-	    --edit tests/cases/scan_flop_bypassed.sed --out $(CHECKS)/scan_flop_out_bad,^scan_\|broken\|^shift\|^check_scan\|changes nothing)
+	    --edit tests/cases/scan_flop_bypassed.sed --out $(CHECKS)/scan_flop_out_bad,^scan_\|broken\|^shift\|^check_scan\|changes nothing,^scan_unchained)
 
 # Floorplan, settings and scan chains of the final database
 check-floorplan-final:
@@ -130,16 +132,16 @@ check-latency:
 # One stage more, then one fewer, behind every sample bit
 check-latency-bad:
 	$(call check_bad,latency_long_bad,CHECK_NETLIST=$(FINAL_NETLIST) CHECK_EDIT=tests/cases/latency_extra_stage.tcl \
-	    $(PNR) scripts/check_latency.tcl,^lane\|^latency\|^check_\|rror\|changes nothing)
+	    $(PNR) scripts/check_latency.tcl,^lane\|^latency\|^check_\|rror\|changes nothing,^latency not the)
 	$(call check_bad,latency_short_bad,CHECK_NETLIST=$(FINAL_NETLIST) CHECK_EDIT=tests/cases/latency_short_stage.tcl \
-	    $(PNR) scripts/check_latency.tcl,^lane\|^latency\|^check_\|rror\|changes nothing)
+	    $(PNR) scripts/check_latency.tcl,^lane\|^latency\|^check_\|rror\|changes nothing,^latency not the)
 
 # SLVT share of the final database
 check-vt:
 	$(call check_run,vt,CHECK_DB=$(FINAL_DB) USED_SPARES=$(USED_SPARES) $(PNR) scripts/check_vt.tcl,^cells\|^slvt\|^check_)
 
 check-vt-bad:
-	$(call check_bad,vt_bad,CHECK_DB=$(FINAL_DB) USED_SPARES=$(USED_SPARES) CHECK_EDIT=tests/cases/vt_all_slvt.tcl $(PNR) scripts/check_vt.tcl,^cells\|^slvt\|^check_\|rror)
+	$(call check_bad,vt_bad,CHECK_DB=$(FINAL_DB) USED_SPARES=$(USED_SPARES) CHECK_EDIT=tests/cases/vt_all_slvt.tcl $(PNR) scripts/check_vt.tcl,^cells\|^slvt\|^check_\|rror,over the specification)
 
 # Clock insertion, skew and port registers of the routed database, extracted, at SS and FF. The limits
 # follow from the periods of the SDC read, and the 1,500 MHz grade's are the shorter.
@@ -149,14 +151,14 @@ check-clocks:
 
 check-clocks-bad:
 	$(call check_bad,clocks_bad,CHECK_DB=$(FINAL_DB) CHECK_SDC=$(CLOCKS_SDC) USED_SPARES=$(USED_SPARES) CHECK_EDIT=tests/cases/clock_port_register_late.tcl \
-	    $(PNR) scripts/check_clocks.tcl,^clock\|^clk_axi\|^port\|^check_\|rror)
+	    $(PNR) scripts/check_clocks.tcl,^clock\|^clk_axi\|^port\|^check_\|rror,outside their limit)
 
 # A functional flop with its clock pin tied low like a spare flop's, then with it left open
 check-clocks-flop-out-bad:
 	$(call check_bad,clocks_flop_tied_bad,CHECK_DB=$(FINAL_DB) CHECK_SDC=$(CLOCKS_SDC) USED_SPARES=$(USED_SPARES) CHECK_EDIT=tests/cases/clock_flop_tied.tcl \
-	    $(PNR) scripts/check_clocks.tcl,^clock\|^clk_axi\|^port\|^check_\|rror\|changes nothing)
+	    $(PNR) scripts/check_clocks.tcl,^clock\|^clk_axi\|^port\|^check_\|rror\|changes nothing,without a rising clock arrival)
 	$(call check_bad,clocks_flop_unclocked_bad,CHECK_DB=$(FINAL_DB) CHECK_SDC=$(CLOCKS_SDC) USED_SPARES=$(USED_SPARES) CHECK_EDIT=tests/cases/clock_flop_unclocked.tcl \
-	    $(PNR) scripts/check_clocks.tcl,^clock\|^clk_axi\|^port\|^check_\|rror\|changes nothing)
+	    $(PNR) scripts/check_clocks.tcl,^clock\|^clk_axi\|^port\|^check_\|rror\|changes nothing,without a rising clock arrival)
 
 # Equivalence of the final netlist with the RTL
 check-equivalence:
@@ -165,7 +167,7 @@ check-equivalence:
 
 check-equivalence-bad:
 	$(call check_bad,equivalence_bad,$(EQUIV_ENV) python3 scripts/check_equivalence.py --design $(DESIGN_JSON) --synthesized $(SYNTH_NETLIST) --final $(FINAL_NETLIST) \
-	    --edit tests/cases/equivalence_gate_changed.sed --out $(CHECKS)/equivalence_bad,^netlist\|^equivalence\|^check_\|changes nothing)
+	    --edit tests/cases/equivalence_gate_changed.sed --out $(CHECKS)/equivalence_bad,^netlist\|^equivalence\|^check_\|changes nothing,^equivalence layout: .*not proved, exit 1 )
 
 # Slice registers of the routed database
 check-slices-final:
@@ -173,7 +175,7 @@ check-slices-final:
 
 check-slices-final-bad:
 	$(call check_bad,slices_final_bad,CHECK_DB=$(FINAL_DB) CHECK_EDIT=tests/cases/slice_register_moved.tcl \
-	    $(PNR) scripts/check_slices.tcl,^outside\|^check_\|rror)
+	    $(PNR) scripts/check_slices.tcl,^outside\|^check_\|rror, [1-9][0-9]* outside their slice)
 
 # Hold buffers of the routed database against the release's counts, from make hold-report
 check-hold-buffers: $(HOLD_REPORT_RULE)
@@ -182,7 +184,7 @@ check-hold-buffers: $(HOLD_REPORT_RULE)
 
 check-hold-buffers-bad: $(HOLD_REPORT_RULE)
 	$(call check_bad,hold_buffers_bad,python3 scripts/check_hold_buffers.py --report $(HOLD_REPORT) \
-	    --edit tests/cases/hold_buffers_over.sed --out $(CHECKS)/hold_buffers_bad,^hold_buffers\|^check_\|changes nothing)
+	    --edit tests/cases/hold_buffers_over.sed --out $(CHECKS)/hold_buffers_bad,^hold_buffers\|^check_\|changes nothing,^hold_buffers design: .*FAIL)
 
 # Hand-off views against the routed block: the abstract against the layout and the floorplan's pin
 # edges, and each corner's timing model, its clock pins' limits included, against flat timing at that
@@ -201,16 +203,17 @@ check-views: $(VIEWS_RULE)
 
 check-views-bad: $(VIEWS_RULE)
 	$(call check_bad,views_bad_lef,$(VIEWS_ENV) python3 scripts/check_views.py --views $(VIEWS) --def $(FINAL_DEF) --limits $(VIEWS_LIMITS) \
-	    --lef-edit tests/cases/views_pin_moved.sed --out $(VIEWS_CHECK)/bad_lef,FAIL\|^lef pin\|changes nothing)
+	    --lef-edit tests/cases/views_pin_moved.sed --out $(VIEWS_CHECK)/bad_lef,FAIL\|^lef pin\|changes nothing,^lef pin sample_valid: .*not on the notch south edge)
 	$(call check_bad,views_bad_liberty,$(VIEWS_ENV) python3 scripts/check_views.py --views $(VIEWS) --def $(FINAL_DEF) --limits $(VIEWS_LIMITS) \
-	    --liberty-edit tests/cases/views_arc_changed.sed --out $(VIEWS_CHECK)/bad_liberty,FAIL\|changes nothing)
+	    --liberty-edit tests/cases/views_arc_changed.sed --out $(VIEWS_CHECK)/bad_liberty,FAIL\|changes nothing,s_axis_tvalid (rise) is .* off its flat figure: FAIL)
 	$(call check_bad,views_bad_pulse,$(VIEWS_ENV) python3 scripts/check_views.py --views $(VIEWS) --def $(FINAL_DEF) --limits $(VIEWS_LIMITS) \
-	    --liberty-edit tests/cases/views_pulse_narrowed.sed --out $(VIEWS_CHECK)/bad_pulse,FAIL\|changes nothing)
+	    --liberty-edit tests/cases/views_pulse_narrowed.sed --out $(VIEWS_CHECK)/bad_pulse,FAIL\|changes nothing,clk_core min_pulse_width_low 20.00 ps.*: FAIL$$)
 
 # Used spares left tied
-# Each check runs on a database whose spares are all still tied (release 1.3's) with a list that names
-# one spare flop and one spare buffer as used. A run is caught only when the check names a listed spare
-# as unused, so that a crash or a missing file does not count.
+# Each check runs on the final database, whose spares are all tied, with a list that names one spare
+# flop and one spare buffer of group g19 as used. A run is caught only when the check names a listed
+# spare as unused, so that a crash or a missing file does not count. A database without spare groups
+# fails every run for another cause.
 USED_TIED_CASE := tests/cases/spares_used_tied.csv
 OWN_CHECKS_USED_BAD := check-scan-used-tied-bad check-floorplan-used-tied-bad check-clocks-used-tied-bad \
     check-vt-used-tied-bad
