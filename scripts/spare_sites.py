@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Sites of the spare groups on the routed database of release 1.2."""
+"""Sites of the spare groups over the placed cells of a layout."""
 
 import argparse
 import os

@@ -1,7 +1,22 @@
 # Spare groups in the base, placed after global placement and repair, before detailed placement
 
-# Inputs and settings of the spares stage, and what it needs built first. The stage's own
-# environment is given as target-specific exports of $(FLOW)/11_spares.odb.
-SPARES_INPUTS :=
-SPARES_SETTINGS :=
-SPARES_PREREQUISITES :=
+# Sites
+# A staggered grid over the placed cells, rows 22 um apart and sites 44 um apart along a row, at half
+# the pitch around the register port, the assembler and the scrambler. Only the sites that some cell
+# needs are kept, 1 um inside the reach that the spare report holds the groups' centres to (25 um, and
+# 12.5 um in the zone, along x plus y), because a group's centre ends up near its site but not on it.
+SPARE_PITCH := 22
+SPARE_SITE_REACH := 24
+SPARE_ZONE_SITE_REACH := 12
+SPARE_ZONE := u_regs u_assembler u_scrambler
+SPARE_SITES = $(FLOW)/spare_sites.txt
+
+SPARES_INPUTS := scripts/spare_sites.py
+SPARES_SETTINGS := pitch $(SPARE_PITCH) reach $(SPARE_SITE_REACH) $(SPARE_ZONE_SITE_REACH) zone $(SPARE_ZONE)
+SPARES_PREREQUISITES = $(SPARE_SITES)
+
+$(SPARE_SITES): $(STAMPS)/11_spares $(FLOW)/11_repair.odb
+	python3 scripts/spare_sites.py --def $(FLOW)/11_repair.def --pitch $(SPARE_PITCH) --reach $(SPARE_SITE_REACH) \
+	    --zone-reach $(SPARE_ZONE_SITE_REACH) --zone $(SPARE_ZONE) --out $@
+
+$(FLOW)/11_spares.odb: export SPARES_SITES = $(SPARE_SITES)
