@@ -20,3 +20,18 @@ $(SPARE_SITES): $(STAMPS)/11_spares $(FLOW)/11_repair.odb
 	    --zone-reach $(SPARE_ZONE_SITE_REACH) --zone $(SPARE_ZONE) --out $@
 
 $(FLOW)/11_spares.odb: export SPARES_SITES = $(SPARE_SITES)
+
+# Cells of the released patches
+# Release 1.2's patch as derived, and release 1.4's as mapped onto the spares of release 1.3, each cell
+# with the registers and ports nearest to it, by RTL name. Both come from the rebuild of release 1.4 (make
+# release-rebuild), since the mainline no longer builds their stages. This writes the committed file
+# again.
+SPARE_PATCH_CELLS := tests/cases/spare_patch_cells.txt
+SPARE_PATCH_RELEASE := build/releases/1.4/build
+.PHONY: spare-patch-cells
+spare-patch-cells:
+	python3 scripts/spare_patch_cells.py \
+	    --patch 1.2 $(SPARE_PATCH_RELEASE)/eco/patch/patch.json $(SPARE_PATCH_RELEASE)/eco/flow/final.v \
+	    --mapped 1.4 $(SPARE_PATCH_RELEASE)/toggle/flow/reports/spares_used.csv $(SPARE_PATCH_RELEASE)/toggle/flow/final.v \
+	        $(SPARE_PATCH_RELEASE)/toggle/synth/balsas_mod.v $(SPARE_PATCH_RELEASE)/eco/flow/final.v \
+	    --out $(SPARE_PATCH_CELLS)
