@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
-"""Spare groups of a routed layout: their mix, ties and reach, and the last patch mapped onto them."""
+"""Spare groups of a routed layout: their mix, ties and reach, and the released patches mapped onto them."""
 
 import argparse
 import csv
 import glob
-import json
 import os
 import re
 import sys
+import statistics
 import time
 from collections import Counter, defaultdict
 
@@ -23,8 +23,7 @@ USED_HEADER = ["instance", "master", "group", "kind", "use"]
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True, help="layout with the spare groups")
-parser.add_argument("--start", required=True, help="layout of the last patch, which gives its sites")
-parser.add_argument("--patch", required=True, help="patch.json of the last patch")
+parser.add_argument("--patch-cells", required=True, help="cells of the released patches with the registers they connect")
 parser.add_argument("--out", required=True)
 parser.add_argument("--lef", nargs="+", help="LEF files (default: the kit's standard cells and SRAMs)")
 parser.add_argument("--reach", type=float, default=25.0)
@@ -130,7 +129,7 @@ def read_lef(paths):
 # Layout
 def read_def(path, with_nets):
     """Components, and the connections of every net that names a spare cell or is named as one."""
-    layout = {"units": None, "components": {}, "nets": {}, "unparsed": []}
+    layout = {"units": None, "components": {}, "nets": {}, "pins": {}, "unparsed": []}
     components = layout["components"]
     nets = layout["nets"]
     section = None
@@ -144,12 +143,31 @@ def read_def(path, with_nets):
                     layout["units"] = int(line.split()[3])
                 elif line.startswith("COMPONENTS "):
                     section = "components"
+                elif line.startswith("PINS "):
+                    section = "pins"
                 elif line.startswith("NETS ") and with_nets:
                     section = "nets"
                 elif line.startswith("END DESIGN"):
                     break
                 continue
             stripped = line.strip()
+
+            # Ports, at the place of their first shape
+            if section == "pins":
+                if stripped.startswith("END PINS"):
+                    section = None
+                    continue
+                if stripped.startswith("- "):
+                    statement = [stripped]
+                else:
+                    statement.append(stripped)
+                text = " ".join(statement)
+                placement = PLACEMENT.search(text)
+                if placement and text.split()[1] not in layout["pins"]:
+                    layout["pins"][text.split()[1]] = (int(placement.group(2)), int(placement.group(3)))
+                if stripped.endswith(";"):
+                    statement = []
+                continue
 
             if section == "components":
                 if stripped.startswith("END COMPONENTS"):
@@ -235,7 +253,7 @@ problems = []
 paths = lef_files()
 if not paths:
     problems.append("no LEF files: PLATFORM_DIR and FLOW_HOME are not set")
-for path in [args.def_file, args.start, args.patch] + paths:
+for path in [args.def_file, args.patch_cells] + paths:
     problem = readable(path)
     if problem:
         problems.append(problem)
@@ -246,19 +264,21 @@ if paths and not masters:
 layout = None
 if not readable(args.def_file):
     layout = read_def(args.def_file, True)
-start = None
-if not readable(args.start):
-    start = read_def(args.start, False)
+
+# Patch cells, one a line: release, cell, kind (AND2x2), then the registers and ports it connects
 patch_cells = None
-if not readable(args.patch):
-    try:
-        patch_cells = json.load(open(args.patch)).get("cells")
-    except (ValueError, AttributeError) as error:
-        problems.append(f"{args.patch} is not a patch ({error})")
-    if patch_cells is not None and not (isinstance(patch_cells, list)
-                                        and all(isinstance(cell, dict) and "name" in cell for cell in patch_cells)):
-        problems.append(f"{args.patch}: cells is not a list of named cells")
-        patch_cells = None
+if not readable(args.patch_cells):
+    patch_cells = []
+    for number, line in enumerate(open(args.patch_cells), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) < 4 or function_of(words[2] + "_ASAP7_75t_L") is None:
+            problems.append(f"{args.patch_cells}:{number}: not a release, cell, kind and registers")
+            continue
+        patch_cells.append({"release": words[0], "name": words[1], "kind": words[2], "registers": words[3:]})
+    if not patch_cells:
+        problems.append(f"{args.patch_cells} names no patch cell")
 
 # Used spares, one row each
 used = {}
@@ -277,7 +297,7 @@ if args.used:
     if not problem and not used:
         problems.append(f"{args.used} names no spare")
 item("input", not problems, ", ".join(problems) if problems else
-     f"{args.def_file}, start {args.start}, patch {args.patch}, {len(masters)} LEF cells"
+     f"{args.def_file}, patch cells {args.patch_cells}, {len(masters)} LEF cells"
      + (f", {counted(len(used), 'used spare')} listed" if args.used else ""))
 os.makedirs(args.out, exist_ok=True)
 
@@ -577,7 +597,9 @@ coverage("coverage", cells, args.reach)
 zone_cells = [cell for cell in cells if unescape(cell[0]).split(".")[0] in args.zone]
 coverage("zones", zone_cells, args.zone_limit)
 
-# 7. Sizing: the last patch mapped one to one onto distinct unused spares
+# 7. Sizing: the released patches mapped one to one onto distinct unused spares
+# Each patch cell stands at the median, along x and along y, of the places of the registers and ports
+# that it connects, which keep their RTL names from layout to layout.
 trouble = []
 candidates = dict(unused)
 edited = ""
@@ -590,26 +612,30 @@ if args.drop_kind:
         edited = f", spare list edited: the edit changes nothing, no {args.drop_kind} spare"
         trouble.append(f"the edit changes nothing: no spare of kind {args.drop_kind}")
 if not patch_cells:
-    trouble.append(f"no patch cells in {args.patch}")
-if start is None:
-    trouble.append(f"no start layout {args.start}")
-else:
-    trouble += [f"start layout: unparsed {text[:200]}" for text in start["unparsed"]]
+    trouble.append(f"no patch cells in {args.patch_cells}")
 
 patched = []
-if patch_cells and start:
-    by_name = {unescape(name): component for name, component in start["components"].items()}
+if patch_cells and layout:
+    units = layout["units"] or 1000
+    places = {}
+    for name, component in layout["components"].items():
+        name = unescape(name)
+        if name.startswith("spare_"):
+            continue
+        register = "$" in name or component[0].startswith("ICG") or masters.get(component[0], {}).get("class") == "BLOCK"
+        if register:
+            places[name.split("$")[0]] = centre(component, masters, units)
+    for name, (x, y) in layout["pins"].items():
+        places.setdefault(unescape(name), (x / units, y / units))
     for cell in patch_cells:
-        component = by_name.get(unescape(cell["name"]))
-        if component is None:
-            trouble.append(f"{cell['name']} is not in {args.start}")
+        missing = [register for register in cell["registers"] if places.get(register) is None]
+        if missing:
+            trouble.append(f"{cell['release']} {cell['name']}: {' '.join(missing[:4])} not placed in {args.def_file}")
             continue
-        site = centre(component, masters, start["units"] or 1000)
-        kit = function_of(component[0])
-        if site is None or kit is None:
-            trouble.append(f"{cell['name']} {component[0]}: no site or no function")
-            continue
-        patched.append({"name": cell["name"], "function": kit[0], "drive": kit[1], "site": site})
+        sites = [places[register] for register in cell["registers"]]
+        function, drive, _ = function_of(cell["kind"] + "_ASAP7_75t_L")
+        patched.append({"name": f"{cell['release']} {cell['name']}", "function": function, "drive": drive,
+                        "site": (statistics.median(x for x, _ in sites), statistics.median(y for _, y in sites))})
 
 spare_names = sorted(candidates)
 edges = []

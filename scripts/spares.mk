@@ -35,3 +35,29 @@ spare-patch-cells:
 	    --mapped 1.4 $(SPARE_PATCH_RELEASE)/toggle/flow/reports/spares_used.csv $(SPARE_PATCH_RELEASE)/toggle/flow/final.v \
 	        $(SPARE_PATCH_RELEASE)/toggle/synth/balsas_mod.v $(SPARE_PATCH_RELEASE)/eco/flow/final.v \
 	    --out $(SPARE_PATCH_CELLS)
+
+# Spare report and sizing test
+# Each patch cell must find a distinct unused spare of its function, at the same or a larger drive,
+# within 40 um along x plus y of where the registers that it connects stand in this layout.
+SPARE_REACH := 25
+SPARE_ZONE_LIMIT := 12.5
+SPARE_SIZING_REACH := 40
+SPARE_REPORT_COMMAND = python3 scripts/spare_report.py --def $(FLOW)/final.def --patch-cells $(SPARE_PATCH_CELLS) \
+    --reach $(SPARE_REACH) --zone $(SPARE_ZONE) --zone-limit $(SPARE_ZONE_LIMIT) --sizing-reach $(SPARE_SIZING_REACH)
+
+.PHONY: spare-report spare-report-bad
+spare-report: $(FLOW)/final.def $(SPARE_PATCH_CELLS)
+	@mkdir -p $(FLOW)/reports/spares
+	$(SPARE_REPORT_COMMAND) --out $(FLOW)/reports/spares > $(FLOW)/logs/spare_report.log 2>&1 || \
+	    (cat $(FLOW)/logs/spare_report.log; exit 1)
+	grep -h "^PASS\|^FAIL\|^spare_report:" $(FLOW)/logs/spare_report.log
+
+# The same with every spare flop left out of the list, which must fail the sizing test and nothing else
+spare-report-bad: $(FLOW)/final.def $(SPARE_PATCH_CELLS)
+	@mkdir -p $(FLOW)/reports/spares_bad
+	@if $(SPARE_REPORT_COMMAND) --drop-kind sdfh --out $(FLOW)/reports/spares_bad > $(FLOW)/logs/spare_report_bad.log 2>&1; then \
+	    cat $(FLOW)/logs/spare_report_bad.log; echo "spare-report-bad: the list without spare flops passed"; exit 1; fi
+	@if ! grep -q "^FAIL sizing:.*spare list edited: [0-9]* sdfh spares* dropped" $(FLOW)/logs/spare_report_bad.log || \
+	    ! grep -q "^spare_report: FAIL: sizing (" $(FLOW)/logs/spare_report_bad.log; then \
+	    cat $(FLOW)/logs/spare_report_bad.log; echo "spare-report-bad: the report failed for another cause"; exit 1; fi
+	grep -h "^FAIL sizing\|^spare_report:" $(FLOW)/logs/spare_report_bad.log
