@@ -13,6 +13,7 @@ parser.add_argument("--reach", type=float, required=True)
 parser.add_argument("--zone-reach", type=float, required=True)
 parser.add_argument("--zone", nargs="+", required=True)
 parser.add_argument("--halo", type=float, default=1.08)
+parser.add_argument("--groups", type=int, default=0)
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -165,6 +166,19 @@ for step_x in range(4):
 if best is None:
     fail(f"no origin of the grid at pitch {args.pitch} um brings every cell within {args.reach} um of a site")
 zone_sites, full_sites, x0, y0 = best
+
+# Sites beyond the fewest, up to the group count, each on the full-pitch grid nearest the cell that is
+# then farthest from every site. Cells that later stages move (clock gates, buffers) then keep a group
+# within reach more often.
+extra_sites = []
+candidates = [site for site in grid(args.pitch, x0, y0) if site not in zone_sites + full_sites]
+while len(zone_sites) + len(full_sites) + len(extra_sites) < args.groups and candidates:
+    taken = zone_sites + full_sites + extra_sites
+    _, far_x, far_y = max(cells, key=lambda cell: min(abs(cell[1] - x) + abs(cell[2] - y) for x, y in taken))
+    site = min(candidates, key=lambda site: abs(site[0] - far_x) + abs(site[1] - far_y))
+    candidates.remove(site)
+    extra_sites.append(site)
+full_sites = full_sites + extra_sites
 sites = sorted(zone_sites + full_sites, key=lambda site: (round(site[1] / args.pitch * 2), site[0]))
 
 worst = max(min(abs(x - site_x) + abs(y - site_y) for site_x, site_y in sites) for _, x, y in cells)
@@ -173,5 +187,5 @@ with open(args.out, "w") as out:
     for index, (x, y) in enumerate(sites):
         out.write(f"g{index:02d} {x:.3f} {y:.3f} {'zone' if (x, y) in zone_sites else 'grid'}\n")
 print(f"spare_sites: {len(sites)} sites ({len(zone_sites)} at half pitch around {' '.join(args.zone)}, "
-      f"{len(full_sites)} at pitch {args.pitch} um, origin {x0:.2f} {y0:.2f}); every cell within {worst:.1f} um of a site, "
+      f"{len(full_sites)} at pitch {args.pitch} um, {len(extra_sites)} of them beyond the fewest, origin {x0:.2f} {y0:.2f}); every cell within {worst:.1f} um of a site, "
       f"those of the zone within {zone_worst:.1f} um")

@@ -9,15 +9,16 @@ SPARE_PITCH := 22
 SPARE_SITE_REACH := 24
 SPARE_ZONE_SITE_REACH := 12
 SPARE_ZONE := u_regs u_assembler u_scrambler
+SPARE_GROUPS := 40
 SPARE_SITES = $(FLOW)/spare_sites.txt
 
 SPARES_INPUTS := scripts/spare_sites.py
-SPARES_SETTINGS := pitch $(SPARE_PITCH) reach $(SPARE_SITE_REACH) $(SPARE_ZONE_SITE_REACH) zone $(SPARE_ZONE)
+SPARES_SETTINGS := groups $(SPARE_GROUPS) pitch $(SPARE_PITCH) reach $(SPARE_SITE_REACH) $(SPARE_ZONE_SITE_REACH) zone $(SPARE_ZONE)
 SPARES_PREREQUISITES = $(SPARE_SITES)
 
 $(SPARE_SITES): $(STAMPS)/11_spares $(FLOW)/11_repair.odb
 	python3 scripts/spare_sites.py --def $(FLOW)/11_repair.def --pitch $(SPARE_PITCH) --reach $(SPARE_SITE_REACH) \
-	    --zone-reach $(SPARE_ZONE_SITE_REACH) --zone $(SPARE_ZONE) --out $@
+	    --zone-reach $(SPARE_ZONE_SITE_REACH) --zone $(SPARE_ZONE) --groups $(SPARE_GROUPS) --out $@
 
 $(FLOW)/11_spares.odb: export SPARES_SITES = $(SPARE_SITES)
 
