@@ -16,6 +16,18 @@ export FLOW_BUILD := $(FLOW)
 export NETLIST
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
+# Constraints
+# Release 2.0's one layout is built at the 1,500 MHz grade: the flow's SDC (scan_en free) reads that
+# grade's clock period and the shared parts under constraints/common/. Sign-off and the hand-off views
+# read a grade's mode SDCs (constraints/GRADE.func.sdc, GRADE.shift.sdc). Each list holds the files
+# that its SDC sources, so that a change to a shared part reruns what reads it.
+FLOW_SDC := constraints/balsas_mod.sdc
+FLOW_SDC_FILES := $(FLOW_SDC) constraints/balsas_mod_1500.grade.sdc \
+    $(addprefix constraints/common/,ports.sdc functional.sdc variation.sdc scan.sdc tester.sdc resets.sdc)
+VIEWS_SDC := constraints/balsas_mod_1500.func.sdc
+VIEWS_SDC_PARTS := constraints/balsas_mod_1500.grade.sdc \
+    $(addprefix constraints/common/,func.sdc ports.sdc functional.sdc variation.sdc scan.sdc tester.sdc resets.sdc)
+
 .PHONY: synth floorplan place cts route final eco gds views signoff picture check-floorplan check-slices \
     check-floorplan-bad check-slices-bad hold-report FORCE
 
@@ -41,17 +53,17 @@ synth: $(NETLIST)
 
 SYNTH_VARIANT := $(strip $(if $(filter 1,$(SYNTH_FLATTEN_LANES)),SYNTH_FLATTEN_LANES=1) \
     $(if $(filter 1,$(SYNTH_ALLOW_RVT)),SYNTH_ALLOW_RVT=1))
-$(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/balsas_mod.sdc,TAPS=$(TAPS)$(if $(SYNTH_VARIANT), $(SYNTH_VARIANT))))
+$(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(FLOW_SDC_FILES),TAPS=$(TAPS)$(if $(SYNTH_VARIANT), $(SYNTH_VARIANT))))
 $(NETLIST): $(STAMPS)/synth
 	mkdir -p $(SYNTH)
-	TAPS=$(TAPS) $(SYNTH_VARIANT) RTL_FILES="$(RTL_FILES)" SDC=constraints/balsas_mod.sdc REPORTS=$(SYNTH) NETLIST=$@ \
+	TAPS=$(TAPS) $(SYNTH_VARIANT) RTL_FILES="$(RTL_FILES)" SDC=$(FLOW_SDC) REPORTS=$(SYNTH) NETLIST=$@ \
 	    $(SYNTHESIZE) > $(SYNTH)/synth.log 2>&1 || (tail -20 $(SYNTH)/synth.log; exit 1)
 	$(SYNTH_SUMMARY) $(SYNTH)/synth.log
 
 # Layout stages
 # Each stage reads the database of the stage before and writes its own, with a DEF beside it, so that a
 # run starts again from the first stage whose script or input changed.
-FLOW_COMMON := flow/setup.tcl constraints/balsas_mod.sdc tools/tools.mk tools/pnr_options.tcl
+FLOW_COMMON := flow/setup.tcl $(FLOW_SDC_FILES) tools/tools.mk tools/pnr_options.tcl
 
 define run_stage
 	mkdir -p $(FLOW)/logs
@@ -140,22 +152,30 @@ $(FLOW)/final.gds: $(STAMPS)/gds $(FLOW)/final.def
 	grep -h "^gds:" $(FLOW)/logs/gds.log
 
 # Hand-off views
-# Each corner's timing model is written in a session that loads that corner alone, or the fast model
-# takes the slow clock-to-output. The models are written from the functional constraints without their
-# driving cells, which would else count into every arc.
+# The views are written at 1,500 MHz, whose minimum period covers both grades, from that grade's
+# functional constraints (VIEWS_SDC). Each corner's timing model is written in a session that loads that
+# corner alone, or the fast model takes the slow clock-to-output. The models are written from a copy of
+# the constraints without their driving cells, which would else count into every arc: the copy of
+# VIEWS_SDC is $(VIEWS)/work/balsas_mod.func.sdc, and the parts that it sources lie beside it as they lie
+# beside VIEWS_SDC.
 views: $(VIEWS)/balsas_mod.gds
 
-$(eval $(call stamp,views,flow/views.tcl flow/views_sdc.tcl constraints/balsas_mod.func.sdc $(FLOW_COMMON),,16_eco))
+$(eval $(call stamp,views,flow/views.tcl flow/views_sdc.tcl $(VIEWS_SDC) $(VIEWS_SDC_PARTS) $(FLOW_COMMON),,16_eco))
 $(VIEWS)/balsas_mod.gds: $(STAMPS)/views $(FLOW)/final.def $(FLOW)/final.gds
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/work
-	grep -v "^set_driving_cell" constraints/balsas_mod.func.sdc > $(VIEWS)/work/balsas_mod.func.sdc
-	grep -v "^set_driving_cell" constraints/balsas_mod.sdc > $(VIEWS)/work/balsas_mod.sdc
+	grep -v "^set_driving_cell" $(VIEWS_SDC) > $(VIEWS)/work/balsas_mod.func.sdc
+	for file in $(VIEWS_SDC_PARTS); do \
+	    part=$(VIEWS)/work/$${file#$(dir $(VIEWS_SDC))}; mkdir -p $$(dirname $$part); \
+	    grep -v "^set_driving_cell" $$file > $$part; \
+	done
+	! grep -rl "set_driving_cell" $(VIEWS)/work
 	for corner in slow fast; do \
 	    VIEWS=$(VIEWS) FLOW_CORNER=$$corner $(PNR) flow/views.tcl > $(VIEWS)/work/$$corner.log 2>&1 || \
 	        { tail -20 $(VIEWS)/work/$$corner.log; exit 1; }; \
 	done
-	VIEWS=$(VIEWS) $(PNR) flow/views_sdc.tcl > $(VIEWS)/work/sdc.log 2>&1 || (tail -20 $(VIEWS)/work/sdc.log; exit 1)
+	VIEWS=$(VIEWS) VIEWS_SDC=$(VIEWS_SDC) $(PNR) flow/views_sdc.tcl > $(VIEWS)/work/sdc.log 2>&1 || \
+	    (tail -20 $(VIEWS)/work/sdc.log; exit 1)
 	cp $(FLOW)/final.gds $@
 	ls $(VIEWS)
 

@@ -8,8 +8,9 @@ read_db $build/final.odb
 set ::clock_tree_built 1
 
 # Constraints
-# The timing model is written from the functional constraints without their driving cells, because
-# the model would else count the clock port's driver into every arc.
+# The timing model is written from the functional constraints of the grade that the views are written
+# at (1,500 MHz, the Makefile's VIEWS_SDC), copied without their driving cells, because the model would
+# else count the clock port's driver into every arc.
 read_sdc $views/work/balsas_mod.func.sdc
 set_propagated_clock [all_clocks]
 
