@@ -252,57 +252,96 @@ slice-rerun:
 	    SYNTH_FLATTEN_LANES=1 SYNTH_ALLOW_RVT=1
 
 # Sign-off command runs
-SIGNOFF_CONFIG := signoff/balsas_mod.toml
-SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG)
+# Release 2.0's one layout is signed off twice, each time with the constraints and the design file (the
+# bench's clocks) of one grade: SIGNOFF_CONFIG at 1,500 MHz, the grade that the layout is built at, and
+# SIGNOFF_CONFIG_1350 at 1,350 MHz. Both read the layout of this make's SYNTH and FLOW. SIGNOFF_JOBS=N
+# holds each run to N cores (default: all).
+SIGNOFF_CONFIG := signoff/balsas_mod_1500.toml
+SIGNOFF_CONFIG_1350 := signoff/balsas_mod.toml
+SIGNOFF_CONFIGS := $(SIGNOFF_CONFIG) $(SIGNOFF_CONFIG_1350)
+SIGNOFF_JOBS ?=
+signoff_run = signoff run $(1) -D synth=$(SYNTH) -D flow=$(FLOW)$(if $(SIGNOFF_JOBS), -j $(SIGNOFF_JOBS))
+SIGNOFF_RUN = $(call signoff_run,$(SIGNOFF_CONFIG))
 
-.PHONY: bench early ci
+.PHONY: bench early ci check-designs
 
-# Testbench on the RTL, with the lock and the design's portable forms
-bench:
+# The 1,500 MHz grade's design file (designs/balsas_mod_1500.json) equals design.json but for the clocks
+# and the SDC that it names, because the bench runs at the first clock's period_ns of the configuration's
+# design file, and the configuration has no other way to set it.
+check-designs:
+	@python3 -c 'import json, sys; designs = [json.load(open(name)) for name in sys.argv[1:]]; \
+	    [(design.pop("clocks"), design["flow"].pop("sdc")) for design in designs]; \
+	    sys.exit(0 if designs[0] == designs[1] else "check-designs: FAIL, the design files differ in more than clocks and flow.sdc"); \
+	    ' design.json designs/balsas_mod_1500.json
+	@echo "check-designs: pass, the design files differ only in clocks and flow.sdc"
+
+# Testbench on the RTL, with the lock and the design's portable forms, at 1,500 MHz
+bench: check-designs
 	$(SIGNOFF_RUN) --only lock,design,bench --out build/signoff/bench
 
-# Constraints and taps of the placed design in every mode and corner
+# Constraints and taps of the placed design in every mode and corner, for each grade
 early: $(PLACED_DB)
-	$(SIGNOFF_RUN) --early $(FLOW)/12_detail_place.def --out build/signoff/early
+	status=0; for config in $(SIGNOFF_CONFIGS); do \
+	    $(call signoff_run,$$config) --early $(FLOW)/12_detail_place.def --out build/signoff/early_$$(basename $$config .toml) \
+	    || status=1; \
+	done; exit $$status
 
 # Continuous integration: the testbench with its coverage and mutants, the flow through detailed
 # routing, the placed design's checks, the project's own checks on the routed design (equivalence of
 # its netlist with the RTL among them) and on their bad inputs, the early sign-off of both grades, and
 # the routed design's macros, supplies, routing, slack, unconstrained endpoints and exceptions that
-# match nothing. The frozen GDS, DRC, LVS, power and IR are left to make signoff.
-# Each sign-off run reads only files that are already built, so it runs beside the make steps that
-# follow it, and its log is shown when both have ended. No two makes run at once, so no stamp is
-# written twice. The function checks read the RTL and the bench alone.
+# match nothing at 1,500 MHz, with its slack, unconstrained endpoints and exceptions at 1,350 MHz. The
+# frozen GDS, DRC, LVS, power and IR are left to make signoff.
+# The function checks run once, with the 1,500 MHz configuration: the RTL and the bench are the same at
+# both grades, and only the bench's clock period differs. Each sign-off run reads only files that are
+# already built, so it runs in the background beside the make steps that follow it (the function
+# checks beside all, the early runs beside routing and the own checks, the routed design's runs beside
+# the own checks), and its log is shown when all have ended. No two makes run at once, so no stamp is
+# written twice. ci_run starts a run in the background: $(call ci_run,CONFIG,OUT,OPTIONS)
+ci_run = $(call signoff_run,$(1)) $(3) --out build/signoff/$(2) > build/signoff/$(2).log 2>&1 & runs="$$runs $$!:$(2)"
+CI_FUNCTION := lock,design,bench,coverage,mutants
+CI_LAYOUT_1500 := macros,grid,routing,slack,constrained,exceptions
+CI_LAYOUT_1350 := slack,constrained,exceptions
 ci:
 	mkdir -p build/signoff
-	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function \
-	    > build/signoff/ci_function.log 2>&1 & run=$$!; \
-	$(MAKE) final hold-report check-floorplan check-slices check-floorplan-bad check-slices-bad && \
-	    $(MAKE) own-checks own-checks-bad; status=$$?; \
-	wait $$run || status=1; cat build/signoff/ci_function.log; exit $$status
-	$(SIGNOFF_RUN) --early $(FLOW)/12_detail_place.def --out build/signoff/ci_early; status=$$?; \
-	    $(SIGNOFF_RUN) --only macros,grid,routing,slack,constrained,exceptions --out build/signoff/ci_layout \
-	    || status=1; exit $$status
+	runs=""; $(call ci_run,$(SIGNOFF_CONFIG),ci_function,--only $(CI_FUNCTION)); \
+	$(MAKE) check-designs place check-floorplan check-slices check-floorplan-bad check-slices-bad; status=$$?; \
+	if [ $$status = 0 ]; then \
+	    $(call ci_run,$(SIGNOFF_CONFIG),ci_early_balsas_mod_1500,--early $(FLOW)/12_detail_place.def); \
+	    $(call ci_run,$(SIGNOFF_CONFIG_1350),ci_early_balsas_mod,--early $(FLOW)/12_detail_place.def); \
+	    $(MAKE) final hold-report gds; status=$$?; \
+	fi; \
+	if [ $$status = 0 ]; then \
+	    $(call ci_run,$(SIGNOFF_CONFIG),ci_layout_balsas_mod_1500,--only $(CI_LAYOUT_1500)); \
+	    $(call ci_run,$(SIGNOFF_CONFIG_1350),ci_layout_balsas_mod,--only $(CI_LAYOUT_1350)); \
+	    $(MAKE) own-checks own-checks-bad || status=1; \
+	fi; \
+	for run in $$runs; do \
+	    wait $${run%%:*} || status=1; echo "== $${run#*:}"; cat build/signoff/$${run#*:}.log; \
+	done; exit $$status
 
 # Sign-off
-# The whole sign-off of the final layout and GDS, then the project's own checks. The sign-off command
-# exits 0 on an open verdict too, so the own checks run after it either way.
+# The whole sign-off of the final layout and GDS at each grade, one after the other, then the project's
+# own checks. The sign-off command exits 0 on an open verdict too, so every run goes on either way.
 -include scripts/checks.mk
 
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff: gds
-	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out build/signoff/full; status=$$?; $(MAKE) own-checks || status=1; \
-	    exit $$status
+	status=0; for config in $(SIGNOFF_CONFIGS); do \
+	    $(call signoff_run,$$config) $(SIGNOFF_FLAGS) --out build/signoff/full_$$(basename $$config .toml) || status=1; \
+	done; $(MAKE) own-checks || status=1; exit $$status
 
-# IR drop with the block fed at a 50 um bump pitch, for the integration notes. The feed points come
-# from the final DEF's M9 straps (scripts/bump_sources.py); bumps-config rewrites the committed file.
+# IR drop with the block fed at a 50 um bump pitch, for the integration notes, at the 1,500 MHz grade's
+# power: the generated configuration includes SIGNOFF_CONFIG, with its limits and design file. The feed
+# points come from the final DEF's M9 straps (scripts/bump_sources.py); bumps-config rewrites the
+# committed file.
 .PHONY: bumps bumps-config
 bumps-config: $(FLOW)/final.def
-	python3 scripts/bump_sources.py $(FLOW)/final.def --out signoff/balsas_mod-bumps.toml
+	python3 scripts/bump_sources.py $(FLOW)/final.def --include $(SIGNOFF_CONFIG) --out signoff/balsas_mod-bumps.toml
 
 bumps: gds
-	signoff run signoff/balsas_mod-bumps.toml --only power,ir --out build/signoff/bumps
+	$(call signoff_run,signoff/balsas_mod-bumps.toml) --only power,ir --out build/signoff/bumps
 
 # The same at the bump grid's worst and best offsets against the block, DX,DY in um (runs/012). Each
 # offset is a target of its own (build/bumps/NAME.log), so that make -j runs them side by side, and
@@ -322,8 +361,9 @@ bumps-offsets: $(BUMP_LOGS)
 build/bumps/balsas_mod-bumps-x%.log: gds
 	@mkdir -p build/bumps
 	dx=$$(echo $* | sed 's/_y.*//'); dy=$$(echo $* | sed 's/.*_y//'); name=balsas_mod-bumps-x$*; \
-	python3 scripts/bump_sources.py $(FLOW)/final.def --offset $$dx $$dy --out build/bumps/$$name.toml && \
-	signoff run build/bumps/$$name.toml --only power,ir -v --out build/signoff/$$name > $@.new 2>&1; \
+	python3 scripts/bump_sources.py $(FLOW)/final.def --offset $$dx $$dy --include $(SIGNOFF_CONFIG) \
+	    --out build/bumps/$$name.toml && \
+	$(call signoff_run,build/bumps/$$name.toml) --only power,ir -v --out build/signoff/$$name > $@.new 2>&1; \
 	status=$$?; mv $@.new $@; exit $$status
 
 

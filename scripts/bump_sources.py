@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Feed points of a 50 um bump pitch on the block's M9 straps, for the bump-pitch IR-drop run.
 
-Writes signoff/balsas_mod-bumps.toml from the final DEF. Each rail's bumps stand on a 50 um grid, the
+Writes signoff/balsas_mod-bumps.toml from the final DEF. The file includes the 1,500 MHz grade's sign-off
+configuration (--include), so that the drop is judged at that grade's power in its workload, with its
+limits and design file. Each rail's bumps stand on a 50 um grid, the
 two rails' grids 25 um apart along x, and a bump over the notch is left out. A bump's pad is 16 um square and is joined to every M9 strap of its rail beneath it, so each such strap
 gets a feed point every 1.6 um (the strap's width) along the pad. With --points one, each bump instead
 feeds the nearest strap of its rail at one point, the upper bound of the drop. --offset shifts the
@@ -30,7 +32,8 @@ parser.add_argument("deF", metavar="DEF")
 parser.add_argument("--points", choices=("pad", "one"), default="pad")
 parser.add_argument("--offset", nargs=2, type=float, default=(0.0, 0.0), metavar=("DX", "DY"))
 parser.add_argument("--out", default="signoff/balsas_mod-bumps.toml")
-parser.add_argument("--include", default="signoff/balsas_mod.toml", help="the sign-off configuration of the layout")
+parser.add_argument("--include", default="signoff/balsas_mod_1500.toml",
+                    help="the sign-off configuration of the layout and grade whose power is judged")
 args = parser.parse_args()
 shift_x, shift_y = args.offset
 
