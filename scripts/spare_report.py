@@ -23,6 +23,7 @@ USED_HEADER = ["instance", "master", "group", "kind", "use"]
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True, help="layout with the spare groups")
+parser.add_argument("--cells-def", help="layout whose cell places the reach is measured from (default: --def)")
 parser.add_argument("--patch-cells", required=True, help="cells of the released patches with the registers they connect")
 parser.add_argument("--out", required=True)
 parser.add_argument("--lef", nargs="+", help="LEF files (default: the kit's standard cells and SRAMs)")
@@ -264,6 +265,9 @@ if paths and not masters:
 layout = None
 if not readable(args.def_file):
     layout = read_def(args.def_file, True)
+cell_layout = layout
+if args.cells_def and layout:
+    cell_layout = None if readable(args.cells_def) else read_def(args.cells_def, False)
 
 # Patch cells, one a line: release, cell, kind (AND2x2), then the registers and ports it connects
 patch_cells = None
@@ -538,8 +542,8 @@ if args.used:
 cells = []
 unknown = Counter()
 unplaced = []
-if layout:
-    for name, component in layout["components"].items():
+if cell_layout:
+    for name, component in cell_layout["components"].items():
         master = component[0]
         if name in spares or unescape(name).startswith("spare_") or master.startswith(PHYSICAL_ONLY):
             continue
@@ -548,7 +552,7 @@ if layout:
             continue
         if masters[master]["class"] != "CORE":
             continue
-        site = centre(component, masters, layout["units"] or 1000)
+        site = centre(component, masters, cell_layout["units"] or 1000)
         if site is None:
             unplaced.append(name)
             continue
