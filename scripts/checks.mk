@@ -28,9 +28,9 @@ EQUIV_ENV = EQUIV_REFERENCE="$(EQUIV_REFERENCE)" EQUIV_PROVE="$(EQUIV_PROVE)" EQ
 export EQUIV_JOB_RTL EQUIV_JOB_LAYOUT
 
 OWN_CHECKS := check-unknowns check-scan check-latency check-vt check-clocks check-equivalence check-slices-final \
-    check-floorplan-final check-views check-hold-buffers
-OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS)) check-scan-flop-out-bad check-clocks-flop-out-bad \
-    check-floorplan-flop-out-bad check-floorplan-crowded-bad
+    check-floorplan-final check-views check-hold-buffers spare-report
+OWN_CHECKS_BAD = $(addsuffix -bad,$(OWN_CHECKS)) check-scan-flop-out-bad check-clocks-flop-out-bad \
+    check-floorplan-flop-out-bad check-floorplan-crowded-bad $(OWN_CHECKS_USED_BAD)
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(OWN_CHECKS_BAD)
 
