@@ -138,7 +138,7 @@ $(FLOW)/15_final.odb: $(STAMPS)/15_final $(FLOW)/14_route.odb
 ECO_SETUP_TARGET ?= 15
 ECO_HOLD_TARGET ?= 10
 export ECO_SETUP_TARGET ECO_HOLD_TARGET
-$(eval $(call stamp,16_eco,flow/eco.tcl $(FLOW_COMMON),setup $(ECO_SETUP_TARGET) hold $(ECO_HOLD_TARGET),15_final))
+$(eval $(call stamp,16_eco,flow/eco.tcl flow/sram_clocks.tcl flow/port_clocks.tcl $(FLOW_COMMON),setup $(ECO_SETUP_TARGET) hold $(ECO_HOLD_TARGET),15_final))
 $(FLOW)/final.def: $(STAMPS)/16_eco $(FLOW)/15_final.odb
 	$(call run_stage,16_eco,eco)
 

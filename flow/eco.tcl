@@ -44,8 +44,14 @@ proc net_signatures {} {
     return $signatures
 }
 
+# Port register clock arrival (flow/port_clocks.tcl)
+source flow/sram_clocks.tcl
+source flow/port_clocks.tcl
+set port_target 20
+
 read_routed_parasitics
-if {![violations]} {
+set late_leaves [climb_port_leaves $port_target {} 1]
+if {![violations] && !$late_leaves} {
     puts "eco: nothing to fix"
 } else {
     set before [net_signatures]
@@ -57,6 +63,7 @@ if {![violations]} {
 
     # Repairs
     global_route -start_incremental
+    climb_port_leaves $port_target {}
     repair_design
     repair_timing -setup -setup_margin $setup_margin
 
@@ -105,7 +112,7 @@ if {![violations]} {
     check_placement -verbose
 
     read_routed_parasitics
-    if {[violations]} {
+    if {[violations] || [climb_port_leaves $port_target {} 1]} {
         puts "eco: violations remain"
     }
 }
