@@ -988,3 +988,217 @@ and layout checks beside the stages of releases 1.2 to 1.4, and release 1.4's ch
 equivalence proof. Only one make runs at a time, so no stamp is written twice, and a failed
 background run fails the step. The checks are the same ones. CI then took 21 min 12 s in a fresh clone
 of ``a2f073b`` (run 020).
+
+Release 2.0: a 1,500 MHz speed grade
+------------------------------------
+
+The gateway's next modulator ASIC feeds 3.0 GS/s DACs through the same JESD204C transmit block, so the
+block must give two samples in every clk_core cycle at 1,500 MHz. Release 2.0 is that grade. It has
+release 1.4's function (interface revision 3, ``ID`` version 3), release 1.4's outline, notch, macro
+places and pin order, and spare groups in its base from the first placement, so that one layout drops
+into either chip. It is a new layout from the RTL, not an ECO, and the one layout is signed off at
+both clocks. Release 1.4 stays the 1,350 MHz block of the current chip.
+
+Source
+~~~~~~
+
+The mainline carries release 1.4's function. The RTL, model, bench and case patches of releases 1.2
+and 1.4 are applied in ``rtl/``, ``model/`` and ``tests/``, the superframe toggle is ordinary RTL, and
+the bench and the 61 cases equal release 1.4's byte for byte. The stages, patches, case rules and
+sign-off configurations of releases 1.2 to 1.4 have left the mainline. Their commits still rebuild
+them: ``make release-rebuild RELEASE=1.4`` unpacks the release's commit into its own work tree under
+``build/releases/``, runs that commit's ``make signoff`` there and compares the four final DEFs with
+the SHA-256 sums of release 1.4's sign-off run (``signoff/release-1.4.sha256``). The work tree has no
+locked copy beside it, so the rebuilt release is held to the limits and bench of its own commit,
+which equalled the lock when it was released. The generic ECO tools stay: the patch derivation
+(``scripts/eco_patch.py``), the spare report and the DRC marker placement.
+
+Timing at 666.7 ps
+~~~~~~~~~~~~~~~~~~
+
+The period shrinks by 74 ps. The first estimate took run 014's worst slack of each class at
+740.7 ps and subtracted 74 ps, which left five classes short by 15 to 40 ps, and planned an RTL change
+for each. Before writing any of them we laid out release 1.4's function as it stands at the new
+period (run 024):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - 740.7 ps (run 014)
+     - first estimate at 666.7 ps
+     - placed (run 024)
+     - routed (run 024)
+   * - multiplier final addition
+     - +34.0
+     - -40
+     - +22.1
+     - +28.8
+   * - sum tree S3
+     - +37.6
+     - -36
+     - +25.1
+     - +31.7
+   * - NCO to superframe-start distance
+     - +44.0
+     - -30
+     - +29.4
+     - +53.5
+   * - superframe assembly
+     - +59.0
+     - -15
+     - +48.8
+     - +53.6
+   * - register-port read cone
+     - +41.0
+     - -33
+     - +223.7
+     - +140.9
+   * - NCO recurrence
+     - +89.2
+     - +15
+     - +30.7
+     - +39.8
+
+The estimate was wrong because synthesis fits each path to the clock it is given. At 740.7 ps its
+latest path was about 739 ps long, and at 666.7 ps about 673 ps, for 0.07% more area and the same
+number of full adders. So run 014's slacks were what synthesis left at the old period, not the limits
+of those paths, and the layout's repairs reach their margins at either period with the same effort.
+None of the planned RTL changes (prefix adders, the distance a cycle earlier, look-ahead counters, a
+new read multiplexer) has a report behind it, and none was made. No stage is added, so the
+window-to-output latency stays exactly 6 cycles, as the 1,350 MHz chip's beam-hopping timer needs, and
+no multicycle or false path is added.
+
+The adder was still chosen from a trial synthesis of one lane (run 023), with the ``+`` operators of
+M2 and S3 against Sklansky and Brent-Kung adders written out in gates and against carry-save products
+into S1. The operators won: 16,677 cells a lane against 18,162 and 18,048, 0.7 to 1.3 mW less, and M2
+and S3 within a few picoseconds of the written-out adders, which synthesis sizes down to the clock as
+it does its own. Carry-save products add 570 slice registers a lane and the most power. The faster
+grade therefore costs about 180 cells a lane, not the 7,500 cells that Sklansky adders would have
+cost.
+
+RTL freeze
+~~~~~~~~~~
+
+Placed timing at SS with scan flops, clock gates, OCV and uncertainty met 666.7 ps with +22.1 ps
+(run 024), inside 5% of the period, so the 2.0 RTL is frozen as of commit ``e297094``. A later RTL
+change needs a reason from a report, a review or a failing test.
+
+Clocks, constraints and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+clk_core runs at 666.65 ps and clk_axi at 1,333.3 ps, divided by two with aligned edges as before.
+The grade's limits give 0.6667 and 1.3333 ns, and clk_core at 666.7 ps would make clk_axi 1,333.4 ps,
+so clk_core takes half of clk_axi's limit. Scan shift stays at 100 MHz. Uncertainty (25 ps setup,
+8 ps hold), 5% OCV, the SRAMs' 10% derate and the corners are unchanged, and the port budgets stay in
+picoseconds (300 ps on the stream, 260 ps on the samples, 815 ps on the register port, resets bounded
+to their synchronizers within one clk_core period). Each grade has a one-line file with its clk_core
+period (``constraints/balsas_mod_1500.grade.sdc``, ``constraints/balsas_mod.grade.sdc``), and every
+other constraint is written once under ``constraints/common/``. The flow reads the 1,500 MHz grade.
+
+The one layout is signed off twice. ``signoff/balsas_mod_1500.toml`` includes the grade's limits with
+its goals (power at most 102.7 mW, setup at least +15 ps, hold at least +6 ps), and
+``signoff/balsas_mod.toml`` the 1,350 MHz limits with release 1.1's goals (power at most 95 mW, setup
+at least +15 ps, hold at least +6 ps). Both read the same netlist, DEF and GDS. The bench runs at the
+first clock of the configuration's design file, so the 1,500 MHz configuration names
+``designs/balsas_mod_1500.json``, which equals ``design.json`` but for its clocks (``make
+check-designs``). The power goals bind the layout about equally: the SRAMs' 24 mW and about 1.35 mW
+of leakage do not scale with the clock, so 95 mW at 1,350 MHz is 102.7 mW at 1,500 MHz. Hold does not
+depend on the period, since every path between the clocks is launched and captured on aligned edges.
+The hand-off views are written at 1,500 MHz, whose minimum period covers both grades.
+
+Floorplan and spares
+~~~~~~~~~~~~~~~~~~~~
+
+The outline (302.130 x 100.710 um, notch 90.666 x 45.360 um), macro places and orientations, pin
+script and power grid are release 1.4's, and the floorplan check holds them to release 1.4's final
+database to the nanometre.
+
+The spares stage (``flow/spares.tcl``) places 40 spare groups after repair and before detailed
+placement, which legalizes them with the rest. The sites follow release 1.3's rules
+(``scripts/spare_sites.py``): a staggered grid with rows 22 um apart, at half the pitch around the
+register port, the assembler and the scrambler, the fewest sites that bring every placed cell within
+24 um (12 um in those units), and further sites on the full-pitch grid nearest the cell then farthest
+from any site, up to 40. Each group holds release 1.3's 22 spares with one AO332 and one OA332, so
+that release 1.2's patch finds a spare for each of its 50 cells, and 10 tie-low cells at a fanout of
+8. That is 1,360 cells and 145 um2. Combinational spares, tie cells and tie nets are held from repair,
+since repair otherwise gives every tied input a tie cell of its own. The spare flops are RVT and left
+free, as the clock-tree builder stops on a held flop, and their inputs, clock included, are tied low.
+They are in no chain, because the chains are stitched before this stage. The tie nets are routed with
+the design.
+
+Release 1.2's ECO database has left the mainline, so the sizing test has its own reference.
+``scripts/spare_patch_cells.py`` lists release 1.2's 50 patch cells and release 1.4's 14 mapped
+spares, each with its kind and the registers and ports it connects by RTL name, from the release 1.4
+rebuild, into ``tests/cases/spare_patch_cells.txt``. The spare report anchors each cell at the median
+place of those registers in the 2.0 layout and matches all 64 onto distinct spares within 40 um.
+Reach is measured from the detail-placed cells, the places that the sites were chosen for, since the
+clock-tree stage moves clock gates afterwards.
+
+Utilization, power and IR
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis at 666.65 ps gives about 44,600 cells, as at 740.7 ps, so utilization stays near release
+1.4's (61.7% of the notched core for the netlist) instead of the first estimate's 65 to 67%, and the
+spare groups add about half a point. The floorplan check bounds the netlist's utilization to 61 to
+67%, the placed cells to the placer's 70% target density, and each lane to 70% and within 5% of the
+other.
+
+Power follows the clock. At 1,350 MHz release 1.1 read 89.7 mW at sign-off, of which 24 mW are the
+SRAMs' fixed figures and about 1.35 mW leakage, so the same layout at 1,500 MHz would read about
+97.4 mW, under the grade's 102.7 mW. Static IR drop rises with the power by about 10%, from 1.79% at
+the worst of the nine bump offsets in release 1.4 to an estimated 2.0%, under the 3% limit. Both are
+estimates, since the SRAM views are typical only and carry no power.
+
+Targets
+~~~~~~~
+
+Beside every locked limit of both grades, set as goals in the two sign-off configurations or counted
+by the own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - power, workload at TT
+     - at most 102.7 mW at 1,500 MHz and 95 mW at 1,350 MHz
+   * - setup at func SS, hold at FF
+     - at least +15 ps and +6 ps at each grade
+   * - window-to-output latency
+     - exactly 6 cycles
+   * - slice registers outside their slice
+     - 0, also from a second netlist
+   * - scan chains
+     - 16 chains within one flop of each other, every functional flop in a chain, spare flops in none
+   * - SLVT share, with and without spares
+     - at most 28% each
+   * - outline, notch, macro places, pins
+     - release 1.4's
+   * - spare sizing test
+     - every cell of release 1.2's and 1.4's patches matched
+   * - IR drop over the nine bump offsets, at the 1,500 MHz power
+     - at most 3% a rail
+   * - hold buffers, SRAM inputs and design
+     - at most 300 and 1,600, as release 1.1
+   * - CI
+     - at most 30 minutes
+
+Verification
+~~~~~~~~~~~~
+
+The locked bench of release 1.4 runs unchanged on the 2.0 RTL and on its routed netlist, at each
+grade's clock. It cannot see the latency, so the latency check measures it on the routed netlist and
+fails on anything but 6 cycles, in both directions. The own checks run on the 2.0 database, each with
+a bad input on which it must fail: slices, scan shift through every chain, the four-state simulation,
+latency, SLVT, hold buffers, clocks, floorplan, hand-off views at 1,500 MHz, equivalence and the spare
+report.
+
+CI
+~~
+
+CI runs the 2.0 flow at 1,500 MHz through detailed routing, with the bench, coverage and mutants, the
+early sign-off of both grades, the routed checks of both grades, the own checks with their bad inputs,
+and equivalence. Releases 1.0 to 1.4 have left CI, since their commits rebuild them. The flow takes
+about 3 minutes and the sign-off runs go in the background beside the make steps, so we expect about
+20 minutes against the budget of 30.
