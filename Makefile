@@ -195,6 +195,16 @@ doc/images/balsas_mod_routed.png: flow/picture.tcl $(FLOW)/final.def
 	    > $(FLOW)/logs/picture_routed.log 2>&1 || (tail -20 $(FLOW)/logs/picture_routed.log; exit 1)
 	convert $(FLOW)/routed_full.png -resize 1200x -colors 32 $@
 
+# Worst setup path of each timing class at SS, on a stage's database (CLASS_STAGE), with the wires
+# extracted by the ECO stage for the final one
+CLASS_STAGE ?= 15_final
+.PHONY: class-report
+class-report: $(FLOW)/final.def
+	mkdir -p $(FLOW)/reports
+	REPORT_STAGE=$(CLASS_STAGE) $(PNR) flow/report_classes.tcl > $(FLOW)/logs/report_classes.log 2>&1 || \
+	    (tail -20 $(FLOW)/logs/report_classes.log; exit 1)
+	grep -h "^class" $(FLOW)/logs/report_classes.log | tee $(FLOW)/reports/classes_$(CLASS_STAGE).txt
+
 # Hold buffers at the SRAM inputs of the final database, per SRAM and pin edge
 hold-report: $(FLOW)/reports/sram_hold.txt
 
