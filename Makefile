@@ -408,3 +408,11 @@ release-rebuild:
 	    grep -q "^SIGNOFF PASS $$config:" $(RELEASE_TREE)/signoff.log || { echo "release-rebuild: $$config not PASS"; exit 1; }; \
 	done
 	cd $(RELEASE_TREE) && sha256sum -c $(CURDIR)/signoff/release-$(RELEASE).sha256
+
+# The 2.0 layout's ports, pins, pin order and outline against release 1.4's rebuilt final DEF, by
+# sign-off's frozen comparison (make release-rebuild RELEASE=1.4 first)
+.PHONY: pins-against-release
+pins-against-release: $(FLOW)/final.def
+	test -f build/releases/1.4/build/toggle/flow/final.def
+	signoff run signoff/balsas_mod_1500-pins.toml --only frozen -v -D synth=$(SYNTH) -D flow=$(FLOW) \
+	    --out build/signoff/pins_release_1.4
