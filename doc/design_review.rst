@@ -510,7 +510,7 @@ the plan.
        the existing stage boundaries instead. A class that cannot close without a seventh stage after
        three attempts stays a listed miss, because a latency change is a new interface revision.
      - own latency check on the routed netlist, with a bad input for each direction
-     - open
+     - passed (run 026: 6 cycles in both lanes; the bad inputs read 7 and 5 cycles and fail)
    * - X2
      - The two power goals disagree. The SRAMs' 24 mW and about 1.35 mW of leakage do not scale with
        the clock, so 95 mW at 1,350 MHz is 102.7 mW at 1,500 MHz, not 105.5. A layout reading 105.0 mW
@@ -519,7 +519,7 @@ the plan.
      - The grade's goal is 102.7 mW, and the adders, spares and upsizing are budgeted against 95 mW at
        1,350 MHz.
      - power goals of both sign-off configurations on the one layout
-     - open
+     - passed (run 026: 98.2 mW at 1,500 MHz, 91.1 mW at 1,350 MHz)
    * - X3
      - The spare sizing test loses its reference. It anchors release 1.2's patch cells at the sites
        that release 1.2's ECO stage gave them, and that stage and its database leave the mainline.
@@ -528,7 +528,7 @@ the plan.
        connects, by RTL name) are kept as a generated file with its generator, and the test anchors
        each cell at those registers' 2.0 positions.
      - spare report and its bad input
-     - open
+     - passed (run 026: 64 of 64 patch cells matched within 40 um; with the spare flops dropped 60 of 64, which fails)
    * - X4
      - A release rebuilt from its commit is held to nothing outside it, and its base can drift. A work
        tree under ``build/`` has no locked copy beside it, and a tool update that moves one cell of
@@ -538,7 +538,7 @@ the plan.
        says so. The release notes give the SHA-256 of release 1.4's four final DEFs, and ``make
        release-rebuild`` fails on a difference.
      - ``make release-rebuild RELEASE=1.4``
-     - open
+     - passed (run 022: the four DEFs' SHA-256 matched and all four configurations passed, from ``5d02793``)
    * - X5
      - The adder's cell count is half the real figure. A 22-bit Sklansky adder is about 112 cells
        against 22 FAx1, so 72 product adders and 4 sum adders add about 7,500 cells, 2 to 2.6 points of
@@ -548,4 +548,4 @@ the plan.
        carry-save products into S1 as alternatives, and the adder is chosen from a trial synthesis of
        one lane before the utilization and power budgets are set.
      - adder trial on one lane
-     - open
+     - passed (run 023: the ``+`` operators kept, 16,677 cells a lane; run 026: 61.78% utilization)

@@ -238,3 +238,43 @@ the working tree's, so the netlist is named by its cell count and the first digi
      - 17,049 (17,178 with spares)
      - 49,746 with 14 used spares (and 1,186 free spare and tie cells)
      - 44,559 cells, commit deff086
+   * - `022 <022-release-1.4-rebuild.rst>`_
+     - release 1.4 rebuilt from its commit (5d02793): the four DEFs of run 019, PASS on all four
+     - +37.9 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - 43 changed nets around the held wiring
+     - 0
+     - 17,049 (17,178 with spares)
+     - 49,746 with 14 used spares (and 1,186 free spare and tie cells)
+     - 44,559 cells, commit 5d02793
+   * - `023 <023-adder-trial.rst>`_
+     - synthesis of one lane in four adder forms at 666.7 ps
+     - +57.5 (S3, timer without wires)
+     - not timed
+     - not timed
+     - not placed
+     - not placed
+     - 2,604 a lane
+     - 16,677 a lane
+     - trial RTL, not kept
+   * - `024 <024-first-layout-1500.rst>`_
+     - release 1.4's function laid out at 666.7 ps, without spares, to the ECO stage
+     - +28.8 (+33.0 sign-off)
+     - 0
+     - +9.9 (+8.8 sign-off)
+     - 34 after the first pass, 0 after
+     - 0
+     - 17,098
+     - 49,740
+     - 44,523 cells, commit e297094
+   * - `025 <025-first-signoff-2.0.rst>`_
+     - first 2.0 layout with spares, signed off at both grades (record check open); port-register clock fix
+     - +33.0 at 1,500 MHz, +107.1 at 1,350 MHz (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 0
+     - 0
+     - 17,319 (with spares)
+     - 50,321 (and 1,360 spare and tie cells)
+     - 44,598 cells, commit f01d916
