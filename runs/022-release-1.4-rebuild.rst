@@ -7,8 +7,8 @@ unpacks the commit into ``build/releases/1.4/``, runs that commit's ``make signo
 threads, and compares the four final DEFs with the SHA-256 sums of release 1.4's sign-off run
 (``signoff/release-1.4.sha256``). It was run twice, before the mainline moved.
 
-The work tree has no locked copy beside it, so sign-off's lock check had nothing to compare (``N/A
-lock: there is no ../shared/lock``). The rebuilt release is held to the limits, bench and cases that
+The work tree has no locked copy beside it, so sign-off's lock check found nothing to compare and read
+N/A. The rebuilt release is held to the limits, bench and cases that
 its own commit carries, which equalled the lock when release 1.4 was signed off.
 
 First attempt, commit ``03043e1``
