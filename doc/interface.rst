@@ -12,7 +12,8 @@ structure... Part 1") and ETSI EN 302 307-2 (DVB-S2X, "... Part 2: S2-Extensions
 The block has one size parameter, ``TAPS``, the taps per shaper lane (default 16, legal 8 to 18,
 even). All examples below use 16.
 
-This is revision 3 of the interface, built by release 1.4. It adds the superframe toggle
+This is revision 3 of the interface, built by releases 1.4 and 2.0. Release 2.0 is the same
+interface at either clock below, with the same latency. Revision 3 adds the superframe toggle
 (``STATUS.SF_TOGGLE`` and `Superframe toggle`_), and ``ID`` gives version 3. Revision 2 (releases 1.2
 and 1.3) added spectral inversion (the register ``SPECTRUM`` and `Spectral inversion`_); in it
 ``STATUS`` bit 4 reads 0 and ``ID`` gives version 2. Revision 1 (releases 1.0 and 1.1) has no
@@ -38,11 +39,11 @@ go straight to the scan chains and clock gates.
    * - ``clk_core``
      - in
      - 
-     - 1.35 GHz core clock (740.7 ps)
+     - core clock, 1.35 GHz (740.7 ps) or, in release 2.0, up to 1.5 GHz (666.65 ps)
    * - ``clk_axi``
      - in
      - 
-     - 675 MHz register-port clock, divided by 2 from ``clk_core`` outside the block, rising edges
+     - register-port clock (675 or 750 MHz), divided by 2 from ``clk_core`` outside the block, rising edges
        aligned with every second ``clk_core`` rising edge
    * - ``rst_core_n``
      - in
