@@ -96,8 +96,8 @@ with the SDC procedures of the sign-off command. A timer without those procedure
 ``build/views/balsas_mod.sdc`` instead, in which each reference is written out as a register's clock
 pin, and which is written at 1,500 MHz.
 
-In the first sign-off run of release 2.0, the mean insertion delay was 254.0 ps on clk_core and
-258.3 ps on clk_axi at SS, and 148.1 and 150.7 ps at FF.
+In run 026 the mean insertion delay was 254.4 ps on clk_core and 258.3 ps on clk_axi at SS, and
+148.3 and 150.7 ps at FF.
 
 Resets
 ------
@@ -209,11 +209,12 @@ the resets' bound follows the period.
 
 The timing models give each port group's worst arc below, at SS and FF, next to the same arc in flat
 timing of the routed block and the bound that the budget sets at 1,500 MHz. The figures are from the
-views of commit ``24fb483``, checked by ``make check-views``, which fails when an arc differs from flat
+views of run 026 (commit ``64f69d7``), checked by ``make check-views``, which fails when an arc differs from flat
 timing by more than 2 ps or 1%, or misses its bound. Setup, hold and late clock-to-output must stay at
 or below the bound, and early clock-to-output at or above it. A bound is the budget taken from the
 period with the clock's uncertainty (25 ps setup, 8 ps hold) and its arrival at the port registers.
-For example, stream setup at SS is bounded by 666.65 - 25 - 300 - 237.68 = 103.97 ps.
+The check takes the period from the grade's sign-off limits (666.7 ps, 0.05 ps over the grade's
+clock), so its clk_core bounds for setup and late clock-to-output are 0.05 ps above the grade's.
 
 .. list-table::
    :header-rows: 1
@@ -228,107 +229,105 @@ For example, stream setup at SS is bounded by 666.65 - 25 - 300 - 237.68 = 103.9
      - FF bound (ps)
    * - stream in
      - setup
-     - -55.0
-     - -55.0
-     - 104.0
-     - -49.5
-     - -49.5
-     - 199.8
+     - -2.4
+     - -2.4
+     - 109.1
+     - -20.9
+     - -20.9
+     - 200.0
    * - stream in
      - hold
-     - 169.4
-     - 169.4
-     - 196.1
-     - 106.7
-     - 106.7
-     - 113.4
+     - 112.5
+     - 112.5
+     - 194.2
+     - 79.1
+     - 79.1
+     - 113.3
    * - AXI4-Lite in
      - setup
-     - -84.8
-     - -84.8
+     - -84.9
+     - -84.9
      - 221.3
-     - -63.8
-     - -63.8
+     - -63.9
+     - -63.9
      - 336.5
    * - AXI4-Lite in
      - hold
-     - 201.4
-     - 201.4
-     - 230.0
+     - 201.6
+     - 201.6
+     - 230.1
      - 121.9
      - 121.9
      - 128.6
    * - s_axis_tready
      - clock to output, late
-     - 442.3
-     - 442.5
-     - 545.8
-     - 239.2
-     - 239.0
-     - 463.1
+     - 386.8
+     - 387.0
+     - 543.9
+     - 211.1
+     - 211.0
+     - 463.0
    * - s_axis_tready
      - clock to output, early
-     - 366.5
-     - 366.9
-     - 245.7
-     - 203.3
-     - 203.6
-     - 149.8
+     - 317.7
+     - 318.0
+     - 240.6
+     - 178.6
+     - 178.9
+     - 149.7
    * - samples
      - clock to output, late
-     - 465.2
-     - 465.2
-     - 585.8
-     - 248.0
-     - 247.7
-     - 503.1
+     - 423.9
+     - 423.9
+     - 583.9
+     - 225.3
+     - 225.3
+     - 503.0
    * - samples
      - clock to output, early
-     - 340.2
-     - 340.4
-     - 245.7
-     - 186.7
-     - 186.9
-     - 149.8
+     - 311.5
+     - 311.7
+     - 240.6
+     - 171.7
+     - 171.8
+     - 149.7
    * - AXI4-Lite out
      - clock to output, late
      - 464.8
-     - 464.9
-     - 731.3
+     - 465.0
+     - 731.4
      - 247.8
      - 247.7
      - 629.9
    * - AXI4-Lite out
      - clock to output, early
-     - 360.0
+     - 360.1
      - 360.6
      - 280.0
      - 199.3
-     - 199.5
+     - 199.6
      - 164.8
    * - rst_core_n
      - delay to synchronizer
      - 65.9
      - 65.9
-     - 666.65
+     - 666.7
      - 32.1
      - 32.1
-     - 666.65
+     - 666.7
    * - rst_axi_n
      - delay to synchronizer
      - 61.1
      - 61.1
-     - 666.65
+     - 666.7
      - 30.2
      - 30.2
-     - 666.65
+     - 666.7
 
 At 1,350 MHz the arcs are the same, and every setup and late clock-to-output bound is larger by
 74.05 ps on clk_core and by 148.1 ps on clk_axi. Hold and early clock-to-output bounds do not
-depend on the period. The tightest arcs are the input holds at FF, 6.7 ps inside the bound on the
-stream and 6.8 ps on the register port. ``make check-views`` takes the period from the grade's
-sign-off limits (666.7 ps), so its clk_core bounds for setup and late clock-to-output are 0.05 ps
-above these.
+depend on the period. The tightest arc is the register port's input hold at FF, 6.8 ps inside its
+bound. The stream's input hold has 34.2 ps at FF since its registers' leaves were climbed.
 
 The models' setup and hold arcs already carry the block's 5% derate, but their clock-to-output arcs
 carry none, so the chip's timing run must apply its 5% cell derate to them. The model column above
@@ -359,25 +358,25 @@ block's 5% OCV and the reconvergence credit. It holds for a sharp edge at the pi
    * - clk_core
      - SS
      - 666.65
-     - 106.29
-     - 129.85
+     - 134.41
+     - 164.37
    * - clk_axi
      - SS
      - 1,333.3
      - 61.39
-     - 107.62
+     - 107.61
    * - clk_core
      - FF
      - 666.65
-     - 67.44
-     - 74.45
+     - 85.29
+     - 93.42
    * - clk_axi
      - FF
      - 1,333.3
      - 38.67
-     - 44.71
+     - 44.70
 
-The figures are from the views of commit ``24fb483``. The model that the layout tool writes has a
+The figures are from the views of run 026. The model that the layout tool writes has a
 minimum period group on ``clk_core`` alone, which holds the shortest register-to-register period at
 its corner, and pulse width groups without the reconvergence credit. The views script replaces them
 with the attributes, because OpenSTA reads such a period group ahead of the attribute. ``make
@@ -394,7 +393,7 @@ location after global placement. The 637 clk_axi flops come first: chain 0 holds
 chain 1 the other 17, after which chain 1 passes to clk_core flops through the block's one lockup
 latch (``scan_lockup_1``). The scan flops have only an inverting output, so the chains of 621 flops
 (1, 3, 5, 7, 8, 10, 12, 14 and 15) deliver the shifted pattern inverted. The 80 spare flops are in no
-chain. Every chain delivered its pattern in the scan shift simulation of the first sign-off run of
+chain. Every chain delivered its pattern in the scan shift simulation of run 026 of
 release 2.0. Hold ``rst_core_n`` and ``rst_axi_n`` released during shift, so that the synchronizers
 shift like every other flop.
 
@@ -413,17 +412,17 @@ Each SRAM is clocked through a clock gate of its own beside its clock pin. A fra
 gate is enabled by the bank's chip-enable register, so a bank takes a clock edge only in a cycle in
 which it is read or written, and in every cycle of reset and scan shift. A coefficient SRAM's gate is
 open while the modulator runs, while a coefficient command is pending and in reset. In the layout of
-commit ``24fb483`` (``make sram-clock-report``), the SRAM clock pins are reached 5 to 53 ps after the
-mean arrival at clk_core's registers at SS, the SRAM inputs keep at least 62.8 ps of hold slack at SS
-and 10.3 ps at FF with 14 hold buffers on their 1,120 pins, and the paths out of the SRAMs keep at
-least 166.6 ps of hold slack at SS and 176.5 ps at FF. For the chip's timing run these are latencies
+run 026 (``make sram-clock-report``), the SRAM clock pins are reached 4.5 to 78.3 ps after the mean
+arrival at clk_core's registers at SS, the SRAM inputs keep at least 68.2 ps of hold slack at SS and
+10.2 ps at FF with 28 hold buffers on their 1,120 pins, and the paths out of the SRAMs keep at least
+166.6 ps of hold slack at SS and 176.5 ps at FF. For the chip's timing run these are latencies
 inside the block's models.
 
 Sign-off figures
 ----------------
 
-The figures below are from the first sign-off run of release 2.0, on the same layout as the views of
-commit ``24fb483``. Power is taken at TT over the testbench's workload run at each grade's clocks, and
+The figures below are from the sign-off of release 2.0 (run 026, a clean ``make signoff`` of commit
+``64f69d7``). Power is taken at TT over the testbench's workload run at each grade's clocks, and
 IR drop is static, with the block fed over its own M9 supply pins.
 
 .. list-table::
@@ -438,15 +437,15 @@ IR drop is static, with the block fed over its own M9 supply pins.
      - +107.1 ps
      - at least +15 ps
    * - hold slack, worst mode and corner (FF)
-     - +8.8 ps
-     - +8.8 ps
+     - +8.3 ps
+     - +8.3 ps
      - at least +6 ps
    * - power, workload (estimate)
-     - 98.17 mW
-     - 91.09 mW
+     - 98.23 mW
+     - 91.14 mW
      - at most 102.7 mW and 95 mW
    * - static IR drop on VDD (estimate)
-     - 0.83%
+     - 0.84%
      - 0.75%
      - at most 3%
    * - static IR drop on VSS (estimate)
@@ -459,17 +458,16 @@ since the SRAMs' 24 mW and the leakage do not scale with the clock. The specific
 limit is 3% per rail. The block is designed for 1.5% at its own M9 supply pins, which leaves the rest
 of the 3% for the chip grid above it.
 
-In that run every check of the sign-off command passed at both grades except the record check, which
-compares the figures with a record that does not yet hold the 2.0 layout. Of the project's own checks,
-the clock check failed at SS. It holds every port register to within 30 ps of its clock's mean
-arrival, and 64 of them are clocked later than that, the worst by 31.3 ps on the symbol stream input
-(``u_stream_in.pin_data_q[44]``). The sign-off command's own port skew check, at 5% of the period
-(33.3 ps), passed, and the port timing above already counts that arrival.
+In that run every check of the sign-off command and every own check passed at both grades. The own
+clock check holds every port register to within 30 ps of its clock's mean arrival. The stream input
+registers at the west edge stand farthest from the clock root, so the ECO stage climbs their clock
+leaves, and they now arrive up to 29.2 ps early (``u_stream_in.pin_valid_q``) at SS. The port timing
+above counts from that arrival.
 
 The chip can place the block anywhere under its 50 um bump grid, so the drop must also be taken with
 the grid's bumps as the only feeds. ``make bumps-offsets`` does that at nine offsets with the 1,500 MHz
-power, but it has not yet been run on the 2.0 layout. Release 1.4's layout read 1.01% to 1.79% on VDD
-and 0.92% to 1.61% on VSS over those offsets (run 021). Each bump's 16 um pad feeds the M9 straps of
+power. The 2.0 layout read 1.10% to 2.02% on VDD and 1.04% to 1.90% on VSS over those offsets (run
+026), against 1.01% to 1.79% and 0.92% to 1.61% for release 1.4 (run 021). Each bump's 16 um pad feeds the M9 straps of
 its rail beneath it, and a bump over the notch or off the die feeds nothing.
 
 Spare cells
@@ -511,7 +509,7 @@ their names, so a later change must take the spare list written after the change
 pattern, as the list of free spares. The spare report leaves out the spares that a change lists as
 used.
 
-In the layout of commit ``24fb483`` (``make spare-report``), every placed cell has a group centre
+In the layout of run 026 (``make spare-report``), every placed cell has a group centre
 within 23.9 um, and every cell of the register port, the assembler and the scrambler one within
 11.3 um. Release 1.2's 50 patch cells and release 1.4's 14 mapped spares each find a distinct spare of
 their kind within 40 um of the registers they connect.

@@ -2,12 +2,24 @@ Release notes
 =============
 
 Every release of ``balsas_mod`` is the routed database that ``make signoff`` rebuilds in a checkout of
-the release's commit. Releases 1.0 and 1.1 are built from the RTL. Release 1.2 is a functional ECO on
-the routed database of release 1.1, release 1.3 adds spare cells to that of release 1.2, and release
+the release's commit. Releases 1.0, 1.1 and 2.0 are built from the RTL. Release 1.2 is a functional ECO
+on the routed database of release 1.1, release 1.3 adds spare cells to that of release 1.2, and release
 1.4 rewires 14 of those spares in metal alone. So a checkout of ``141064c`` rebuilds and signs off
-releases 1.1 and 1.2 (``make eco``), a checkout of ``98a97d7`` the first three (``make spares``), and a
-checkout of ``03043e1`` all four (``make toggle``). Commits after a release's commit that change only documents,
-pictures and ``runs/signoff.csv`` (the recorded figures) carry the same layout.
+releases 1.1 and 1.2, a checkout of ``98a97d7`` the first three, and a checkout of ``03043e1`` all four.
+``make release-rebuild RELEASE=1.4`` in the mainline does the last in a work tree of its own, from
+``5d02793``, which adds only run 019's documents and recorded figures to ``03043e1``, and fails unless
+the four final DEFs equal these of run 019 (``signoff/release-1.4.sha256``)::
+
+    a92f2dae86bc1ccebeebc420dfed74dfe0469c6a6e0bade328505baf7e56db77  build/flow/final.def
+    5bd8c35a4a737053084f6fc6beec5bf4caef799bab4dedeca9e5dc7df6daadfd  build/eco/flow/final.def
+    166e407f8db18dd9d8ed0f9af3b18e673f6b365f379ade5a610d9968677f0098  build/spares/flow/final.def
+    4a7e037b5e2638a68154eac23d980ce6bfc7ed8fd02062e2df19ba48dc525d22  build/toggle/flow/final.def
+
+Run 019 gave the first 12 digits of each. These full sums come from the rebuild of run 021, whose DEFs
+were byte for byte run 019's, and run 022 met them again. Commits after a release's commit that change
+only documents, pictures and ``runs/signoff.csv`` (the recorded figures) carry the same layout. The
+pictures of releases 1.2 to 1.4 in ``doc/images/`` were drawn by make rules of those releases'
+commits.
 
 .. list-table::
    :header-rows: 1
@@ -66,6 +78,47 @@ pictures and ``runs/signoff.csv`` (the recorded figures) carry the same layout.
      - +6.8 ps
      - 977 (0)
      - 49,746 with the 14 used spares, 10.0% (and 1,186 free spare and tie cells)
+   * - 2.0 at 1,500 MHz
+     - ``64f69d7``
+     - `026 <../runs/026-release-2.0.rst>`__
+     - PASS, 28 passed; release run 29
+     - 98.2 mW
+     - +33.0 ps
+     - +8.3 ps
+     - 1,089 (28)
+     - 50,502, 12.5% (and 1,360 spare and tie cells)
+   * - 2.0 at 1,350 MHz
+     - ``64f69d7``
+     - `026 <../runs/026-release-2.0.rst>`__
+     - PASS, 28 passed; release run 29
+     - 91.1 mW
+     - +107.1 ps
+     - +8.3 ps
+     - 1,089 (28)
+     - the same layout
+
+Release 2.0: a 1,500 MHz speed grade
+------------------------------------
+
+Commit ``64f69d7``, run `026 <../runs/026-release-2.0.rst>`__.
+
+Release 2.0 has release 1.4's function (interface revision 3, ``ID`` version 3) in release 1.4's
+outline, notch, SRAM places and pin order, laid out anew from the RTL at a clk_core of 666.65 ps with
+40 spare groups in its base. The one layout is signed off at 1,500 MHz (``signoff/balsas_mod_1500.toml``)
+and at 1,350 MHz (``signoff/balsas_mod.toml``, with release 1.1's goals), so it serves the next chip
+and the current one. Its latency is 6 cycles, as release 1.4's, and software sees no difference from
+release 1.4. The plan, section "Release 2.0: a 1,500 MHz speed grade", derives it, and the README's
+table gives its targets against the results of run 026.
+
+No RTL change was needed for the faster clock. Synthesis at 666.65 ps builds the same netlist within
+0.1% of its area, and every class of paths met the period after placement (run 024), so the planned
+prefix adders and restructured counters and read cone were not written (run 023 chose the adder).
+The ports, pins, pin order and outline equal release 1.4's rebuilt DEF under sign-off's frozen
+comparison (``make pins-against-release``, 0 changes on each).
+
+Every own check passed on the 2.0 database, and the spare report's sizing test now matches all 50
+cells of release 1.2's patch and the 14 of release 1.4's. The stream-input registers' clock leaves are
+climbed by the ECO stage (run 025), which leaves the clock check 0.8 ps inside its 30 ps limit.
 
 Release 1.4: superframe toggle in metal alone
 ---------------------------------------------
