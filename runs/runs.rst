@@ -278,3 +278,13 @@ the working tree's, so the netlist is named by its cell count and the first digi
      - 17,319 (with spares)
      - 50,321 (and 1,360 spare and tie cells)
      - 44,598 cells, commit f01d916
+   * - `026 <026-release-2.0.rst>`_
+     - release 2.0, clean make signoff at both grades (PASS), release runs (PASS), nine bump offsets, CI
+     - +33.0 at 1,500 MHz, +107.1 at 1,350 MHz (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - 92 after the repair's incremental pass, 0 after
+     - 0
+     - 17,334 (with spares)
+     - 50,502 (and 1,360 spare and tie cells)
+     - 44,598 cells, commit 64f69d7
