@@ -378,29 +378,38 @@ build/bumps/balsas_mod-bumps-x%.log: gds
 
 
 # Releases rebuilt from their commits
-# make release-rebuild RELEASE=1.4 unpacks the release's commit into a work tree of its own under
-# build/releases/ and runs that commit's make signoff there, at the thread count of its sign-off run.
-# The work tree has no locked copy beside it, so the rebuilt release is held to the limits and bench
-# that its own commit carries. The target fails unless each final DEF equals the one of the release's
-# sign-off run (signoff/release-NAME.sha256), every configuration of the release reads SIGNOFF PASS,
-# and make signoff ends with the status recorded for the release. Release 1.4's make signoff ends
-# with 2, for the sizing miss that its pending list names (spare_report:sizing). Its commit 03043e1
-# has no recorded figures for balsas_mod_toggle, which run 019 added in 5d02793 with documents alone,
-# so the rebuild takes 5d02793 and its record check compares the figures with run 019's.
+# make release-rebuild RELEASE=NAME unpacks the release's commit into a work tree of its own under
+# build/releases/ and runs that commit's make signoff there, at the thread count of its sign-off run,
+# since a DEF has been shown to repeat byte for byte only at an equal count (release 2.0's run 026 ran
+# at 6 threads, releases 1.1 to 1.4 at 8). The work tree has no locked copy beside it, so the rebuilt
+# release is held to the limits and bench that its own commit carries. The target fails unless each
+# final DEF equals the one listed for the release (signoff/release-NAME.sha256), every configuration
+# of the release reads SIGNOFF PASS, and make signoff ends with the status recorded for the release.
+# Release 1.4's make signoff ends with 2, for the sizing miss that its pending list names
+# (spare_report:sizing). Its commit 03043e1 has no recorded figures for balsas_mod_toggle, which run 019
+# added in 5d02793 with documents alone, so the rebuild takes 5d02793 and its record check compares the
+# figures with run 019's. Release 2.0's commit 64f69d7 has no recorded figures either; 8322748 adds
+# run 026's, with documents, the release targets and the frozen-pin configuration, and no file that
+# the layout reads.
 RELEASE ?= 1.4
 RELEASE_COMMIT_1.4 := 5d02793
 RELEASE_CONFIGS_1.4 := balsas_mod balsas_mod_spectrum balsas_mod_spares balsas_mod_toggle
 RELEASE_STATUS_1.4 := 2
+RELEASE_THREADS_1.4 := 8
+RELEASE_COMMIT_2.0 := 8322748
+RELEASE_CONFIGS_2.0 := balsas_mod_1500 balsas_mod
+RELEASE_STATUS_2.0 := 0
+RELEASE_THREADS_2.0 := 6
 RELEASE_TREE := build/releases/$(RELEASE)
 
 .PHONY: release-rebuild
 release-rebuild:
-	test -n "$(RELEASE_COMMIT_$(RELEASE))" -a -f signoff/release-$(RELEASE).sha256
+	test -n "$(RELEASE_COMMIT_$(RELEASE))" -a -n "$(RELEASE_THREADS_$(RELEASE))" -a -f signoff/release-$(RELEASE).sha256
 	rm -rf $(RELEASE_TREE)
 	mkdir -p $(RELEASE_TREE)
 	git archive $(RELEASE_COMMIT_$(RELEASE)) | tar -x -C $(RELEASE_TREE)
 	cd $(RELEASE_TREE) && { env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u FLOW_BUILD -u NETLIST -u THREADS \
-	    make THREADS=8 signoff > signoff.log 2>&1; echo $$? > signoff.status; }
+	    make THREADS=$(RELEASE_THREADS_$(RELEASE)) signoff > signoff.log 2>&1; echo $$? > signoff.status; }
 	@grep -h "^SIGNOFF \|^own-checks:\|^FAIL " $(RELEASE_TREE)/signoff.log
 	@status=$$(cat $(RELEASE_TREE)/signoff.status); echo "make signoff: exit $$status"; \
 	    test "$$status" = "$(RELEASE_STATUS_$(RELEASE))"
