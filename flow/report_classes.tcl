@@ -3,15 +3,16 @@ source flow/setup.tcl
 
 set stage $::env(REPORT_STAGE)
 set tree [expr {[string range $stage 0 1] >= 13 || [string match final* $stage] || [string match 1*_eco $stage]}]
-load_stage $stage $tree
-
-# Wires: extracted for a routed stage, else the placement estimate
-if {[file exists $::build/16_eco.spef] && ($stage eq "15_final" || $stage eq "final")} {
-    read_spef $::build/16_eco.spef
-} elseif {[string range $stage 0 1] >= 14} {
-    estimate_parasitics -global_routing
-} else {
+# Wires: extracted for a routed stage, else the estimate; the constraints are read on them
+if {!$tree} {
+    load_stage $stage 0
     estimate_parasitics -placement
+} elseif {[file exists $::build/16_eco.spef] && ($stage eq "15_final" || $stage eq "final")} {
+    load_stage $stage 1 spef $::build/16_eco.spef
+} elseif {[string range $stage 0 1] >= 14} {
+    load_stage $stage 1 global_routing
+} else {
+    load_stage $stage 1 placement
 }
 
 # Classes: name, -from pins or {}, -to pins or {}

@@ -4,9 +4,8 @@ read_db $build/final.odb
 set ::clock_tree_built 1
 read_sdc constraints/balsas_mod.sdc
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/reports/sram_clocks_$::env(FLOW_CORNER).spef
-read_spef $build/reports/sram_clocks_$::env(FLOW_CORNER).spef
+clock_measure::extract $build/reports/sram_clocks_$::env(FLOW_CORNER).spef
+read_port_constraints constraints/balsas_mod.sdc
 
 # Per SRAM: its clock pin's late arrival, how far that is ahead of the mean arrival at clk_core's
 # registers, the worst hold and setup slack over its inputs, the worst setup slack at its clock gate's

@@ -62,21 +62,44 @@ if {[info exists ::env(PNR_OPTIONS)]} {
     source $::env(PNR_OPTIONS)
 }
 
-# A stage behind the clock tree reads the constraints with the tree built, so that port budgets count
-# from the mean clock arrival.
-proc load_stage {name {tree 0}} {
+# A stage behind the clock tree reads the constraints again once its parasitics are in: the port budgets
+# count from the register that sign-off's SDC helper picks nearest its clock's mean when they are read,
+# and sign-off reads them after extraction. PARASITICS names them: placement or global_routing for an
+# estimate, extracted for the routed metal (written to the SPEF file named), or spef for the routed
+# metal as an earlier session wrote it to that file.
+source flow/clock_arrival.tcl
+proc load_stage {name {tree 0} {parasitics ""} {spef ""}} {
     read_db $::build/$name.odb
-    if {$tree} { set ::clock_tree_built 1 }
     read_sdc constraints/balsas_mod.sdc
-    if {$tree} { set_propagated_clock [all_clocks] }
     source $::platform/setRC.tcl
     routing_settings
+    if {!$tree} return
+    set ::clock_tree_built 1
+    set_propagated_clock [all_clocks]
+    clock_wire_settings
+    switch $parasitics {
+        placement - global_routing { clock_measure::estimate $parasitics }
+        extracted { clock_measure::extract $spef }
+        spef {
+            read_spef $spef
+            set clock_measure::parasitics extracted
+        }
+        default { error "load_stage: $name behind the tree needs parasitics, not '$parasitics'" }
+    }
+    read_port_constraints constraints/balsas_mod.sdc
 }
 
 # Signals stay on M2 to M7, because M8 and M9 carry the supply from the chip's grid.
 proc routing_settings {} {
     set_routing_layers -signal M2-M7 -clock M4-M7
     set_global_routing_layer_adjustment M2-M7 0.25
+}
+
+# Clock wires behind the tree. The tree builder and the estimates price the trunks by the layers that
+# they are routed on (M4 to M7), and the leaves, the nets that reach the registers, by set_wire_rc
+# -clock, here M5's values.
+proc clock_wire_settings {} {
+    set_wire_rc -clock -layer M5
 }
 
 proc save_stage {name} {

@@ -14,10 +14,10 @@ set ::clock_tree_built 1
 read_sdc $views/work/balsas_mod.func.sdc
 set_propagated_clock [all_clocks]
 
-# Parasitics of the routed metal
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/balsas_mod_$kit.spef
-read_spef $views/balsas_mod_$kit.spef
+# Parasitics of the routed metal, and the constraints read again on them, so that the port budgets
+# count from the register that the helper picks on these wires, as in sign-off
+clock_measure::extract $views/balsas_mod_$kit.spef
+read_port_constraints $views/work/balsas_mod.func.sdc
 
 write_timing_model -library_name balsas_mod_$kit -corner $corner $views/balsas_mod_$kit.lib
 

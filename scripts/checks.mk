@@ -30,6 +30,7 @@ export EQUIV_JOB_RTL EQUIV_JOB_LAYOUT
 OWN_CHECKS := check-unknowns check-scan check-latency check-vt check-clocks check-equivalence check-slices-final \
     check-floorplan-final check-views check-hold-buffers spare-report
 OWN_CHECKS_BAD = $(addsuffix -bad,$(OWN_CHECKS)) check-scan-flop-out-bad check-clocks-flop-out-bad \
+    check-clocks-target-bad check-clocks-reference-bad check-clocks-agreement-bad spare-report-listed-bad \
     check-floorplan-flop-out-bad check-floorplan-crowded-bad $(OWN_CHECKS_USED_BAD)
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(OWN_CHECKS_BAD)
@@ -143,22 +144,52 @@ check-vt:
 check-vt-bad:
 	$(call check_bad,vt_bad,CHECK_DB=$(FINAL_DB) USED_SPARES=$(USED_SPARES) CHECK_EDIT=tests/cases/vt_all_slvt.tcl $(PNR) scripts/check_vt.tcl,^cells\|^slvt\|^check_\|rror,over the specification)
 
-# Clock insertion, skew and port registers of the routed database, extracted, at SS and FF. The limits
-# follow from the periods of the SDC read, and the 1,500 MHz grade's are the shorter.
+# Clock insertion, skew and port registers of the routed database, extracted, at SS and FF, by the
+# measurement that the flow's stages share (flow/clock_arrival.tcl). The limits follow from the periods
+# of the SDC read, and the 1,500 MHz grade's are the shorter. Release 2.1's targets hold beside them:
+# every port register and clk_axi's mean within 15 ps of the clock's mean, and clk_core's skew no
+# worse than release 2.0's, which this check gave on release 2.0's final database (run 027). The check
+# also holds the reference registers within 1 ps of their clock's mean, and the ECO stage's figure at
+# every port register within 1 ps of its own (CLOCKS_STAGE_CSV). Each run extracts into its own folder:
+# $(call clocks_env,FOLDER)
 CLOCKS_SDC := constraints/balsas_mod_1500.func.sdc
+CLOCKS_TARGET := 15
+CLOCKS_SKEW_BOUNDS := slow 71.2 fast 41.7
+CLOCKS_STAGE_CSV := $(FLOW)/reports/16_eco_port_clocks.csv
+clocks_env = CHECK_DB=$(FINAL_DB) CHECK_SDC=$(CLOCKS_SDC) USED_SPARES=$(USED_SPARES) CHECK_SPEF=$(CHECKS)/$(1)/clocks.spef \
+    CHECK_PORT_CSV=$(CHECKS)/$(1)/port_registers.csv CHECK_TARGET=$(CLOCKS_TARGET) CHECK_SKEW_BOUNDS="$(CLOCKS_SKEW_BOUNDS)"
+CLOCKS_LINES := ^clock\|^clk_axi\|^port\|^reference\|^stage_\|^check_
 check-clocks:
-	$(call check_run,clocks,CHECK_DB=$(FINAL_DB) CHECK_SDC=$(CLOCKS_SDC) USED_SPARES=$(USED_SPARES) $(PNR) scripts/check_clocks.tcl,^clock\|^clk_axi\|^port\|^check_)
+	$(call check_run,clocks,$(call clocks_env,clocks) CHECK_STAGE_CSV=$(CLOCKS_STAGE_CSV) $(PNR) scripts/check_clocks.tcl,$(CLOCKS_LINES))
 
+# Four buffers ahead of a port register's clock pin: over the limit
 check-clocks-bad:
-	$(call check_bad,clocks_bad,CHECK_DB=$(FINAL_DB) CHECK_SDC=$(CLOCKS_SDC) USED_SPARES=$(USED_SPARES) CHECK_EDIT=tests/cases/clock_port_register_late.tcl \
-	    $(PNR) scripts/check_clocks.tcl,^clock\|^clk_axi\|^port\|^check_\|rror,outside their limit)
+	$(call check_bad,clocks_bad,$(call clocks_env,clocks_bad) CHECK_EDIT=tests/cases/clock_port_register_late.tcl \
+	    $(PNR) scripts/check_clocks.tcl,$(CLOCKS_LINES)\|rror,outside their limit)
+
+# One buffer ahead of a port register's clock pin: over the target
+check-clocks-target-bad:
+	$(call check_bad,clocks_target_bad,$(call clocks_env,clocks_target_bad) CHECK_EDIT=tests/cases/clock_port_register_buffer.tcl \
+	    $(PNR) scripts/check_clocks.tcl,$(CLOCKS_LINES)\|rror,^clock_target .*port registers over)
+
+# The stream's input budgets counted from the latest register of clk_core
+check-clocks-reference-bad:
+	$(call check_bad,clocks_reference_bad,$(call clocks_env,clocks_reference_bad) CHECK_SDC=tests/cases/clock_reference_late.sdc \
+	    $(PNR) scripts/check_clocks.tcl,$(CLOCKS_LINES)\|rror,^reference clk_core .*over 1 ps)
+
+# The ECO stage's figure at one port register 2.5 ps later than it printed
+check-clocks-agreement-bad:
+	@mkdir -p $(CHECKS)/clocks_agreement_bad
+	awk -F, -v OFS=, 'NR == 2 { $$5 = $$5 + 2.5 } { print }' $(CLOCKS_STAGE_CSV) > $(CHECKS)/clocks_agreement_bad/stage.csv
+	$(call check_bad,clocks_agreement_bad,$(call clocks_env,clocks_agreement_bad) CHECK_STAGE_CSV=$(CHECKS)/clocks_agreement_bad/stage.csv \
+	    $(PNR) scripts/check_clocks.tcl,$(CLOCKS_LINES)\|rror,^stage_agreement: .* [1-9][0-9]* over 1 ps)
 
 # A functional flop with its clock pin tied low like a spare flop's, then with it left open
 check-clocks-flop-out-bad:
-	$(call check_bad,clocks_flop_tied_bad,CHECK_DB=$(FINAL_DB) CHECK_SDC=$(CLOCKS_SDC) USED_SPARES=$(USED_SPARES) CHECK_EDIT=tests/cases/clock_flop_tied.tcl \
-	    $(PNR) scripts/check_clocks.tcl,^clock\|^clk_axi\|^port\|^check_\|rror\|changes nothing,without a rising clock arrival)
-	$(call check_bad,clocks_flop_unclocked_bad,CHECK_DB=$(FINAL_DB) CHECK_SDC=$(CLOCKS_SDC) USED_SPARES=$(USED_SPARES) CHECK_EDIT=tests/cases/clock_flop_unclocked.tcl \
-	    $(PNR) scripts/check_clocks.tcl,^clock\|^clk_axi\|^port\|^check_\|rror\|changes nothing,without a rising clock arrival)
+	$(call check_bad,clocks_flop_tied_bad,$(call clocks_env,clocks_flop_tied_bad) CHECK_EDIT=tests/cases/clock_flop_tied.tcl \
+	    $(PNR) scripts/check_clocks.tcl,$(CLOCKS_LINES)\|rror\|changes nothing,without a rising clock arrival)
+	$(call check_bad,clocks_flop_unclocked_bad,$(call clocks_env,clocks_flop_unclocked_bad) CHECK_EDIT=tests/cases/clock_flop_unclocked.tcl \
+	    $(PNR) scripts/check_clocks.tcl,$(CLOCKS_LINES)\|rror\|changes nothing,without a rising clock arrival)
 
 # Equivalence of the final netlist with the RTL
 check-equivalence:
@@ -244,7 +275,7 @@ check-floorplan-used-tied-bad:
 	    $(PNR) scripts/check_floorplan.tcl,^FAIL\|^check_\|rror,^FAIL scan_used_spares: .*in no chain)
 
 check-clocks-used-tied-bad:
-	$(call check_used_bad,clocks_used_tied_bad,CHECK_DB=$(FINAL_DB) CHECK_SDC=$(CLOCKS_SDC) USED_SPARES=$(USED_TIED_CASE) \
+	$(call check_used_bad,clocks_used_tied_bad,$(call clocks_env,clocks_used_tied_bad) USED_SPARES=$(USED_TIED_CASE) \
 	    $(PNR) scripts/check_clocks.tcl,^clock\|^check_\|rror,^clock_used_spares .*without a clock arrival)
 
 check-vt-used-tied-bad:

@@ -5,6 +5,9 @@ set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(TIMING_SPEF)
+# The port budgets count from the register that the helper picks on these wires, as in sign-off.
+set clock_measure::parasitics extracted
+read_port_constraints $::env(TIMING_SDC)
 set corner $::env(FLOW_CORNER)
 write_sdc $::env(TIMING_OUT).sdc
 
