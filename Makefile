@@ -63,7 +63,7 @@ $(NETLIST): $(STAMPS)/synth
 # Layout stages
 # Each stage reads the database of the stage before and writes its own, with a DEF beside it, so that a
 # run starts again from the first stage whose script or input changed.
-FLOW_COMMON := flow/setup.tcl $(FLOW_SDC_FILES) tools/tools.mk tools/pnr_options.tcl
+FLOW_COMMON := flow/setup.tcl flow/clock_arrival.tcl $(FLOW_SDC_FILES) tools/tools.mk tools/pnr_options.tcl
 
 define run_stage
 	mkdir -p $(FLOW)/logs
@@ -135,10 +135,16 @@ $(FLOW)/15_final.odb: $(STAMPS)/15_final $(FLOW)/14_route.odb
 
 # ECO on the routed database: sizing and buffers for what timing or the limits still miss on extracted
 # wires, with incremental routing. It only copies the database when nothing misses. Targets in ps.
+# The clock target holds every port register within ECO_CLOCK_TARGET of its clock's mean arrival at SS
+# and FF, and clk_axi's mean within as much of clk_core's: the clock check's 15 ps less the 1 ps within
+# which the stage's and the check's figures agree. Leaves and the clk_axi root are sized while they
+# stand more than ECO_CLOCK_AIM from the mean.
 ECO_SETUP_TARGET ?= 15
 ECO_HOLD_TARGET ?= 10
-export ECO_SETUP_TARGET ECO_HOLD_TARGET
-$(eval $(call stamp,16_eco,flow/eco.tcl flow/sram_clocks.tcl flow/port_clocks.tcl $(FLOW_COMMON),setup $(ECO_SETUP_TARGET) hold $(ECO_HOLD_TARGET),15_final))
+ECO_CLOCK_TARGET ?= 14
+ECO_CLOCK_AIM ?= 6
+export ECO_SETUP_TARGET ECO_HOLD_TARGET ECO_CLOCK_TARGET ECO_CLOCK_AIM
+$(eval $(call stamp,16_eco,flow/eco.tcl flow/sram_clocks.tcl flow/port_clocks.tcl $(FLOW_COMMON),setup $(ECO_SETUP_TARGET) hold $(ECO_HOLD_TARGET) clock $(ECO_CLOCK_TARGET) aim $(ECO_CLOCK_AIM),15_final))
 $(FLOW)/final.def: $(STAMPS)/16_eco $(FLOW)/15_final.odb
 	$(call run_stage,16_eco,eco)
 
@@ -204,6 +210,24 @@ class-report: $(FLOW)/final.def
 	REPORT_STAGE=$(CLASS_STAGE) $(PNR) flow/report_classes.tcl > $(FLOW)/logs/report_classes.log 2>&1 || \
 	    (tail -20 $(FLOW)/logs/report_classes.log; exit 1)
 	grep -h "^class" $(FLOW)/logs/report_classes.log | tee $(FLOW)/reports/classes_$(CLASS_STAGE).txt
+
+# The port registers' clock arrivals by the clock check's measurement: on the clock-tree stage's
+# database with the placement and the global-route estimate, and on the routed database (15_final)
+# extracted, and each estimate's error against the extracted wires
+CLOCK_REPORTS := $(FLOW)/reports/port_clocks
+.PHONY: clock-estimate-report
+clock-estimate-report: $(FLOW)/15_final.odb
+	mkdir -p $(CLOCK_REPORTS)
+	for run in 13_cts:placement 13_cts:global_routing 15_final:extracted; do \
+	    stage=$${run%%:*}; kind=$${run#*:}; \
+	    REPORT_STAGE=$$stage REPORT_PARASITICS=$$kind REPORT_CSV=$(CLOCK_REPORTS)/$${stage}_$$kind.csv \
+	        $(PNR) flow/report_port_clocks.tcl > $(CLOCK_REPORTS)/$${stage}_$$kind.log 2>&1 || \
+	        { tail -20 $(CLOCK_REPORTS)/$${stage}_$$kind.log; exit 1; }; \
+	done
+	python3 scripts/clock_estimate_error.py --extracted $(CLOCK_REPORTS)/15_final_extracted.csv \
+	    placement=$(CLOCK_REPORTS)/13_cts_placement.csv global_route=$(CLOCK_REPORTS)/13_cts_global_routing.csv \
+	    > $(CLOCK_REPORTS)/estimate_error.txt
+	cat $(CLOCK_REPORTS)/estimate_error.txt
 
 # Hold buffers at the SRAM inputs of the final database, per SRAM and pin edge
 hold-report: $(FLOW)/reports/sram_hold.txt

@@ -64,9 +64,9 @@ foreach inst [$block getInsts] {
 }
 
 # Trees
-# Clock wires are estimated on M5, where the trunks run. Sink clusters stay small, because the slice
-# registers of a bus stand in a column the height of the lane.
-set_wire_rc -clock -layer M5
+# Clock wires are estimated as flow/setup.tcl's clock_wire_settings says. Sink clusters stay small,
+# because the slice registers of a bus stand in a column the height of the lane.
+clock_wire_settings
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_max_diameter 25 -sink_clustering_size 24 {*}$cts_options
 
@@ -135,34 +135,50 @@ foreach entry $sram_clocks {
 puts "cts: [llength $sram_clocks] SRAM clock pins hung again, $sram_buffers new buffers"
 global_connect
 
+clock_wire_settings
+
 # Timing behind the tree
 # Port budgets now count from each clock's mean arrival at its registers, so the constraints are read
-# again with the tree in place.
+# again with the tree in place and its wires estimated.
 set ::clock_tree_built 1
 read_sdc constraints/balsas_mod.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+clock_measure::estimate placement
+read_port_constraints constraints/balsas_mod.sdc
+source flow/port_clocks.tcl
+clock_balance_figures "cts: tree" [clock_arrivals] 15
 
 # clk_axi balance
 # clk_axi's tree is shallower than clk_core's, and the two meet at the register port's crossings, so
-# buffers at the clk_axi port bring its mean arrival to within 15 ps of clk_core's.
+# buffers at the clk_axi port bring its mean arrival to clk_core's: BUFx4s while clk_axi is more than
+# half a BUFx4 early at SS, then the last of them sized, in either direction, to the nearest at both
+# corners by the clock check's measurement. The ECO stage sizes them again on extracted wires.
 set added 0
+set update {clock_measure::estimate placement}
 while 1 {
-    set gap [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_axi slow]}]
-    if {$gap < 15 || $added >= 12} break
+    set arrivals [clock_arrivals]
+    lassign [axi_offsets $arrivals] gap
+    if {$gap > -18 || $added >= 12} break
     set root [[[ord::get_db_block] findBTerm clk_axi] getNet]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$root getName]] -buffer_name axi_balance -net_name axi_balance
     incr added
-    estimate_parasitics -placement
+    uplevel #0 $update
 }
-puts [format "cts: %d buffers at clk_axi, mean arrivals %.1f and %.1f ps" $added \
-    [mean_clock_arrival clk_core slow] [mean_clock_arrival clk_axi slow]]
-read_sdc constraints/balsas_mod.sdc
-estimate_parasitics -placement
+size_axi_root "cts" $arrivals 3
+uplevel #0 $update
+lassign [axi_offsets [clock_arrivals]] axi_slow axi_fast
+puts [format "cts: %d buffers at clk_axi, its mean %+.1f/%+.1f ps from clk_core's at SS/FF" $added $axi_slow $axi_fast]
 
 # SRAM clock arrival (flow/sram_clocks.tcl)
+# The taps climb, and then the trunk nets that took new taps get their drivers sized, so that the
+# registers below arrive as they did before the climb.
 source flow/sram_clocks.tcl
-climb_sram_taps cts 15 60 {estimate_parasitics -placement}
+set before_climb [clock_arrivals]
+set taps_before [tap_nets]
+climb_sram_taps cts 15 60 $update
+restore_tapped_nets cts $before_climb $taps_before $update
+read_port_constraints constraints/balsas_mod.sdc
+clock_balance_figures "cts: after the SRAM taps" [clock_arrivals] 15
 
 # Repair
 repair_timing -setup -setup_margin 20
@@ -170,7 +186,9 @@ repair_timing -hold -hold_margin 5 {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 
-estimate_parasitics -placement
+clock_measure::estimate placement
+read_port_constraints constraints/balsas_mod.sdc
+clock_balance_figures "cts: repaired" [clock_arrivals] 15
 report_stage 13_cts
 report_clock_skew >> $build/reports/13_cts.rpt
 save_stage 13_cts

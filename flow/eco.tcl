@@ -1,6 +1,6 @@
 # ECO on the routed and filled design: sizing and buffers for the last timing and limit violations
 source flow/setup.tcl
-load_stage 15_final 1
+load_stage 15_final 1 extracted $build/16_eco.spef
 set block [ord::get_db_block]
 
 # Targets in ps. A violation is an end under its target, or a broken slew, load or fanout limit. The
@@ -15,10 +15,11 @@ if {[info exists ::env(ECO_HOLD_TARGET)]} { set hold_target $::env(ECO_HOLD_TARG
 set setup_margin [expr {$setup_target + 5}]
 set hold_margin $hold_target
 
+# The routed wires are extracted, and the constraints read again on them, so that the port budgets
+# count from the register that the helper picks on these wires, as in sign-off.
 proc read_routed_parasitics {} {
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    write_spef $::build/16_eco.spef
-    read_spef $::build/16_eco.spef
+    clock_measure::extract $::build/16_eco.spef
+    read_port_constraints constraints/balsas_mod.sdc
 }
 
 proc violations {} {
@@ -44,42 +45,27 @@ proc net_signatures {} {
     return $signatures
 }
 
-# Port register clock arrival (flow/port_clocks.tcl)
-source flow/sram_clocks.tcl
-source flow/port_clocks.tcl
-set port_target 20
-
-read_routed_parasitics
-set late_leaves [climb_port_leaves $port_target {} 1]
-if {![violations] && !$late_leaves} {
-    puts "eco: nothing to fix"
-} else {
-    set before [net_signatures]
-    set masters {}
-    foreach inst [$block getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
+# Edits on the routed design: eco_begin before them, eco_end after, which places new and resized cells
+# (every other cell keeps its place), routes again the wires of every net whose pins changed or moved,
+# fills, and extracts.
+proc eco_begin {} {
+    set ::eco_signatures [net_signatures]
+    set ::eco_masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set ::eco_masters [$inst getName] [[$inst getMaster] getName]
     }
     remove_fillers
-
-    # Repairs
     global_route -start_incremental
-    climb_port_leaves $port_target {}
-    repair_design
-    repair_timing -setup -setup_margin $setup_margin
+}
 
-    # Hold is repaired only where it misses its target. The scan inputs' slacks crowd just above the
-    # routing stage's margin, so every picosecond of margin here buffers a hundred or more of them.
-    if {[sta::worst_slack -min] < $hold_target} {
-        repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
-    }
-
-    # Only new and resized cells are placed; every other cell keeps its place.
+proc eco_end {tag} {
+    set block [ord::get_db_block]
     set held {}
     set free 0
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] ne "PLACED"} continue
         set name [$inst getName]
-        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        if {[dict exists $::eco_masters $name] && [dict get $::eco_masters $name] eq [[$inst getMaster] getName]} {
             $inst setPlacementStatus LOCKED
             lappend held $inst
         } else {
@@ -90,31 +76,81 @@ if {![violations] && !$late_leaves} {
     foreach inst $held {
         $inst setPlacementStatus PLACED
     }
-    puts "eco: $free new or resized cells placed"
-
-    # The wires of every net whose pins changed or moved are routed again.
     set after [net_signatures]
     set rerouted 0
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
         set name [$net getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+        if {[dict exists $::eco_signatures $name] && [dict get $::eco_signatures $name] eq [dict get $after $name]} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
         incr rerouted
     }
-    puts "eco: $rerouted nets routed again"
+    puts "eco: $tag: $free new or resized cells placed, $rerouted nets routed again"
     global_route -end_incremental
-    detailed_route -output_drc $build/reports/16_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
-
-    filler_placement $fill_cells
+    detailed_route -output_drc $::build/reports/16_eco_drc_$tag.rpt -bottom_routing_layer M2 -top_routing_layer M7
+    filler_placement $::fill_cells
     global_connect
     check_placement -verbose
-
     read_routed_parasitics
-    if {[violations] || [climb_port_leaves $port_target {} 1]} {
+}
+
+# Clock balance (flow/port_clocks.tcl)
+# Every port register within the target of its clock's mean at SS and FF, and clk_axi's mean within
+# the target of clk_core's. The target is the clock check's target less the 1 ps within which the
+# stage's and the check's figures agree; a leaf or the root is sized while it stands more than the aim
+# from the mean. Up to three passes, each routed, extracted and measured again.
+source flow/sram_clocks.tcl
+source flow/port_clocks.tcl
+set clock_target 14
+set clock_aim 6
+if {[info exists ::env(ECO_CLOCK_TARGET)]} { set clock_target $::env(ECO_CLOCK_TARGET) }
+if {[info exists ::env(ECO_CLOCK_AIM)]} { set clock_aim $::env(ECO_CLOCK_AIM) }
+
+set arrivals [clock_arrivals]
+set balance [clock_balance_figures "eco: pass 0" $arrivals $clock_target]
+for {set pass 1} {$pass <= 3 && ![lindex $balance 0]} {incr pass} {
+    eco_begin
+    set resized [size_axi_root "eco: pass $pass" $arrivals $clock_aim]
+    lappend resized {*}[size_port_leaves "eco: pass $pass" [port_offsets $arrivals] $clock_aim]
+    if {![llength $resized]} {
+        global_route -end_incremental
+        filler_placement $fill_cells
+        global_connect
+        puts "eco: pass $pass: no size brings the clocks nearer"
+        break
+    }
+    eco_end clocks_$pass
+    set arrivals [clock_arrivals]
+    set balance [clock_balance_figures "eco: pass $pass" $arrivals $clock_target]
+}
+
+# Timing
+if {![violations]} {
+    puts "eco: nothing to fix"
+} else {
+    eco_begin
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin
+
+    # Hold is repaired only where it misses its target. The scan inputs' slacks crowd just above the
+    # routing stage's margin, so every picosecond of margin here buffers a hundred or more of them.
+    if {[sta::worst_slack -min] < $hold_target} {
+        repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+    }
+    eco_end timing
+    if {[violations]} {
         puts "eco: violations remain"
     }
+}
+
+# The final figures, by the clock check's measurement, for the check to compare with its own
+set arrivals [clock_arrivals]
+set balance [clock_balance_figures "eco: final" $arrivals $clock_target]
+clock_measure::write_port_offsets $build/reports/16_eco_port_clocks.csv $arrivals
+if {![lindex $balance 0]} {
+    error [format "eco: a port register or clk_axi's mean stands outside %.1f ps of its clock's mean (worst port register %+.1f ps, clk_axi %+.1f/%+.1f ps)" \
+        $clock_target {*}[lrange $balance 1 3]]
 }
 
 report_stage 16_eco

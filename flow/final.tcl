@@ -1,6 +1,6 @@
 # Fill and checks of the routed design
 source flow/setup.tcl
-load_stage 14_route 1
+load_stage 14_route 1 global_routing
 
 filler_placement $fill_cells
 global_connect
@@ -16,6 +16,5 @@ if {[llength $clashes]} {
     error "final: [llength $clashes] instances share their name with a net, such as [lrange $clashes 0 4]"
 }
 
-estimate_parasitics -global_routing
 report_stage 15_final
 save_stage 15_final

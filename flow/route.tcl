@@ -1,26 +1,34 @@
 # Routing
 source flow/setup.tcl
-load_stage 13_cts 1
-set_wire_rc -clock -layer M5
+load_stage 13_cts 1 placement
 
 # Global routes
 global_route -congestion_report_file $build/reports/14_congestion.rpt
-estimate_parasitics -global_routing
+clock_measure::estimate global_routing
+read_port_constraints constraints/balsas_mod.sdc
 report_stage 14_global_route
+source flow/port_clocks.tcl
+clock_balance_figures "route: global routes" [clock_arrivals] 15
 
 # SRAM clock arrival, again on global-route wires
 # The clock-tree stage chose each SRAM's tap from placement estimates, which can be off by over 20 ps
 # on a long data wire. An SRAM whose input hold has fallen under the target climbs further before hold
-# repair sees it.
+# repair sees it, and the trunk nets that take new taps get their drivers sized as at the clock-tree
+# stage (flow/sram_clocks.tcl).
 source flow/sram_clocks.tcl
-global_route -start_incremental
-climb_sram_taps route 10 60 {
+set update {
     global_route -end_incremental
-    estimate_parasitics -global_routing
+    clock_measure::estimate global_routing
     global_route -start_incremental
 }
+set before_climb [clock_arrivals]
+set taps_before [tap_nets]
+global_route -start_incremental
+climb_sram_taps route 10 60 $update
+restore_tapped_nets route $before_climb $taps_before $update
 global_route -end_incremental
-estimate_parasitics -global_routing
+clock_measure::estimate global_routing
+read_port_constraints constraints/balsas_mod.sdc
 
 # Repair on global-route wires
 repair_timing -setup -setup_margin 20
@@ -29,6 +37,8 @@ detailed_placement
 check_placement -verbose
 global_route -start_incremental
 global_route -end_incremental
+clock_measure::estimate global_routing
+clock_balance_figures "route: repaired" [clock_arrivals] 15
 
 # Detailed routes
 detailed_route -output_drc $build/reports/14_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7

@@ -97,3 +97,120 @@ proc climb_sram_taps {stage hold_target setup_floor update} {
             $stage [$inst getName] $levels $early_before $late_before $early $late $hold_before $hold $setup_before $setup]
     }
 }
+
+# Trunk nets that the taps climbed onto
+# A tap that climbs hangs its gate, and the wire to it, on a trunk net of the balanced tree. That slows
+# the net's driver and every register below it. In release 2.0 three frame-buffer gates landed on one
+# BUFx4 trunk net and a fourth on the BUFx4 below it, and the 64 stream-input registers under both came
+# out 27 ps after clk_core's mean at SS on the clock-tree stage's estimate, where right after the tree
+# they had stood within 1 ps of it. So once the taps have climbed, the driver of each net that took a
+# tap is sized again, in either direction, so that the registers below it arrive as they did before
+# the climb, by the clock check's measurement (flow/clock_arrival.tcl) at SS and FF. Nets are taken
+# from the root down, since a driver's size moves everything below it.
+set trunk_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f}
+
+# The clock nets that SRAM taps hang on, as a dict of net name and tap count
+proc tap_nets {} {
+    set nets {}
+    foreach entry [sram_taps] {
+        dict incr nets [[[lindex $entry 1] getNet] getName]
+    }
+    return $nets
+}
+
+# Buffers between a net and its clock's root
+proc net_depth {net} {
+    set depth 0
+    while {[set net [net_above $net]] ne ""} { incr depth }
+    return $depth
+}
+
+# One flop on each leaf below a net, through buffers and clock gates: a sample of the registers that
+# the net's driver moves
+proc flops_below {net} {
+    set found {}
+    set pending [list $net]
+    array set seen {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {[info exists seen($net)]} continue
+        set seen($net) 1
+        set leaf_flop ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[clock_measure::is_flop $inst]} {
+                if {$leaf_flop eq "" && ![clock_measure::is_spare $inst]} { set leaf_flop $inst }
+                continue
+            }
+            if {[regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} {
+                set out [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+                set next [[$inst findITerm $out] getNet]
+                if {$next ne "NULL"} { lappend pending $next }
+            }
+        }
+        if {$leaf_flop ne ""} { lappend found $leaf_flop }
+    }
+    return $found
+}
+
+# Mean shift of the flops' arrivals against the reference arrivals, at each corner: {slow fast}
+proc arrival_shift {flops reference} {
+    set shifts {}
+    foreach corner {slow fast} {
+        set now [clock_measure::arrivals $corner $flops]
+        set sum 0.0
+        set count 0
+        dict for {name entry} $now {
+            if {![dict exists $reference $corner $name]} continue
+            set sum [expr {$sum + [lindex $entry 1] - [lindex [dict get $reference $corner $name] 1]}]
+            incr count
+        }
+        lappend shifts [expr {$count ? $sum / $count : 0.0}]
+    }
+    return $shifts
+}
+
+# Sizes the driver of each net that the climb hung new taps on. reference holds the flops' arrivals at
+# each corner from before the climb, and taps_before the tap nets then. The update script brings the
+# parasitics up to date after each change.
+proc restore_tapped_nets {stage reference taps_before update} {
+    set block [ord::get_db_block]
+    set nets {}
+    dict for {name count} [tap_nets] {
+        set before [expr {[dict exists $taps_before $name] ? [dict get $taps_before $name] : 0}]
+        if {$count <= $before} continue
+        set net [$block findNet $name]
+        lappend nets [list [net_depth $net] $name $net]
+    }
+    foreach entry [lsort -integer -index 0 $nets] {
+        lassign $entry depth name net
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            puts "$stage: $name is driven by no buffer, left as it is"
+            continue
+        }
+        set flops [flops_below $net]
+        set first [[$driver getMaster] getName]
+        set flavour [regsub {^BUFx[0-9]+f?} $first {}]
+        lassign [arrival_shift $flops $reference] slow fast
+        set best [list [expr {max(abs($slow), abs($fast))}] $first $slow $fast]
+        set before_shift [list $slow $fast]
+        foreach size $::trunk_sizes {
+            set master [[ord::get_db] findMaster $size$flavour]
+            if {$master eq "NULL" || [$master getName] eq $first} continue
+            $driver swapMaster $master
+            uplevel #0 $update
+            lassign [arrival_shift $flops $reference] slow fast
+            set worst [expr {max(abs($slow), abs($fast))}]
+            if {$worst < [lindex $best 0]} { set best [list $worst [$master getName] $slow $fast] }
+        }
+        $driver swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+        uplevel #0 $update
+        puts [format "%s: %s (depth %d, %d leaves below) %s -> %s, shift against the tree before the climb %+.1f/%+.1f -> %+.1f/%+.1f ps at SS/FF" \
+            $stage $name $depth [llength $flops] $first [lindex $best 1] {*}$before_shift {*}[lrange $best 2 3]]
+    }
+}
