@@ -32,6 +32,8 @@ parser.add_argument("--zone", nargs="+", default=["u_regs", "u_assembler", "u_sc
 parser.add_argument("--zone-limit", type=float, default=12.5)
 parser.add_argument("--sizing-reach", type=float, default=40.0)
 parser.add_argument("--drop-kind", help="spares of this kind are left out of the sizing test")
+parser.add_argument("--beyond", help="CSV of instance,reason: zone cells that may stand beyond the zone's reach, each "
+                    "with the reason that no metal-only change would put a spare to use at its place")
 parser.add_argument("--used", help="list of the spares that a metal-only change put to use")
 args = parser.parse_args()
 
@@ -576,16 +578,52 @@ def nearest_group(name, site):
     return min(centre_order, key=lambda entry: abs(site[0] - entry[1][0]) + abs(site[1] - entry[1][1]))[0]
 
 
-def coverage(label, chosen, limit):
+# Zone cells that may stand beyond the zone's reach, each with its reason. Each must be a placed cell
+# of a zone and stand beyond the zone's limit, or the list is stale and fails.
+beyond_list = {}
+listed_problems = []
+if args.beyond:
+    problem = readable(args.beyond)
+    if problem:
+        listed_problems.append(problem)
+    else:
+        rows = [line.rstrip("\n") for line in open(args.beyond)]
+        if not rows or rows[0] != "instance,reason":
+            listed_problems.append(f"{args.beyond} does not begin with the header instance,reason")
+        for number, row in enumerate(rows[1:], 2):
+            if not row.strip():
+                continue
+            name, _, reason = row.partition(",")
+            if not name or not reason.strip():
+                listed_problems.append(f"{args.beyond}:{number}: not an instance and a reason")
+                continue
+            beyond_list[name] = reason.strip()
+
+
+def coverage(label, chosen, limit, exempt=None):
+    exempt = exempt or {}
     trouble = [f"{count} cells of master {master} not in the LEF files" for master, count in unknown.items()]
     if unplaced:
         trouble.append(f"{len(unplaced)} standard cells not placed, such as {unplaced[0]}")
     if not chosen or not order or trouble:
         item(label, False, f"not measured: {counted(len(chosen), 'cell')}, {counted(len(order), 'group')}", trouble)
         return
+    placed = dict(chosen)
+    listed = []
+    for name, reason in sorted(exempt.items()):
+        if name not in placed:
+            continue
+        if reach[name] <= limit:
+            trouble.append(f"{name} is listed as beyond the reach, but stands {reach[name]:.2f} um from a group's "
+                           f"centre (limit {limit:g})")
+        listed.append(f"{name} at {placed[name][0]:.2f} {placed[name][1]:.2f}: {reach[name]:.2f} um, listed: {reason}")
+    if trouble:
+        item(label, False, "listed cells within the limit", trouble)
+        return
+    chosen = [cell for cell in chosen if cell[0] not in exempt]
     ranked = sorted(chosen, key=lambda cell: -reach[cell[0]])
     beyond = sum(1 for name, _ in chosen if reach[name] > limit)
-    lines = []
+    lines = list(listed)
     for name, site in ranked[:10]:
         lines.append(f"{name} at {site[0]:.2f} {site[1]:.2f}: {reach[name]:.2f} um to the centre of "
                      f"{nearest_group(name, site)}")
@@ -594,12 +632,19 @@ def coverage(label, chosen, limit):
     item(label, beyond == 0,
          f"worst {reach[name]:.2f} um to a group's centre (limit {limit:g}) over {counted(len(chosen), 'cell')}, at {name} "
          f"{site[0]:.2f} {site[1]:.2f}" + (f", {counted(beyond, 'cell')} beyond the limit" if beyond else "")
-         + f"; {widest:.2f} um to the nearest group's farthest cell", lines)
+         + f"; {widest:.2f} um to the nearest group's farthest cell"
+         + (f"; {counted(len(listed), 'listed cell')} left out" if listed else ""), lines)
 
 
-coverage("coverage", cells, args.reach)
 zone_cells = [cell for cell in cells if unescape(cell[0]).split(".")[0] in args.zone]
-coverage("zones", zone_cells, args.zone_limit)
+for name in beyond_list:
+    if name not in dict(zone_cells):
+        listed_problems.append(f"{args.beyond} lists {name}, which is no placed cell of the zones")
+if args.beyond:
+    item("listed", not listed_problems, ", ".join(listed_problems) if listed_problems else
+         f"{counted(len(beyond_list), 'cell')} that may stand beyond the reach, from {args.beyond}")
+coverage("coverage", cells, args.reach)
+coverage("zones", zone_cells, args.zone_limit, beyond_list)
 
 # 7. Sizing: the released patches mapped one to one onto distinct unused spares
 # Each patch cell stands at the median, along x and along y, of the places of the registers and ports

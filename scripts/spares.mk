@@ -43,22 +43,24 @@ spare-patch-cells:
 SPARE_REACH := 25
 SPARE_ZONE_LIMIT := 12.5
 SPARE_SIZING_REACH := 40
-# Reach is measured from where detailed placement put each cell, the places that the sites were chosen
-# for. The clock-tree stage moves clock gates later (the register port's read gate by about 40 um,
-# towards its sinks) and adds clock and hold buffers, none of which the sites could know of.
-SPARE_REPORT_COMMAND = python3 scripts/spare_report.py --def $(FLOW)/final.def --cells-def $(FLOW)/12_detail_place.def \
+# Reach is measured on the final layout, where a later metal-only change connects. A zone cell that
+# stands beyond the zone's reach there is listed in flow/spares_beyond.csv with the reason that no
+# change would put a spare to use at its place, and the report fails on a listed cell that stands
+# within the reach or is no placed zone cell.
+SPARE_BEYOND := flow/spares_beyond.csv
+SPARE_REPORT_COMMAND = python3 scripts/spare_report.py --def $(FLOW)/final.def --beyond $(SPARE_BEYOND) \
     --patch-cells $(SPARE_PATCH_CELLS) \
     --reach $(SPARE_REACH) --zone $(SPARE_ZONE) --zone-limit $(SPARE_ZONE_LIMIT) --sizing-reach $(SPARE_SIZING_REACH)
 
 .PHONY: spare-report spare-report-bad
-spare-report: $(FLOW)/final.def $(FLOW)/12_detail_place.def $(SPARE_PATCH_CELLS)
+spare-report: $(FLOW)/final.def $(SPARE_BEYOND) $(SPARE_PATCH_CELLS)
 	@mkdir -p $(FLOW)/reports/spares
 	$(SPARE_REPORT_COMMAND) --out $(FLOW)/reports/spares > $(FLOW)/logs/spare_report.log 2>&1 || \
 	    (cat $(FLOW)/logs/spare_report.log; exit 1)
 	grep -h "^PASS\|^FAIL\|^spare_report:" $(FLOW)/logs/spare_report.log
 
 # The same with every spare flop left out of the list, which must fail the sizing test and nothing else
-spare-report-bad: $(FLOW)/final.def $(FLOW)/12_detail_place.def $(SPARE_PATCH_CELLS)
+spare-report-bad: $(FLOW)/final.def $(SPARE_BEYOND) $(SPARE_PATCH_CELLS)
 	@mkdir -p $(FLOW)/reports/spares_bad
 	@if $(SPARE_REPORT_COMMAND) --drop-kind sdfh --out $(FLOW)/reports/spares_bad > $(FLOW)/logs/spare_report_bad.log 2>&1; then \
 	    cat $(FLOW)/logs/spare_report_bad.log; echo "spare-report-bad: the list without spare flops passed"; exit 1; fi
@@ -66,3 +68,16 @@ spare-report-bad: $(FLOW)/final.def $(FLOW)/12_detail_place.def $(SPARE_PATCH_CE
 	    ! grep -q "^spare_report: FAIL: sizing (" $(FLOW)/logs/spare_report_bad.log; then \
 	    cat $(FLOW)/logs/spare_report_bad.log; echo "spare-report-bad: the report failed for another cause"; exit 1; fi
 	grep -h "^FAIL sizing\|^spare_report:" $(FLOW)/logs/spare_report_bad.log
+
+# The same with a list that names a zone cell standing within the zone's reach, which must fail the
+# zone item
+.PHONY: spare-report-listed-bad
+spare-report-listed-bad: $(FLOW)/final.def $(SPARE_PATCH_CELLS)
+	@mkdir -p $(FLOW)/reports/spares_listed_bad
+	@if python3 scripts/spare_report.py --def $(FLOW)/final.def --beyond tests/cases/spares_beyond_within.csv \
+	    --patch-cells $(SPARE_PATCH_CELLS) --reach $(SPARE_REACH) --zone $(SPARE_ZONE) --zone-limit $(SPARE_ZONE_LIMIT) \
+	    --sizing-reach $(SPARE_SIZING_REACH) --out $(FLOW)/reports/spares_listed_bad > $(FLOW)/logs/spare_report_listed_bad.log 2>&1; then \
+	    cat $(FLOW)/logs/spare_report_listed_bad.log; echo "spare-report-listed-bad: the list with a cell within reach passed"; exit 1; fi
+	@if ! grep -q "is listed as beyond the reach, but stands" $(FLOW)/logs/spare_report_listed_bad.log; then \
+	    cat $(FLOW)/logs/spare_report_listed_bad.log; echo "spare-report-listed-bad: the report failed for another cause"; exit 1; fi
+	grep -h "^FAIL zones\|listed as beyond\|^spare_report:" $(FLOW)/logs/spare_report_listed_bad.log
