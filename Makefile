@@ -442,10 +442,12 @@ release-rebuild:
 	done
 	cd $(RELEASE_TREE) && sha256sum -c $(CURDIR)/signoff/release-$(RELEASE).sha256
 
-# The 2.0 layout's ports, pins, pin order and outline against release 1.4's rebuilt final DEF, by
-# sign-off's frozen comparison (make release-rebuild RELEASE=1.4 first)
+# The layout's ports, pins, pin order and outline against release 1.4's and release 2.0's rebuilt final
+# DEFs, by sign-off's frozen comparison (make release-rebuild RELEASE=1.4 and RELEASE=2.0 first)
 .PHONY: pins-against-release
 pins-against-release: $(FLOW)/final.def
-	test -f build/releases/1.4/build/toggle/flow/final.def
-	signoff run signoff/balsas_mod_1500-pins.toml --only frozen -v -D synth=$(SYNTH) -D flow=$(FLOW) \
-	    --out build/signoff/pins_release_1.4
+	test -f build/releases/1.4/build/toggle/flow/final.def -a -f build/releases/2.0/build/flow/final.def
+	status=0; for release in 1.4 2.0; do \
+	    config=signoff/balsas_mod_1500-pins$$([ $$release = 1.4 ] || echo -$$release).toml; \
+	    signoff run $$config --only frozen -v -D synth=$(SYNTH) -D flow=$(FLOW) --out build/signoff/pins_release_$$release || status=1; \
+	done; exit $$status
