@@ -88,6 +88,7 @@ proc eco_end {tag} {
     }
     puts "eco: $tag: $free new or resized cells placed, $rerouted nets routed again"
     global_route -end_incremental
+    file mkdir $::build/reports
     detailed_route -output_drc $::build/reports/16_eco_drc_$tag.rpt -bottom_routing_layer M2 -top_routing_layer M7
     filler_placement $::fill_cells
     global_connect
@@ -99,7 +100,8 @@ proc eco_end {tag} {
 # Every port register within the target of its clock's mean at SS and FF, and clk_axi's mean within
 # the target of clk_core's. The target is the clock check's target less the 1 ps within which the
 # stage's and the check's figures agree; a leaf or the root is sized while it stands more than the aim
-# from the mean. Up to three passes, each routed, extracted and measured again.
+# from the mean. Up to three passes, each routed, extracted and measured again; the stage fails only
+# outside the target.
 source flow/sram_clocks.tcl
 source flow/port_clocks.tcl
 set clock_target 14
@@ -109,7 +111,12 @@ if {[info exists ::env(ECO_CLOCK_AIM)]} { set clock_aim $::env(ECO_CLOCK_AIM) }
 
 set arrivals [clock_arrivals]
 set balance [clock_balance_figures "eco: pass 0" $arrivals $clock_target]
-for {set pass 1} {$pass <= 3 && ![lindex $balance 0]} {incr pass} {
+# A pass runs while a port register or clk_axi's mean stands more than the aim from its clock's mean,
+# so that what the tree leaves is balanced on extracted wires, not only what misses the target.
+proc beyond_aim {balance} {
+    expr {max(abs([lindex $balance 1]), abs([lindex $balance 2]), abs([lindex $balance 3])) > $::clock_aim}
+}
+for {set pass 1} {$pass <= 3 && [beyond_aim $balance]} {incr pass} {
     eco_begin
     set resized [size_axi_root "eco: pass $pass" $arrivals $clock_aim]
     lappend resized {*}[size_port_leaves "eco: pass $pass" [port_offsets $arrivals] $clock_aim]
