@@ -549,3 +549,73 @@ the plan.
        one lane before the utilization and power budgets are set.
      - adder trial on one lane
      - passed (run 023: the ``+`` operators kept, 16,677 cells a lane; run 026: 61.78% utilization)
+
+Release 2.1
+-----------
+
+The plan's section "Release 2.1: the port registers' clock arrival, balanced in the tree" follows a
+review of the release 2.1 plan by one reviewer, who read the requirements, the whole plan with its
+release 2.1 section, the released 2.0 flow's clock-tree, routing and ECO stages, the clock check, the
+shared constraints, the spare report, runs 014, 015, 022, 025 and 026 and the sign-off command's SDC
+helper and timing notes, and ran nothing. The arithmetic of release 2.0's correction, most of the
+20 ps gap, the clock wires' estimate on M5 against routing on M4 to M7, the sizing steps, the power
+and hold-buffer headroom and the CI room all held up. The findings below (Y1 to Y5) were fixed in the
+plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - Y1
+     - Port budgets count from a reference register picked before any wire exists. The SDC helper
+       picks the register nearest the mean when the constraints are read; the route and ECO stages,
+       the clock check and the views' SDC read them before parasitics, sign-off after extraction.
+       Moving the stream registers to within 15 ps removes up to 44 ps of input hold cushion, and a
+       reference 5 ps later in sign-off reads about +5 ps against the +6 ps goal.
+     - high
+     - Every session that times the ports reads the constraints after its parasitics; the clock
+       check prints the reference register's offset from the mean at SS and FF and fails above 1 ps.
+     - clock check (reference lines) and its bad input ``tests/cases/clock_reference_late.sdc``;
+       ``read_port_constraints`` refuses constraints read behind the tree before parasitics
+     - passed (run 030: references within 0.06 ps at both corners; the bad input reads +8.39 ps and fails)
+   * - Y2
+     - The fine step is judged before it is routed, and never again. The ECO stage climbs with an
+       empty update, so each move is timed on the old wires; the later reroute moves the parent
+       branch and sibling leaves unjudged, and the stage writes the final database with violations.
+     - medium
+     - The leaf driver is sized in either direction; each pass routes the changed nets, extracts and
+       measures with the check's code, up to three passes, and the stage fails outside the target.
+       Release 2.0's stale-wire error is measured in run 027 (-14.7 to +4.3 ps).
+     - ECO stage's final figures against the clock check (1 ps agreement) and its bad input
+     - passed (run 030: two passes, worst port register -6.5 ps before and -5.5 ps after; stage and
+       check 0.00 ps apart at every port register; the bad input, 2.5 ps apart, fails)
+   * - Y3
+     - The clk_axi target rests on a one-sided loop of whole buffers on estimates: one BUFx4 is about
+       36 ps at SS, and an estimated +20 ps lands at about -16 ps.
+     - medium
+     - clk_axi's root is balanced in both directions by root-buffer size, at the clock-tree stage on
+       the estimate and at the ECO stage on extracted wires, with the check's code at SS and FF.
+     - clock check (clk_axi offset against the 15 ps target)
+     - passed (run 030: +7.9 ps and +4.8 ps at SS and FF before the ECO stage's pass, -1.7 ps and
+       -1.0 ps after)
+   * - Y4
+     - The release target would rebuild 2.0 at the wrong thread count. It ran every release at 8
+       threads; release 2.0's DEF came from run 026 at 6, and byte identity was shown only at equal
+       counts.
+     - medium
+     - The target runs each release at its sign-off run's thread count (2.0 at 6, 1.x at 8).
+     - ``make release-rebuild RELEASE=2.0``
+     - passed (run 027: DEF checksum matched, SIGNOFF PASS at both grades, own checks passed)
+   * - Y5
+     - The skew bound is not release 2.0's figure: 40.5 ps is run 025's, before the ECO stage moved
+       the stream registers; run 026 prints no skew.
+     - low
+     - The bound is measured by the check on release 2.0's final database at SS and FF.
+     - clock check's targets (``CLOCKS_SKEW_BOUNDS`` in ``scripts/checks.mk``)
+     - passed (run 027: 71.2 ps at SS, 41.7 ps at FF on release 2.0; run 030: 18.4 and 14.6 ps)

@@ -4,12 +4,14 @@ Integration notes
 These notes are for the chip team that places the two copies of ``balsas_mod``, one for each RF
 output, and joins them to the mapper, the JESD204C transmit block and the register fabric.
 
-The block handed over is release 2.0. It has release 1.4's function (interface revision 3, ``ID``
-version 3) and release 1.4's outline, notch, SRAM places and pin order, but it is a new layout from the
-RTL, built at a clk_core of 1,500 MHz with 40 groups of spare cells in its base. The one layout is
-taken through sign-off at 1,500 MHz and at 1,350 MHz, so that it drops into the next chip and into
-the current one alike. The implementation plan describes it in its section "Release 2.0: a 1,500 MHz
-speed grade".
+The block handed over is release 2.1. It has release 1.4's function (interface revision 3, ``ID``
+version 3) and release 1.4's outline, notch, SRAM places and pin order. It is release 2.0's netlist,
+built at a clk_core of 1,500 MHz with 40 groups of spare cells in its base, with the clock tree and
+everything after it laid out anew, so that every port register stands within 15 ps of its clock's
+mean arrival by construction. The one layout is taken through sign-off at 1,500 MHz and at 1,350 MHz,
+so that it drops into the next chip and into the current one alike. The implementation plan
+describes it in its sections "Release 2.0: a 1,500 MHz speed grade" and "Release 2.1: the port
+registers' clock arrival, balanced in the tree".
 
 Hand-off
 --------
@@ -92,12 +94,17 @@ leaves ``scan_en`` free so that placement and repair see the scan paths too. It 
 chip's timing run.
 
 The mode files count each budget from the clock's mean arrival at the port registers, which they find
-with the SDC procedures of the sign-off command. A timer without those procedures can read
+with the SDC procedures of the sign-off command: each budget counts from the register nearest its
+clock's mean when the constraints are read. Read them after the block's parasitics (its SPEF), as the
+block's sign-off, its flow and its views' SDC do, so that the reference is picked on the routed wires;
+read before, it may be another register. A timer without those procedures can read
 ``build/views/balsas_mod.sdc`` instead, in which each reference is written out as a register's clock
 pin, and which is written at 1,500 MHz.
 
-In run 026 the mean insertion delay was 254.4 ps on clk_core and 258.3 ps on clk_axi at SS, and
-148.3 and 150.7 ps at FF.
+In run 030 the mean insertion delay was 250.5 ps on clk_core and 248.9 ps on clk_axi at SS (clk_axi
+1.7 ps ahead of clk_core), and 146.1 and 145.0 ps at FF (1.0 ps ahead). clk_core's registers span
+18.4 ps at SS and 14.6 ps at FF, and every port register stands within 5.5 ps of its clock's mean at
+both corners; the own clock check holds them to 15 ps.
 
 Resets
 ------
@@ -209,7 +216,7 @@ the resets' bound follows the period.
 
 The timing models give each port group's worst arc below, at SS and FF, next to the same arc in flat
 timing of the routed block and the bound that the budget sets at 1,500 MHz. The figures are from the
-views of run 026 (commit ``64f69d7``), checked by ``make check-views``, which fails when an arc differs from flat
+views of run 030 (commit ``c532825``), checked by ``make check-views``, which fails when an arc differs from flat
 timing by more than 2 ps or 1%, or misses its bound. Setup, hold and late clock-to-output must stay at
 or below the bound, and early clock-to-output at or above it. A bound is the budget taken from the
 period with the clock's uncertainty (25 ps setup, 8 ps hold) and its arrival at the port registers.
@@ -229,105 +236,106 @@ clock), so its clk_core bounds for setup and late clock-to-output are 0.05 ps ab
      - FF bound (ps)
    * - stream in
      - setup
-     - -2.4
-     - -2.4
-     - 109.1
-     - -20.9
-     - -20.9
-     - 200.0
+     - -55.3
+     - -55.3
+     - 100.9
+     - -48.9
+     - -48.9
+     - 196.1
    * - stream in
      - hold
-     - 112.5
-     - 112.5
-     - 194.2
-     - 79.1
-     - 79.1
-     - 113.3
+     - 161.8
+     - 161.8
+     - 197.6
+     - 104.8
+     - 104.8
+     - 117.9
    * - AXI4-Lite in
      - setup
-     - -84.9
-     - -84.9
-     - 221.3
-     - -63.9
-     - -63.9
-     - 336.5
+     - -78.2
+     - -78.2
+     - 231.8
+     - -59.9
+     - -59.9
+     - 340.4
    * - AXI4-Lite in
      - hold
-     - 201.6
-     - 201.6
-     - 230.1
-     - 121.9
-     - 121.9
-     - 128.6
+     - 193.1
+     - 193.1
+     - 218.3
+     - 116.4
+     - 116.4
+     - 124.5
    * - s_axis_tready
      - clock to output, late
-     - 386.8
-     - 387.0
-     - 543.9
-     - 211.1
-     - 211.0
-     - 463.0
+     - 409.3
+     - 409.4
+     - 547.3
+     - 224.3
+     - 224.1
+     - 467.6
    * - s_axis_tready
      - clock to output, early
-     - 317.7
-     - 318.0
-     - 240.6
-     - 178.6
-     - 178.9
-     - 149.7
+     - 341.7
+     - 342.0
+     - 248.8
+     - 192.1
+     - 192.4
+     - 153.6
    * - samples
      - clock to output, late
-     - 423.9
-     - 423.9
-     - 583.9
-     - 225.3
-     - 225.3
-     - 503.0
+     - 442.0
+     - 442.1
+     - 587.3
+     - 234.2
+     - 234.2
+     - 507.6
    * - samples
      - clock to output, early
-     - 311.5
-     - 311.7
-     - 240.6
-     - 171.7
-     - 171.8
-     - 149.7
+     - 331.2
+     - 331.4
+     - 248.8
+     - 182.5
+     - 182.8
+     - 153.6
    * - AXI4-Lite out
      - clock to output, late
-     - 464.8
-     - 465.0
-     - 731.4
-     - 247.8
-     - 247.7
-     - 629.9
+     - 466.7
+     - 467.1
+     - 719.6
+     - 245.6
+     - 245.4
+     - 625.8
    * - AXI4-Lite out
      - clock to output, early
-     - 360.1
-     - 360.6
-     - 280.0
-     - 199.3
-     - 199.6
-     - 164.8
+     - 351.2
+     - 351.7
+     - 269.5
+     - 194.5
+     - 194.7
+     - 160.9
    * - rst_core_n
      - delay to synchronizer
-     - 65.9
-     - 65.9
+     - 63.4
+     - 63.4
      - 666.7
-     - 32.1
-     - 32.1
+     - 31.4
+     - 31.4
      - 666.7
    * - rst_axi_n
      - delay to synchronizer
-     - 61.1
-     - 61.1
+     - 61.0
+     - 61.0
      - 666.7
-     - 30.2
-     - 30.2
+     - 30.1
+     - 30.1
      - 666.7
 
 At 1,350 MHz the arcs are the same, and every setup and late clock-to-output bound is larger by
 74.05 ps on clk_core and by 148.1 ps on clk_axi. Hold and early clock-to-output bounds do not
-depend on the period. The tightest arc is the register port's input hold at FF, 6.8 ps inside its
-bound. The stream's input hold has 34.2 ps at FF since its registers' leaves were climbed.
+depend on the period. The tightest arc is the register port's input hold at FF, 8.1 ps inside its
+bound. The stream's input hold has 13.1 ps at FF: its registers now stand within 5.5 ps of clk_core's
+mean, where in release 2.0 the ECO stage had climbed them 24 to 29 ps early, which gave 34.2 ps.
 
 The models' setup and hold arcs already carry the block's 5% derate, but their clock-to-output arcs
 carry none, so the chip's timing run must apply its 5% cell derate to them. The model column above
@@ -358,25 +366,26 @@ block's 5% OCV and the reconvergence credit. It holds for a sharp edge at the pi
    * - clk_core
      - SS
      - 666.65
-     - 134.41
-     - 164.37
+     - 105.52
+     - 111.00
    * - clk_axi
      - SS
      - 1,333.3
-     - 61.39
-     - 107.61
+     - 64.38
+     - 104.81
    * - clk_core
      - FF
      - 666.65
-     - 85.29
-     - 93.42
+     - 50.98
+     - 56.55
    * - clk_axi
      - FF
      - 1,333.3
-     - 38.67
-     - 44.70
+     - 39.26
+     - 44.36
 
-The figures are from the views of run 026. The model that the layout tool writes has a
+The figures are from the views of run 030 (release 2.0's, run 026: clk_core 134.41 and 164.37 ps at
+SS, 85.29 and 93.42 ps at FF). The model that the layout tool writes has a
 minimum period group on ``clk_core`` alone, which holds the shortest register-to-register period at
 its corner, and pulse width groups without the reconvergence credit. The views script replaces them
 with the attributes, because OpenSTA reads such a period group ahead of the attribute. ``make
@@ -393,8 +402,8 @@ location after global placement. The 637 clk_axi flops come first: chain 0 holds
 chain 1 the other 17, after which chain 1 passes to clk_core flops through the block's one lockup
 latch (``scan_lockup_1``). The scan flops have only an inverting output, so the chains of 621 flops
 (1, 3, 5, 7, 8, 10, 12, 14 and 15) deliver the shifted pattern inverted. The 80 spare flops are in no
-chain. Every chain delivered its pattern in the scan shift simulation of run 026 of
-release 2.0. Hold ``rst_core_n`` and ``rst_axi_n`` released during shift, so that the synchronizers
+chain. Every chain delivered its pattern in the scan shift simulation of run 030 of
+release 2.1. Hold ``rst_core_n`` and ``rst_axi_n`` released during shift, so that the synchronizers
 shift like every other flop.
 
 SRAM models
@@ -412,17 +421,17 @@ Each SRAM is clocked through a clock gate of its own beside its clock pin. A fra
 gate is enabled by the bank's chip-enable register, so a bank takes a clock edge only in a cycle in
 which it is read or written, and in every cycle of reset and scan shift. A coefficient SRAM's gate is
 open while the modulator runs, while a coefficient command is pending and in reset. In the layout of
-run 026 (``make sram-clock-report``), the SRAM clock pins are reached 4.5 to 78.3 ps after the mean
-arrival at clk_core's registers at SS, the SRAM inputs keep at least 68.2 ps of hold slack at SS and
-10.2 ps at FF with 28 hold buffers on their 1,120 pins, and the paths out of the SRAMs keep at least
-166.6 ps of hold slack at SS and 176.5 ps at FF. For the chip's timing run these are latencies
+run 030 (``make sram-clock-report``), the SRAM clock pins' late arrival stands from 56.5 ps after to
+26.0 ps before the mean arrival at clk_core's registers at SS, the SRAM inputs keep at least 60.7 ps
+of hold slack at SS and 10.4 ps at FF with 13 hold buffers on their 1,120 pins, and the paths out of
+the SRAMs keep at least 156.4 ps of hold slack at SS and 172.4 ps at FF. For the chip's timing run these are latencies
 inside the block's models.
 
 Sign-off figures
 ----------------
 
-The figures below are from the sign-off of release 2.0 (run 026, a clean ``make signoff`` of commit
-``64f69d7``). Power is taken at TT over the testbench's workload run at each grade's clocks, and
+The figures below are from the sign-off of release 2.1 (run 030, a clean ``make signoff`` of commit
+``c532825``). Power is taken at TT over the testbench's workload run at each grade's clocks, and
 IR drop is static, with the block fed over its own M9 supply pins.
 
 .. list-table::
@@ -433,24 +442,24 @@ IR drop is static, with the block fed over its own M9 supply pins.
      - 1,350 MHz
      - Limit or goal
    * - setup slack, functional mode, SS
-     - +33.0 ps
-     - +107.1 ps
+     - +43.8 ps
+     - +117.9 ps
      - at least +15 ps
    * - hold slack, worst mode and corner (FF)
-     - +8.3 ps
-     - +8.3 ps
+     - +8.4 ps
+     - +8.4 ps
      - at least +6 ps
    * - power, workload (estimate)
-     - 98.23 mW
-     - 91.14 mW
+     - 98.99 mW
+     - 91.83 mW
      - at most 102.7 mW and 95 mW
    * - static IR drop on VDD (estimate)
      - 0.84%
-     - 0.75%
+     - 0.76%
      - at most 3%
    * - static IR drop on VSS (estimate)
-     - 0.74%
-     - 0.67%
+     - 0.77%
+     - 0.69%
      - at most 3%
 
 The power goals are release 1.1's 95 mW at 1,350 MHz and the same layout's equivalent at 1,500 MHz,
@@ -459,15 +468,15 @@ limit is 3% per rail. The block is designed for 1.5% at its own M9 supply pins, 
 of the 3% for the chip grid above it.
 
 In that run every check of the sign-off command and every own check passed at both grades. The own
-clock check holds every port register to within 30 ps of its clock's mean arrival. The stream input
-registers at the west edge stand farthest from the clock root, so the ECO stage climbs their clock
-leaves, and they now arrive up to 29.2 ps early (``u_stream_in.pin_valid_q``) at SS. The port timing
-above counts from that arrival.
+clock check holds every port register to within 30 ps of its clock's mean arrival, and release 2.1's
+target to within 15 ps: the worst stands 5.5 ps early (``u_stream_in.pin_data_q[8]``, FF). The port
+timing above counts from that arrival.
 
 The chip can place the block anywhere under its 50 um bump grid, so the drop must also be taken with
 the grid's bumps as the only feeds. ``make bumps-offsets`` does that at nine offsets with the 1,500 MHz
-power. The 2.0 layout read 1.10% to 2.02% on VDD and 1.04% to 1.90% on VSS over those offsets (run
-026), against 1.01% to 1.79% and 0.92% to 1.61% for release 1.4 (run 021). Each bump's 16 um pad feeds the M9 straps of
+power. The 2.1 layout read 1.11% to 2.07% on VDD and 1.07% to 1.94% on VSS over those offsets (run
+030), against 1.10% to 2.02% and 1.04% to 1.90% for release 2.0 (run 026) and 1.01% to 1.79% and
+0.92% to 1.61% for release 1.4 (run 021). Each bump's 16 um pad feeds the M9 straps of
 its rail beneath it, and a bump over the notch or off the die feeds nothing.
 
 Spare cells
@@ -509,17 +518,21 @@ their names, so a later change must take the spare list written after the change
 pattern, as the list of free spares. The spare report leaves out the spares that a change lists as
 used.
 
-In the layout of run 026 (``make spare-report``), every placed cell has a group centre
-within 23.9 um, and every cell of the register port, the assembler and the scrambler one within
-11.3 um. Release 1.2's 50 patch cells and release 1.4's 14 mapped spares each find a distinct spare of
+In the layout of run 030 (``make spare-report``, on the final layout), every placed cell has a group
+centre within 23.9 um, and every cell of the register port, the assembler and the scrambler one within
+11.6 um but one: the register port's read clock gate, which the clock-tree stage places among the
+read-data registers that it clocks, 13.3 um from the nearest centre. It is listed with its reason in
+``flow/spares_beyond.csv``: the mix has no clock gate, and a change to its enable uses spares beside
+the enable's logic, which stands within reach. Release 1.2's 50 patch cells and release 1.4's 14 mapped spares each find a distinct spare of
 their kind within 40 um of the registers they connect.
 
 Release 1.4
 -----------
 
 Release 1.4 (commit ``03043e1``) stays the 1,350 MHz block of the current chip. It has the same
-function, outline, SRAM places and pins as release 2.0, but other cells and wires, so its views must
-not be mixed with release 2.0's. ``make release-rebuild RELEASE=1.4`` rebuilds it in
+function, outline, SRAM places and pins as releases 2.0 and 2.1, but other cells and wires, so its
+views must not be mixed with theirs. Release 2.0 (commit ``64f69d7``) is rebuilt likewise by ``make
+release-rebuild RELEASE=2.0``; release 2.1 replaces it, with the same netlist and another clock tree. ``make release-rebuild RELEASE=1.4`` rebuilds it in
 ``build/releases/1.4/`` from commit ``5d02793``, which adds run 019's recorded figures to
 ``03043e1``, and fails unless the four final DEFs equal those of release 1.4's sign-off run. The
 integration notes of that commit describe its hand-off.

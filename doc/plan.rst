@@ -1202,3 +1202,77 @@ early sign-off of both grades, the routed checks of both grades, the own checks 
 and equivalence. Releases 1.0 to 1.4 have left CI, since their commits rebuild them. The flow takes
 about 3 minutes and the sign-off runs go in the background beside the make steps, so we expect about
 20 minutes against the budget of 30.
+
+Release 2.1: the port registers' clock arrival, balanced in the tree
+----------------------------------------------------------------------
+
+Release 2.0's port registers met the own clock check's 30 ps only after its ECO stage climbed their
+leaves by whole buffers, and the stage's figures and the check's differed by up to 20 ps. Release 2.1
+is a new layout of release 2.0's netlist from the clock tree on, in which every port register stands
+within 15 ps of its clock's mean arrival at SS and at FF because the tree is balanced, judged by one
+measurement. Function, RTL (frozen at ``e297094``), outline, pins, macros, power grid, spare groups,
+latency, slices, scan and both grades' goals are release 2.0's, and the layout up to detailed placement
+is release 2.0's byte for byte.
+
+Measurement
+~~~~~~~~~~~
+
+``flow/clock_arrival.tcl`` holds the one definition: a register's arrival is the rising edge at its
+clock pin midway between early and late, at one corner, and a clock's mean is the mean over its flops,
+unused spares left out. The clock check and every stage that acts on arrivals (the clock-tree stage's
+clk_axi root and trunk restore, the ECO stage's sizing passes and its final figures) use it, and the
+ECO stage and the check extract the same way, so on the final database the two agree within 1 ps at
+every port register, which the check holds. Release 2.0's 20 ps came from its ECO stage comparing
+each leaf's late arrival with a midway mean (16 to 21 ps) and from judging each climb on the old wires
+(-15 to +4 ps); run 027 splits them leaf by leaf.
+
+Every session that times the ports reads the constraints after its parasitics, since the budgets
+count from the register that sign-off's SDC helper picks nearest the mean when they are read:
+``load_stage`` takes the kind of parasitics, and ``read_port_constraints`` refuses constraints read
+behind the tree before any. The clock check prints each clock's reference register, read from an
+input port's clock path, and fails when it stands more than 1 ps from the mean.
+
+Tree
+~~~~
+
+The cause was found by measuring the clock-tree stage after each step (run 028). Right after the tree
+the placement estimate put every port register within 6.4 ps of its clock's mean and clk_core's skew
+at 8.5 ps at SS. The SRAM taps' climb, which clocks each SRAM early by hanging its gate on a higher
+net of the tree, then hung three frame-buffer gates and their wires on one BUFx4 trunk net and a
+fourth on the BUFx4 below it, which slowed the branch of the 64 stream-input registers by 27 ps and
+made the skew 34.5 ps. Once the taps have climbed, at the clock-tree and at the routing stage, the
+driver of each net that took a new tap is now sized, in either direction, so that the registers
+below it arrive as before the climb (``flow/sram_clocks.tcl``).
+
+clk_axi's root gets BUFx4s while clk_axi's mean is more than half a BUFx4 ahead of clk_core's, and the
+last of them is sized in either direction to bring the two nearest at SS and FF. The ECO stage closes
+what remains by size alone, in either direction: the driver of each leaf that reaches port registers,
+and clk_axi's root buffers, chosen on the session's extracted wires, then routed, extracted and
+measured again, up to three passes while a port register or clk_axi's mean stands more than 6 ps from
+its clock's mean; it fails if one stands more than 14 ps (the check's 15 less the 1 ps agreement).
+Run 029 ran passes only beyond the 14 ps and left clk_axi +7.9 ps from clk_core on extracted wires;
+with passes beyond 6 ps (run 030) two passes brought it to -1.7 ps.
+
+Tried and not kept: laypnr's ``repair_clock_tree`` after the tree (it judges a derated skew over all
+ways that counts the SRAMs' early clocks, and spread the registers further), and every clock net held
+to M4-M5 so that the leaves, routed mostly on M2 and M3, would match their M5 estimate (worse skew,
+port offsets and setup). Port registers on clusters of their own were not needed, since the restored
+tree left them within 6.5 ps on extracted wires.
+
+Spares
+~~~~~~
+
+The spare report measures reach on the final layout. There the register port's read clock gate,
+moved by the tree builder among the registers that it clocks, stands 13.3 um from a group's centre
+against the zone's 12.5 um. It is listed in ``flow/spares_beyond.csv`` with its reason: the mix holds
+no clock gate, and a change to its enable uses spares beside the enable's logic, within reach. The
+report fails on a listed cell that stands within reach or is no zone cell.
+
+Release 2.0 kept
+~~~~~~~~~~~~~~~~
+
+``make release-rebuild RELEASE=2.0`` rebuilds release 2.0 from ``8322748`` (``64f69d7`` with run
+026's recorded figures) at 6 threads, its sign-off run's count, and holds its final DEF to
+``signoff/release-2.0.sha256``; releases 1.x run at 8. The target was run once before the mainline's
+layout moved (run 027), and the clock check gave the baseline on that database: clk_core's skew of
+71.2 ps at SS and 41.7 ps at FF bounds release 2.1's.

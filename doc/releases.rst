@@ -2,7 +2,7 @@ Release notes
 =============
 
 Every release of ``balsas_mod`` is the routed database that ``make signoff`` rebuilds in a checkout of
-the release's commit. Releases 1.0, 1.1 and 2.0 are built from the RTL. Release 1.2 is a functional ECO
+the release's commit. Releases 1.0, 1.1, 2.0 and 2.1 are built from the RTL. Release 1.2 is a functional ECO
 on the routed database of release 1.1, release 1.3 adds spare cells to that of release 1.2, and release
 1.4 rewires 14 of those spares in metal alone. So a checkout of ``141064c`` rebuilds and signs off
 releases 1.1 and 1.2, a checkout of ``98a97d7`` the first three, and a checkout of ``03043e1`` all four.
@@ -14,6 +14,15 @@ the four final DEFs equal these of run 019 (``signoff/release-1.4.sha256``)::
     5bd8c35a4a737053084f6fc6beec5bf4caef799bab4dedeca9e5dc7df6daadfd  build/eco/flow/final.def
     166e407f8db18dd9d8ed0f9af3b18e673f6b365f379ade5a610d9968677f0098  build/spares/flow/final.def
     4a7e037b5e2638a68154eac23d980ce6bfc7ed8fd02062e2df19ba48dc525d22  build/toggle/flow/final.def
+
+``make release-rebuild RELEASE=2.0`` rebuilds release 2.0 likewise at 6 threads, its sign-off run's
+count, from ``8322748``, which adds run 026's documents and recorded figures to ``64f69d7``, and fails
+unless its final DEF equals ``signoff/release-2.0.sha256``::
+
+    17977b910958504b3f90fd2eab0ce0567083c4d3c269c7dde3426029b4c3f595  build/flow/final.def
+
+Run 026's own DEF was not kept; this sum is from a flow build of ``64f69d7`` at 6 threads, which the
+rebuild of run 027 met with SIGNOFF PASS at both grades.
 
 Run 019 gave the first 12 digits of each. These full sums come from the rebuild of run 021, whose DEFs
 were byte for byte run 019's, and run 022 met them again. Commits after a release's commit that change
@@ -96,6 +105,85 @@ commits.
      - +8.3 ps
      - 1,089 (28)
      - the same layout
+   * - 2.1 at 1,500 MHz
+     - ``c532825``
+     - `030 <../runs/030-release-2.1.rst>`__
+     - PASS, 28 passed; release run 29
+     - 99.0 mW
+     - +43.8 ps
+     - +8.4 ps
+     - 786 (13)
+     - 50,367, 17.8% (and 1,360 spare and tie cells)
+   * - 2.1 at 1,350 MHz
+     - ``c532825``
+     - `030 <../runs/030-release-2.1.rst>`__
+     - PASS, 28 passed; release run 29
+     - 91.8 mW
+     - +117.9 ps
+     - +8.4 ps
+     - 786 (13)
+     - the same layout
+
+Release 2.1: the port registers' clock arrival, balanced in the tree
+--------------------------------------------------------------------
+
+Commit ``c532825``, run `030 <../runs/030-release-2.1.rst>`__ (and run `029 <../runs/029-first-signoff-2.1.rst>`__, its first sign-off).
+
+Release 2.1 is release 2.0's netlist with its clock tree, and every stage after it, laid out anew, so
+that the port registers' clock arrival is a property of the tree and not of a late correction. The
+function, RTL, outline, pins, SRAM places, power grid, spare groups, latency, slices and scan are
+release 2.0's, and the layout up to detailed placement is release 2.0's byte for byte. The ports,
+pins, pin order and outline equal release 2.0's and release 1.4's rebuilt DEFs under sign-off's frozen
+comparison (``make pins-against-release``, 0 changes on each). The plan, section "Release 2.1: the
+port registers' clock arrival, balanced in the tree", and runs `027 <../runs/027-release-2.0-rebuild-and-baseline.rst>`__
+and `028 <../runs/028-port-clock-tree.rst>`__ give the cause and the trials.
+
+Release 2.0's SRAM taps, climbing after the tree was balanced, loaded two BUFx4 trunk nets and made
+the stream-input registers 27 ps late; the ECO stage then moved them 24 to 29 ps early by whole
+buffers, judged on a late arrival against a midway mean and on stale wires. In release 2.1 the drivers
+of the nets that take taps are sized back so that the registers below arrive as before the climb,
+clk_axi's root is balanced both ways by size, and the ECO stage sizes leaf drivers on extracted wires
+while anything stands more than 6 ps from its clock's mean (two passes, five cells resized). One measurement (``flow/clock_arrival.tcl``) serves the clock check and every
+stage, and every session reads the constraints after its parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+   * - worst port register from its clock's mean, SS / FF
+     - -29.2 / -23.7 ps
+     - -4.2 / -5.5 ps
+   * - port registers over 15 ps
+     - 73
+     - 0
+   * - clk_axi's mean against clk_core's, SS / FF
+     - +3.9 / +2.4 ps
+     - -1.7 / -1.0 ps
+   * - clk_core skew, SS / FF
+     - 71.2 / 41.7 ps
+     - 18.4 / 14.6 ps
+   * - the ECO stage's figure against the check's
+     - +5.8 to +23.8 ps
+     - 0.00 ps
+   * - setup / hold at 1,500 MHz, at 1,350 MHz
+     - +33.0 / +8.3 ps, +107.1 / +8.3 ps
+     - +43.8 / +8.4 ps, +117.9 / +8.4 ps
+   * - power at 1,500 / 1,350 MHz
+     - 98.23 / 91.14 mW
+     - 98.99 / 91.83 mW
+   * - hold buffers (SRAM inputs)
+     - 1,089 (28)
+     - 786 (13)
+   * - SLVT
+     - 12.1%
+     - 17.4%
+
+Run 030 gives the whole comparison, with the estimates' error, the clock-tree cells and power, the
+DRC markers and CI. The spare report now measures reach on the final layout, where the register
+port's read clock gate stands 13.3 um from a group's centre against the zone's 12.5 um; it is listed
+with its reason in ``flow/spares_beyond.csv``.
 
 Release 2.0: a 1,500 MHz speed grade
 ------------------------------------

@@ -288,3 +288,43 @@ the working tree's, so the netlist is named by its cell count and the first digi
      - 17,334 (with spares)
      - 50,502 (and 1,360 spare and tie cells)
      - 44,598 cells, commit 64f69d7
+   * - `027 <027-release-2.0-rebuild-and-baseline.rst>`_
+     - release 2.0 rebuilt from its commit at 6 threads (PASS at both grades, DEF checksum met); the clock check's baseline on it
+     - +33.0 at 1,500 MHz, +107.1 at 1,350 MHz (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - as run 026
+     - 0
+     - 17,334 (with spares)
+     - 50,502 (and 1,360 spare and tie cells)
+     - 44,598 cells, commit 64f69d7
+   * - `028 <028-port-clock-tree.rst>`_
+     - 2.1 tree trials to the ECO stage: trunk restore after the SRAM taps kept; repair_clock_tree and clock nets on M4-M5 not kept
+     - +40.0 (ECO stage, extracted, trial A)
+     - 0
+     - +10.1 (ECO stage, trial A)
+     - 128 after the repair's incremental pass, then 5 edges over the adjusted capacity with free tracks
+     - 0
+     - 17,338 (with spares)
+     - 50,370 (and 1,360 spare and tie cells)
+     - 44,598 cells, commit 3573b97
+   * - `029 <029-first-signoff-2.1.rst>`_
+     - first 2.1 layout, clean make signoff at both grades (PASS), release runs (PASS), pins against releases 1.4 and 2.0, CI
+     - +43.8 at 1,500 MHz, +117.9 at 1,350 MHz (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     - as run 028
+     - 0
+     - 17,338 (with spares)
+     - 50,370 (and 1,360 spare and tie cells)
+     - 44,598 cells, commit a2bb0f9
+   * - `030 <030-release-2.1.rst>`_
+     - release 2.1: run 029's layout with the ECO stage's clock passes beyond 6 ps; clean make signoff at both grades (PASS), release runs, nine bump offsets, CI
+     - +43.8 at 1,500 MHz, +117.9 at 1,350 MHz (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     - as run 028
+     - 0
+     - 17,338 (with spares)
+     - 50,367 (and 1,360 spare and tie cells)
+     - 44,598 cells, commit c532825
