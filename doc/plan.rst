@@ -1253,7 +1253,7 @@ its clock's mean; it fails if one stands more than 14 ps (the check's 15 less th
 Run 029 ran passes only beyond the 14 ps and left clk_axi +7.9 ps from clk_core on extracted wires;
 with passes beyond 6 ps (run 030) two passes brought it to -1.7 ps.
 
-Tried and not kept: laypnr's ``repair_clock_tree`` after the tree (it judges a derated skew over all
+Tried and not kept: the layout tool's ``repair_clock_tree`` after the tree (it judges a derated skew over all
 ways that counts the SRAMs' early clocks, and spread the registers further), and every clock net held
 to M4-M5 so that the leaves, routed mostly on M2 and M3, would match their M5 estimate (worse skew,
 port offsets and setup). Port registers on clusters of their own were not needed, since the restored

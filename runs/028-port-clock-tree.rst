@@ -57,7 +57,7 @@ Trials
      - 25.7 / 16.6 ps (8.5 / 10.8 before it)
      - sample registers +11.4 ps
      - 
-     - not kept: laypnr's round judges skew over all ways and edges with derates (97 ps), which
+     - not kept: the layout tool's round judges skew over all ways and edges with derates (97 ps), which
        counts the SRAMs' early clocks, and made the registers' spread worse
    * - A
      - once the taps have climbed, the driver of each net that took a tap sized, either way, so that
@@ -110,7 +110,7 @@ and left three nets as they were; at the routing stage it sized one more. The st
 Clock wires
 -----------
 
-In trial A's final DEF the leaf nets, which laypnr routes in the signal range (its ``-clock`` range
+In trial A's final DEF the leaf nets, which the layout tool routes in the signal range (its ``-clock`` range
 serves only nets that reach no register), lie mostly on M2 and M3 (3,203 and 5,186 um of 11,253 um),
 while the estimate prices them at M5's values; the trunks lie on M4 to M7. Trial B held every clock
 net to M4-M5 and was worse on every count, so the leaves stay in the signal range. The error that
