@@ -12,3 +12,8 @@ set global_place_options {-virtual_cts}
 # Hold repair buffers only the ends that miss its margin. By default laypnr also pads ends that meet
 # the margin narrowly, which put over a thousand buffers on scan inputs.
 set hold_repair_options {-hold_missed_only}
+
+# Setup repair changes the cells of failing paths alone. By default laypnr sizes every cell of the
+# design together before detailed routing, for slack and area, paths that met included: on release
+# 2.1's routing stage that swapped 4,404 cells to SLVT while 4 endpoints were under the margin.
+set setup_repair_options {-few_cells}

@@ -28,6 +28,10 @@ EQCHECK ?= eqcheck
 SIMULATE = $(POPPY) sim -nospecify --threads 4 --top
 SIMULATE_LIBRARY = -v
 SIMULATE_SECONDS = 300
+# Switching activity for the power report, as SAIF: the nets of the instance that follows
+# SIMULATE_ACTIVITY_SCOPE go to the file that follows SIMULATE_ACTIVITY
+SIMULATE_ACTIVITY = --activity
+SIMULATE_ACTIVITY_SCOPE = --activity-scope
 
 # gatesyn writes the RTL as the reference for eqcheck, without the scan outputs that the chains add.
 # The reference file and the sources follow the command.
