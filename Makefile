@@ -229,6 +229,76 @@ clock-estimate-report: $(FLOW)/15_final.odb
 	    > $(CLOCK_REPORTS)/estimate_error.txt
 	cat $(CLOCK_REPORTS)/estimate_error.txt
 
+# Power at TT on a stage's database from the clock tree on (POWER_STAGE: 13_cts, 14_route, 15_final or
+# final) at a grade (POWER_GRADE, 1500 or 1350): the TT Liberty alone, the wires as that stage sees them,
+# and the activity of the testbench's workload simulated at 1,500 MHz on the netlist of POWER_SIMULATED,
+# by default the stage's own. The activity is given to the stage's nets by name, so POWER_SIMULATED=final
+# carries one run of the final netlist to any stage, and the timer propagates it to the few nets that the
+# simulated netlist lacks. A run takes 7 to 13 minutes at 4 threads, against 15 s for the report, and on
+# release 2.1's layout the clock-tree stage read the same to 0.01 mW either way. The workload takes the
+# same cycles at both grades, so the 1,350 MHz activity is the 1,500 MHz run's with its times stretched
+# by the ratio of the periods. The parts are those of scripts/power_parts.py, as for the power check's
+# instance table.
+# The power check gives every cell pin the simulated activity. The report fails when fewer than
+# POWER_MIN_ANNOTATED percent of the pins take theirs from the simulation. With a tenth of the nets
+# left out of the final database's activity, the timer's guess for them moved the total by 1.6 mW at
+# 1,500 MHz, so the 0.1% allowed here is worth about 0.02 mW, well under the smallest change that the
+# report has to resolve. No stage's database is built or written here.
+POWER_STAGE ?= final
+POWER_GRADE ?= 1500
+POWER_PERIOD_NS_1500 := 0.6667
+POWER_PERIOD_NS_1350 := 0.7407
+POWER_LIMITS_1500 := signoff/balsas_mod_1500.limits.toml
+POWER_LIMITS_1350 := signoff/balsas_mod.limits.toml
+POWER_MIN_ANNOTATED := 99.9
+POWER_SIMULATE_SECONDS := 2400
+POWER := build/power
+POWER_SIMULATED ?= $(POWER_STAGE)
+POWER_ACTIVITY ?= $(POWER)/$(POWER_SIMULATED)/activity_$(POWER_GRADE).saif
+POWER_REPORT := $(FLOW)/reports/power_tt_$(POWER_STAGE)_$(POWER_GRADE).txt
+POWER_SECTIONS := stage activity annotated "SRAM cells" registers "clock tree" "combinational cells" \
+    "per-macro figures" total leakage
+.PHONY: power-report
+power-report: $(POWER_ACTIVITY)
+	@test -n "$(POWER_PERIOD_NS_$(POWER_GRADE))" || { echo "power-report: POWER_GRADE is 1500 or 1350, not $(POWER_GRADE)"; exit 1; }
+	@test -f $(FLOW)/$(POWER_STAGE).odb || { echo "power-report: no database $(FLOW)/$(POWER_STAGE).odb"; exit 1; }
+	mkdir -p $(POWER)/$(POWER_STAGE)/$(POWER_GRADE) $(FLOW)/reports
+	rm -f $(POWER_REPORT)
+	FLOW_CORNER=typical POWER_STAGE=$(POWER_STAGE) POWER_ACTIVITY=$(POWER_ACTIVITY) \
+	    POWER_PERIOD_NS=$(POWER_PERIOD_NS_$(POWER_GRADE)) POWER_MIN_ANNOTATED=$(POWER_MIN_ANNOTATED) \
+	    POWER_OUT=$(POWER)/$(POWER_STAGE)/$(POWER_GRADE) $(PNR) flow/report_power.tcl \
+	    > $(POWER)/$(POWER_STAGE)/$(POWER_GRADE)/report.log 2>&1 || \
+	    { grep -h "rror" $(POWER)/$(POWER_STAGE)/$(POWER_GRADE)/report.log | tail -5; echo "power-report: FAIL"; exit 1; }
+	{ cat $(POWER)/$(POWER_STAGE)/$(POWER_GRADE)/summary.txt; echo; \
+	    python3 scripts/power_parts.py $(POWER)/$(POWER_STAGE)/$(POWER_GRADE)/instances.tsv \
+	    --limits $(POWER_LIMITS_$(POWER_GRADE)); } > $(POWER_REPORT).new
+	@for section in $(POWER_SECTIONS); do \
+	    grep -q "^$$section" $(POWER_REPORT).new || { echo "power-report: FAIL, no '$$section' line in the report"; exit 1; }; \
+	done
+	mv $(POWER_REPORT).new $(POWER_REPORT)
+	cat $(POWER_REPORT)
+
+# The stage's netlist is written again only when its database is newer. The netlist and the activity
+# are kept between reports, since the simulation takes longest.
+.PRECIOUS: $(POWER)/%/netlist.v $(POWER)/%/activity_1500.saif $(POWER)/%/activity_1350.saif
+$(POWER)/%/netlist.v: FORCE
+	@test -f $(FLOW)/$*.odb || { echo "power-report: no database $(FLOW)/$*.odb"; exit 1; }
+	@if [ ! -f $@ ] || [ $(FLOW)/$*.odb -nt $@ ]; then \
+	    mkdir -p $(@D); echo "power-report: netlist of $*"; \
+	    NETLIST_DB=$(FLOW)/$*.odb NETLIST_OUT=$@ $(PNR) flow/write_netlist.tcl > $(@D)/netlist.log 2>&1 || \
+	        { tail -20 $(@D)/netlist.log; rm -f $@; exit 1; }; \
+	fi
+
+$(POWER)/%/activity_1500.saif: $(POWER)/%/netlist.v scripts/power_activity.py scripts/simulation.py \
+    tests/tb/balsas_mod_tb.sv $(wildcard tests/cases/workload.*) tests/cases/coef_tables.hex
+	PLATFORM_DIR=$(PLATFORM_DIR) SIMULATE="$(SIMULATE)" SIMULATE_LIBRARY="$(SIMULATE_LIBRARY)" \
+	    SIMULATE_SECONDS=$(POWER_SIMULATE_SECONDS) SIMULATE_ACTIVITY="$(SIMULATE_ACTIVITY)" \
+	    SIMULATE_ACTIVITY_SCOPE="$(SIMULATE_ACTIVITY_SCOPE)" python3 scripts/power_activity.py \
+	    --netlist $< --period-ns $(POWER_PERIOD_NS_1500) --out $(@D)/simulation --saif $@
+
+$(POWER)/%/activity_1350.saif: $(POWER)/%/activity_1500.saif scripts/power_activity.py
+	python3 scripts/power_activity.py --source $< --period-ns $(POWER_PERIOD_NS_1350) --saif $@
+
 # Hold buffers at the SRAM inputs of the final database, per SRAM and pin edge
 hold-report: $(FLOW)/reports/sram_hold.txt
 

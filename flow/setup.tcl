@@ -20,11 +20,12 @@ foreach macro $macros {
 
 # Timing views at the slow and fast corners
 # The SRAMs have a typical view only, which serves both corners under its own derate. A session that
-# writes a corner's timing view loads that corner alone (FLOW_CORNER).
+# writes a corner's timing view loads that corner alone (FLOW_CORNER). The typical corner is loaded
+# only that way, by the power report, because the power check works at TT.
 suppress_message STA 1212
 set corner_kits {slow SS fast FF}
 if {[info exists ::env(FLOW_CORNER)]} {
-    set corner_kits [list $::env(FLOW_CORNER) [dict get $corner_kits $::env(FLOW_CORNER)]]
+    set corner_kits [list $::env(FLOW_CORNER) [dict get {slow SS fast FF typical TT} $::env(FLOW_CORNER)]]
 }
 define_corners {*}[dict keys $corner_kits]
 foreach {corner kit} $corner_kits {
