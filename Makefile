@@ -299,6 +299,68 @@ $(POWER)/%/activity_1500.saif: $(POWER)/%/netlist.v scripts/power_activity.py sc
 $(POWER)/%/activity_1350.saif: $(POWER)/%/activity_1500.saif scripts/power_activity.py
 	python3 scripts/power_activity.py --source $< --period-ns $(POWER_PERIOD_NS_1350) --saif $@
 
+# The routing stage's setup repair on a layout (CAUSE_FLOW) against an earlier one of the same netlist
+# (OTHER_FLOW): master changes and SLVT share stage by stage, the slack through the cells that the
+# stage made SLVT or upsized on global routes and extracted, the clock skew on their paths in both
+# layouts, each estimate's error against extraction on the final database, and the repair tried again
+# in memory with other margins and with its changes held to failing paths. Both flow folders are read
+# only. Every session loads the slow corner alone.
+CAUSE := build/cause
+CAUSE_FLOW ?= $(FLOW)
+CAUSE_LABEL ?= r21
+OTHER_LABEL ?= r20
+CAUSE_SESSION = FLOW_CORNER=slow $(PNR)
+.PHONY: repair-cause-report
+repair-cause-report:
+	@test -n "$(OTHER_FLOW)" || { echo "repair-cause-report: OTHER_FLOW must name the earlier layout's flow folder"; exit 1; }
+	mkdir -p $(CAUSE)
+	python3 scripts/repair_cause.py masters --flow $(CAUSE_FLOW) --label $(CAUSE_LABEL) --out $(CAUSE) \
+	    > $(CAUSE)/$(CAUSE_LABEL)_masters.txt
+	python3 scripts/repair_cause.py masters --flow $(OTHER_FLOW) --label $(OTHER_LABEL) --out $(CAUSE) \
+	    > $(CAUSE)/$(OTHER_LABEL)_masters.txt
+	for pair in $(CAUSE_LABEL):$(CAUSE_FLOW) $(OTHER_LABEL):$(OTHER_FLOW); do \
+	    label=$${pair%%:*}; flow=$${pair#*:}; \
+	    python3 scripts/repair_cause.py repaired --changes $(CAUSE)/$${label}_changes.csv \
+	        --list $(CAUSE)/$${label}_route_cells.list || exit 1; \
+	    for run in final:spef 13_cts:global_routing; do \
+	        stage=$${run%%:*}; kind=$${run#*:}; log=$(CAUSE)/$${label}_$${stage}_$$kind.log; \
+	        FLOW_BUILD=$$flow REPORT_STAGE=$$stage REPORT_PARASITICS=$$kind REPORT_SPEF=$$flow/16_eco.spef \
+	            REPORT_CELLS=$(CAUSE)/$${label}_route_cells.list REPORT_ARRIVALS=1 \
+	            REPORT_PREFIX=$(CAUSE)/$${label}_$${stage}_$$kind \
+	            $(CAUSE_SESSION) flow/report_repair_slacks.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    done; \
+	done
+	for kind in placement global_routing; do \
+	    log=$(CAUSE)/$(CAUSE_LABEL)_final_$$kind.log; \
+	    FLOW_BUILD=$(CAUSE_FLOW) REPORT_STAGE=final REPORT_PARASITICS=$$kind \
+	        REPORT_PREFIX=$(CAUSE)/$(CAUSE_LABEL)_final_$$kind \
+	        $(CAUSE_SESSION) flow/report_repair_slacks.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	done
+	python3 scripts/repair_cause.py estimate-error --extracted $(CAUSE)/$(CAUSE_LABEL)_final_spef_endpoints.csv \
+	    --csv $(CAUSE)/$(CAUSE_LABEL)_estimate_error.csv \
+	    placement=$(CAUSE)/$(CAUSE_LABEL)_final_placement_endpoints.csv \
+	    global_route=$(CAUSE)/$(CAUSE_LABEL)_final_global_routing_endpoints.csv \
+	    > $(CAUSE)/$(CAUSE_LABEL)_estimate_error.txt
+	python3 scripts/repair_cause.py repaired --changes $(CAUSE)/$(CAUSE_LABEL)_changes.csv \
+	    --seen $(CAUSE)/$(CAUSE_LABEL)_13_cts_global_routing_cells.csv --final $(CAUSE)/$(CAUSE_LABEL)_final_spef_cells.csv \
+	    --arrivals $(CAUSE)/$(CAUSE_LABEL)_final_spef_arrivals.csv --other-arrivals $(CAUSE)/$(OTHER_LABEL)_final_spef_arrivals.csv \
+	    --csv $(CAUSE)/$(CAUSE_LABEL)_route_cells.csv > $(CAUSE)/$(CAUSE_LABEL)_route_cells.txt
+	python3 scripts/repair_cause.py repaired --changes $(CAUSE)/$(OTHER_LABEL)_changes.csv \
+	    --seen $(CAUSE)/$(OTHER_LABEL)_13_cts_global_routing_cells.csv --final $(CAUSE)/$(OTHER_LABEL)_final_spef_cells.csv \
+	    --arrivals $(CAUSE)/$(OTHER_LABEL)_final_spef_arrivals.csv --other-arrivals $(CAUSE)/$(CAUSE_LABEL)_final_spef_arrivals.csv \
+	    --csv $(CAUSE)/$(OTHER_LABEL)_route_cells.csv > $(CAUSE)/$(OTHER_LABEL)_route_cells.txt
+	rm -f $(CAUSE)/trials.txt
+	for trial in $(CAUSE_LABEL):$(CAUSE_FLOW):20:all $(CAUSE_LABEL):$(CAUSE_FLOW):20:failing \
+	    $(CAUSE_LABEL):$(CAUSE_FLOW):15:all $(CAUSE_LABEL):$(CAUSE_FLOW):12:all $(CAUSE_LABEL):$(CAUSE_FLOW):8:all \
+	    $(OTHER_LABEL):$(OTHER_FLOW):20:all $(OTHER_LABEL):$(OTHER_FLOW):20:failing; do \
+	    set -- $$(echo $$trial | tr : ' '); log=$(CAUSE)/trial_$$1_$$3_$$4.log; \
+	    FLOW_BUILD=$$2 REPORT_MARGIN=$$3 REPORT_SCOPE=$$4 \
+	        $(CAUSE_SESSION) flow/report_repair_trial.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    grep -H "^trial:" $$log >> $(CAUSE)/trials.txt || { echo "$$log: no trial line"; exit 1; }; \
+	done
+	cat $(CAUSE)/$(CAUSE_LABEL)_masters.txt $(CAUSE)/$(OTHER_LABEL)_masters.txt $(CAUSE)/$(CAUSE_LABEL)_estimate_error.txt \
+	    $(CAUSE)/$(CAUSE_LABEL)_route_cells.txt $(CAUSE)/$(OTHER_LABEL)_route_cells.txt $(CAUSE)/trials.txt
+
 # Hold buffers at the SRAM inputs of the final database, per SRAM and pin edge
 hold-report: $(FLOW)/reports/sram_hold.txt
 
