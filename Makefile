@@ -123,10 +123,10 @@ cts: $(FLOW)/13_cts.odb
 route: $(FLOW)/14_route.odb
 final eco: $(FLOW)/final.def
 
-$(eval $(call stamp,13_cts,flow/cts.tcl flow/sram_clocks.tcl $(FLOW_COMMON),,12_detail_place))
+$(eval $(call stamp,13_cts,flow/cts.tcl flow/sram_clocks.tcl flow/port_clocks.tcl $(FLOW_COMMON),,12_detail_place))
 $(FLOW)/13_cts.odb: $(STAMPS)/13_cts $(FLOW)/12_detail_place.odb
 	$(call run_stage,13_cts,cts)
-$(eval $(call stamp,14_route,flow/route.tcl flow/sram_clocks.tcl $(FLOW_COMMON),,13_cts))
+$(eval $(call stamp,14_route,flow/route.tcl flow/sram_clocks.tcl flow/port_clocks.tcl $(FLOW_COMMON),,13_cts))
 $(FLOW)/14_route.odb: $(STAMPS)/14_route $(FLOW)/13_cts.odb
 	$(call run_stage,14_route,route)
 $(eval $(call stamp,15_final,flow/final.tcl $(FLOW_COMMON),,14_route))
@@ -143,8 +143,10 @@ ECO_SETUP_TARGET ?= 15
 ECO_HOLD_TARGET ?= 10
 ECO_CLOCK_TARGET ?= 14
 ECO_CLOCK_AIM ?= 6
-export ECO_SETUP_TARGET ECO_HOLD_TARGET ECO_CLOCK_TARGET ECO_CLOCK_AIM
-$(eval $(call stamp,16_eco,flow/eco.tcl flow/sram_clocks.tcl flow/port_clocks.tcl $(FLOW_COMMON),setup $(ECO_SETUP_TARGET) hold $(ECO_HOLD_TARGET) clock $(ECO_CLOCK_TARGET) aim $(ECO_CLOCK_AIM),15_final))
+ECO_SKEW_BOUNDS ?= slow 24 fast 19
+ECO_RECOVERY_FLOOR ?= 30
+export ECO_SETUP_TARGET ECO_HOLD_TARGET ECO_CLOCK_TARGET ECO_CLOCK_AIM ECO_SKEW_BOUNDS ECO_RECOVERY_FLOOR
+$(eval $(call stamp,16_eco,flow/eco.tcl flow/sram_clocks.tcl flow/port_clocks.tcl flow/recover.tcl $(FLOW_COMMON),setup $(ECO_SETUP_TARGET) hold $(ECO_HOLD_TARGET) clock $(ECO_CLOCK_TARGET) aim $(ECO_CLOCK_AIM) skew $(ECO_SKEW_BOUNDS) recovery $(ECO_RECOVERY_FLOOR),15_final))
 $(FLOW)/final.def: $(STAMPS)/16_eco $(FLOW)/15_final.odb
 	$(call run_stage,16_eco,eco)
 
@@ -579,12 +581,13 @@ release-rebuild:
 	done
 	cd $(RELEASE_TREE) && sha256sum -c $(CURDIR)/signoff/release-$(RELEASE).sha256
 
-# The layout's ports, pins, pin order and outline against release 1.4's and release 2.0's rebuilt final
-# DEFs, by sign-off's frozen comparison (make release-rebuild RELEASE=1.4 and RELEASE=2.0 first)
+# The layout's ports, pins, pin order and outline against the rebuilt final DEFs of releases 1.4, 2.0 and
+# 2.1, by sign-off's frozen comparison (make release-rebuild RELEASE=1.4, 2.0 and 2.1 first)
 .PHONY: pins-against-release
 pins-against-release: $(FLOW)/final.def
-	test -f build/releases/1.4/build/toggle/flow/final.def -a -f build/releases/2.0/build/flow/final.def
-	status=0; for release in 1.4 2.0; do \
+	test -f build/releases/1.4/build/toggle/flow/final.def -a -f build/releases/2.0/build/flow/final.def \
+	    -a -f build/releases/2.1/build/flow/final.def
+	status=0; for release in 1.4 2.0 2.1; do \
 	    config=signoff/balsas_mod_1500-pins$$([ $$release = 1.4 ] || echo -$$release).toml; \
 	    signoff run $$config --only frozen -v -D synth=$(SYNTH) -D flow=$(FLOW) --out build/signoff/pins_release_$$release || status=1; \
 	done; exit $$status

@@ -181,7 +181,11 @@ read_port_constraints constraints/balsas_mod.sdc
 clock_balance_figures "cts: after the SRAM taps" [clock_arrivals] 15
 
 # Repair
-repair_timing -setup -setup_margin 20
+# The 20 ps margin and what the repair adds for wires still to come cover the goal's 15 ps and the
+# placement estimate's worst optimistic error, +12.5 ps on release 2.1 (run 032). Every cell may be
+# sized here, because the clock gates' enables come out of the tree short by up to 45 ps, and the
+# failing paths' cells alone did not close them (run 033).
+repair_setup 20
 repair_timing -hold -hold_margin 5 {*}$hold_repair_options
 detailed_placement
 check_placement -verbose

@@ -6,9 +6,11 @@ adopt_lane_cells
 detailed_placement
 optimize_mirroring
 
-# Legalization lengthens a few late paths; a second, small repair takes that back.
+# Legalization lengthens a few late paths; a second, small repair takes that back. Its 10 ps margin,
+# with what the repair adds for wires still to come, covers the placement estimate's worst optimistic
+# error against extraction, +12.5 ps at the endpoints under 100 ps on release 2.1 (run 032).
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 10
+repair_setup 10
 adopt_lane_cells
 detailed_placement
 check_placement -verbose

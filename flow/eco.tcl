@@ -12,6 +12,8 @@ set setup_target 15
 set hold_target 10
 if {[info exists ::env(ECO_SETUP_TARGET)]} { set setup_target $::env(ECO_SETUP_TARGET) }
 if {[info exists ::env(ECO_HOLD_TARGET)]} { set hold_target $::env(ECO_HOLD_TARGET) }
+# The setup repair aims 5 ps past the target, since sign-off's extractor and this stage's read the worst
+# path within 4 ps of each other (+43.8 and +40.0 ps on release 2.1).
 set setup_margin [expr {$setup_target + 5}]
 set hold_margin $hold_target
 
@@ -132,13 +134,30 @@ for {set pass 1} {$pass <= 3 && [beyond_aim $balance]} {incr pass} {
     set balance [clock_balance_figures "eco: pass $pass" $arrivals $clock_target]
 }
 
+# Power recovery by flavour (flow/recover.tcl)
+# Every path through a changed cell keeps the recovery floor at SS: the 15 ps goal and 15 ps more for a
+# later metal-only change, which can add a pin but resize nothing. Each changed driver keeps its slew
+# within 200 ps at SS, so that one more pin stays under Liberty's 320 ps. Pins and wires are unchanged,
+# so the fill is placed again for the new implants and the design is extracted and timed again. A
+# changed cell loads its driver less, which can take hold from the driver's other paths: the timing
+# repair below mends those.
+set recovery_floor 30
+if {[info exists ::env(ECO_RECOVERY_FLOOR)]} { set recovery_floor $::env(ECO_RECOVERY_FLOOR) }
+source flow/recover.tcl
+set recovered [recover_flavours $recovery_floor $hold_target 200]
+remove_fillers
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+read_routed_parasitics
+
 # Timing
 if {![violations]} {
     puts "eco: nothing to fix"
 } else {
     eco_begin
     repair_design
-    repair_timing -setup -setup_margin $setup_margin
+    repair_setup $setup_margin $setup_repair_options
 
     # Hold is repaired only where it misses its target. The scan inputs' slacks crowd just above the
     # routing stage's margin, so every picosecond of margin here buffers a hundred or more of them.
@@ -151,6 +170,37 @@ if {![violations]} {
     }
 }
 
+# The recovered cells once more, after the timing repair: a cell that has fallen under the floor or
+# over the slew limit takes its old flavour back
+set undone {}
+foreach entry $recovered {
+    lassign [recovery_figures [$block findInst [lindex $entry 0]]] setup hold slew
+    if {$setup < $recovery_floor || $slew > 200} { lappend undone $entry }
+}
+if {[llength $undone]} {
+    recovery_undo $undone
+    remove_fillers
+    filler_placement $fill_cells
+    global_connect
+    read_routed_parasitics
+    set recovered [lmap entry $recovered { if {$entry in $undone} continue; set entry }]
+    puts "eco: [llength $undone] recovered cells under the floor after the timing repair, undone"
+}
+set out [open $build/reports/16_eco_recovered.csv w]
+puts $out "instance,old_master,master,setup_ps,slew_ps"
+set worst_setup 1e9
+set worst_slew 0
+foreach entry $recovered {
+    set inst [$block findInst [lindex $entry 0]]
+    lassign [recovery_figures $inst] setup hold slew
+    set worst_setup [expr {min($worst_setup, $setup)}]
+    set worst_slew [expr {max($worst_slew, $slew)}]
+    puts $out [format "%s,%s,%s,%.2f,%.2f" [lindex $entry 0] [lindex $entry 1] [[$inst getMaster] getName] $setup $slew]
+}
+close $out
+puts [format "eco: %d recovered cells, worst setup through them %.1f ps, worst slew %.1f ps at SS" \
+    [llength $recovered] $worst_setup $worst_slew]
+
 # The final figures, by the clock check's measurement, for the check to compare with its own
 set arrivals [clock_arrivals]
 set balance [clock_balance_figures "eco: final" $arrivals $clock_target]
@@ -158,6 +208,15 @@ clock_measure::write_port_offsets $build/reports/16_eco_port_clocks.csv $arrival
 if {![lindex $balance 0]} {
     error [format "eco: a port register or clk_axi's mean stands outside %.1f ps of its clock's mean (worst port register %+.1f ps, clk_axi %+.1f/%+.1f ps)" \
         $clock_target {*}[lrange $balance 1 3]]
+}
+
+# clk_core's skew within the clock check's bounds, less the same 1 ps
+set skew_bounds {slow 24 fast 19}
+if {[info exists ::env(ECO_SKEW_BOUNDS)]} { set skew_bounds $::env(ECO_SKEW_BOUNDS) }
+dict for {corner skew} [lindex $balance 4] {
+    if {$skew > [dict get $skew_bounds $corner]} {
+        error [format "eco: clk_core skew %.1f ps at %s, over %.1f ps" $skew $corner [dict get $skew_bounds $corner]]
+    }
 }
 
 report_stage 16_eco

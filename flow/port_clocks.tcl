@@ -196,13 +196,15 @@ proc clock_balance_figures {stage arrivals_by_corner target} {
     set offsets [port_offsets $arrivals_by_corner]
     lassign [worst_port_offset $offsets] worst name corner
     lassign [axi_offsets $arrivals_by_corner] axi_slow axi_fast
+    set skews {}
     foreach c {slow fast} {
         set figures [clock_measure::means [dict get $arrivals_by_corner $c]]
         lassign [dict get $figures clk_core] mean first last
         puts [format "%s: clk_core %s insertion %.1f ps mean, %.1f to %.1f, skew %.1f ps" $stage $c $mean $first $last [expr {$last - $first}]]
+        dict set skews $c [expr {$last - $first}]
     }
     puts [format "%s: worst port register %+.1f ps (%s, %s), clk_axi's mean %+.1f/%+.1f ps from clk_core's at SS/FF" \
         $stage $worst $name $corner $axi_slow $axi_fast]
     set within [expr {abs($worst) <= $target && abs($axi_slow) <= $target && abs($axi_fast) <= $target}]
-    list $within $worst $axi_slow $axi_fast
+    list $within $worst $axi_slow $axi_fast $skews
 }

@@ -31,7 +31,11 @@ clock_measure::estimate global_routing
 read_port_constraints constraints/balsas_mod.sdc
 
 # Repair on global-route wires
-repair_timing -setup -setup_margin 20
+# Only the cells of failing paths change here. The 20 ps margin and what the repair adds for wires
+# still to come cover the goal's 15 ps and the global-route estimate's worst optimistic error against
+# extraction, +11.7 ps at the endpoints under 100 ps on release 2.1 (run 032). Sizing every cell here
+# swapped 4,404 cells to SLVT on paths that met.
+repair_setup 20 $setup_repair_options
 repair_timing -hold -hold_margin 7 {*}$hold_repair_options
 detailed_placement
 check_placement -verbose

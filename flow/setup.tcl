@@ -42,7 +42,8 @@ foreach {corner kit} $corner_kits {
 
 # Cells kept out of the layout
 # The smallest drive strengths crowd the pins, and DFFHQx4 and the negative-edge DFFLQx4 have no scan twin.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
+set_dont_use $dont_use_cells
 
 # Wire values
 source $platform/setRC.tcl
@@ -59,6 +60,7 @@ foreach flavour $flavours {
 set cts_options {}
 set hold_repair_options {}
 set global_place_options {}
+set setup_repair_options {}
 if {[info exists ::env(PNR_OPTIONS)]} {
     source $::env(PNR_OPTIONS)
 }
@@ -101,6 +103,22 @@ proc routing_settings {} {
 # -clock, here M5's values.
 proc clock_wire_settings {} {
     set_wire_rc -clock -layer M5
+}
+
+# Setup repair, LVT first
+# SLVT leaks several times more than LVT and draws more internal power, so each repair first runs with
+# SLVT kept out, and only the paths that still miss the margin may then take SLVT cells. Existing cells
+# keep their flavour either way.
+proc repair_setup {margin {options {}}} {
+    set_dont_use *_ASAP7_75t_SL
+    repair_timing -setup -setup_margin $margin {*}$options
+    unset_dont_use *_ASAP7_75t_SL
+    set_dont_use $::dont_use_cells
+    set worst [sta::worst_slack -max]
+    if {$worst < $margin} {
+        puts [format "repair: %.1f ps under the %.1f ps margin with LVT, SLVT allowed" $worst $margin]
+        repair_timing -setup -setup_margin $margin {*}$options
+    }
 }
 
 proc save_stage {name} {
