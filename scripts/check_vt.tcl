@@ -7,6 +7,16 @@ if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
 set limit 28.0
 set block [ord::get_db_block]
 
+# The release's own SLVT target, for the share without spares (CHECK_SLVT_TARGET, percent)
+set target ""
+if {[info exists ::env(CHECK_SLVT_TARGET)] && $::env(CHECK_SLVT_TARGET) ne ""} {
+    set target $::env(CHECK_SLVT_TARGET)
+    if {![string is double -strict $target]} {
+        puts "check_vt: FAIL, CHECK_SLVT_TARGET is '$target', not a percentage"
+        exit 1
+    }
+}
+
 # Used spares
 # A metal-only change lists the spares that it put to use (USED_SPARES). Each listed spare must be a
 # spare cell of the database with the listed master, and its output must drive a load.
@@ -101,9 +111,14 @@ if {[dict size $used_spares]} {
     }
 }
 
-set failed [expr {$share > $limit || $share_without > $limit || $others > 0 || [llength $used_faults] > 0}]
+# The target is compared as printed, to one decimal.
+set over_target [expr {$target ne "" && [format %.1f $share_without] > $target}]
+set failed [expr {$share > $limit || $share_without > $limit || $over_target || $others > 0 || [llength $used_faults] > 0}]
 if {$others} { puts "check_vt: $others cells of no known flavour" }
 if {$share > $limit} { puts "check_vt: over the specification's $limit%" }
 if {$share_without > $limit} { puts "check_vt: without spares, over the specification's $limit%" }
+if {$target ne ""} {
+    puts [format "slvt_target: without spares at most %.1f%%%s" $target [expr {$over_target ? ", over it" : ""}]]
+}
 puts "check_vt: [expr {$failed ? "FAIL" : "pass"}]"
 exit $failed

@@ -30,7 +30,8 @@ export EQUIV_JOB_RTL EQUIV_JOB_LAYOUT
 OWN_CHECKS := check-unknowns check-scan check-latency check-vt check-clocks check-equivalence check-slices-final \
     check-floorplan-final check-views check-hold-buffers spare-report
 OWN_CHECKS_BAD = $(addsuffix -bad,$(OWN_CHECKS)) check-scan-flop-out-bad check-clocks-flop-out-bad \
-    check-clocks-target-bad check-clocks-reference-bad check-clocks-agreement-bad spare-report-listed-bad \
+    check-clocks-target-bad check-clocks-skew-bad check-clocks-reference-bad check-clocks-agreement-bad \
+    check-vt-target-bad spare-report-listed-bad \
     check-floorplan-flop-out-bad check-floorplan-crowded-bad $(OWN_CHECKS_USED_BAD)
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(OWN_CHECKS_BAD)
@@ -137,24 +138,30 @@ check-latency-bad:
 	$(call check_bad,latency_short_bad,CHECK_NETLIST=$(FINAL_NETLIST) CHECK_EDIT=tests/cases/latency_short_stage.tcl \
 	    $(PNR) scripts/check_latency.tcl,^lane\|^latency\|^check_\|rror\|changes nothing,^latency not the)
 
-# SLVT share of the final database
+# SLVT share of the final database, against the specification's 28% and release 2.2's target of 12%
+# of the cells without spares (release 2.0's mix read 12.5%)
+SLVT_TARGET := 12
+vt_env = CHECK_DB=$(FINAL_DB) USED_SPARES=$(USED_SPARES) CHECK_SLVT_TARGET=$(SLVT_TARGET)
 check-vt:
-	$(call check_run,vt,CHECK_DB=$(FINAL_DB) USED_SPARES=$(USED_SPARES) $(PNR) scripts/check_vt.tcl,^cells\|^slvt\|^check_)
+	$(call check_run,vt,$(vt_env) $(PNR) scripts/check_vt.tcl,^cells\|^slvt\|^check_)
 
 check-vt-bad:
-	$(call check_bad,vt_bad,CHECK_DB=$(FINAL_DB) USED_SPARES=$(USED_SPARES) CHECK_EDIT=tests/cases/vt_all_slvt.tcl $(PNR) scripts/check_vt.tcl,^cells\|^slvt\|^check_\|rror,over the specification)
+	$(call check_bad,vt_bad,$(vt_env) CHECK_EDIT=tests/cases/vt_all_slvt.tcl $(PNR) scripts/check_vt.tcl,^cells\|^slvt\|^check_\|rror,over the specification)
+
+# One LVT or RVT cell in six swapped for its SLVT twin: under the specification's share, over the target
+check-vt-target-bad:
+	$(call check_bad,vt_target_bad,$(vt_env) CHECK_EDIT=tests/cases/vt_some_slvt.tcl $(PNR) scripts/check_vt.tcl,^cells\|^slvt\|^check_\|rror,^slvt_target: .*over it)
 
 # Clock insertion, skew and port registers of the routed database, extracted, at SS and FF, by the
 # measurement that the flow's stages share (flow/clock_arrival.tcl). The limits follow from the periods
-# of the SDC read, and the 1,500 MHz grade's are the shorter. Release 2.1's targets hold beside them:
-# every port register and clk_axi's mean within 15 ps of the clock's mean, and clk_core's skew no
-# worse than release 2.0's, which this check gave on release 2.0's final database (run 027). The check
-# also holds the reference registers within 1 ps of their clock's mean, and the ECO stage's figure at
-# every port register within 1 ps of its own (CLOCKS_STAGE_CSV). Each run extracts into its own folder:
-# $(call clocks_env,FOLDER)
+# of the SDC read, and the 1,500 MHz grade's are the shorter. The release's targets hold beside them:
+# every port register and clk_axi's mean within 15 ps of the clock's mean, and clk_core's skew within
+# 25 ps at SS and 20 ps at FF (release 2.1 read 18.4 and 14.6 ps). The check also holds the reference
+# registers within 1 ps of their clock's mean, and the ECO stage's figure at every port register within
+# 1 ps of its own (CLOCKS_STAGE_CSV). Each run extracts into its own folder: $(call clocks_env,FOLDER)
 CLOCKS_SDC := constraints/balsas_mod_1500.func.sdc
 CLOCKS_TARGET := 15
-CLOCKS_SKEW_BOUNDS := slow 71.2 fast 41.7
+CLOCKS_SKEW_BOUNDS := slow 25 fast 20
 CLOCKS_STAGE_CSV := $(FLOW)/reports/16_eco_port_clocks.csv
 clocks_env = CHECK_DB=$(FINAL_DB) CHECK_SDC=$(CLOCKS_SDC) USED_SPARES=$(USED_SPARES) CHECK_SPEF=$(CHECKS)/$(1)/clocks.spef \
     CHECK_PORT_CSV=$(CHECKS)/$(1)/port_registers.csv CHECK_TARGET=$(CLOCKS_TARGET) CHECK_SKEW_BOUNDS="$(CLOCKS_SKEW_BOUNDS)"
@@ -171,6 +178,11 @@ check-clocks-bad:
 check-clocks-target-bad:
 	$(call check_bad,clocks_target_bad,$(call clocks_env,clocks_target_bad) CHECK_EDIT=tests/cases/clock_port_register_buffer.tcl \
 	    $(PNR) scripts/check_clocks.tcl,$(CLOCKS_LINES)\|rror,^clock_target .*port registers over)
+
+# Two buffers ahead of a register's clock pin that no port reaches: clk_core's skew over its bounds
+check-clocks-skew-bad:
+	$(call check_bad,clocks_skew_bad,$(call clocks_env,clocks_skew_bad) CHECK_EDIT=tests/cases/clock_register_late.tcl \
+	    $(PNR) scripts/check_clocks.tcl,$(CLOCKS_LINES)\|rror,^clock_target .*clk_core skew .* over)
 
 # The stream's input budgets counted from the latest register of clk_core
 check-clocks-reference-bad:

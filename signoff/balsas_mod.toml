@@ -1,5 +1,5 @@
-# Balsas-MOD release 2.0 at the 1,350 MHz grade of the current chip: the mission's locked limits with
-# release 1.1's goals, on the same layout as balsas_mod_1500.toml (built at 1,500 MHz)
+# Balsas-MOD at the 1,350 MHz grade of the current chip: the mission's locked limits with release 1.1's
+# goals and release 2.2's power target, on the same layout as balsas_mod_1500.toml (built at 1,500 MHz)
 include = ["signoff/balsas_mod.limits.toml", "signoff/balsas_mod.shared.toml"]
 
 # The bench and its power workload run at this grade's clocks (0.7407 and 1.4814 ns).
@@ -27,3 +27,9 @@ min = 0.015
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.006
+
+# Release 2.2's power target, beside the locked 95 mW: the 1,500 MHz target's 1.99 mW below release 2.1,
+# carried to this grade by the 0.905 ratio that power moved by from release 2.0 to 2.1
+[[goal]]
+figure = "power_mw"
+max = 90.05
