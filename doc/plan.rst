@@ -1276,3 +1276,140 @@ Release 2.0 kept
 ``signoff/release-2.0.sha256``; releases 1.x run at 8. The target was run once before the mainline's
 layout moved (run 027), and the clock check gave the baseline on that database: clk_core's skew of
 71.2 ps at SS and 41.7 ps at FF bounds release 2.1's.
+
+Release 2.2: power recovery at both grades
+------------------------------------------
+
+Release 2.1 signed off at 98.99 mW at 1,500 MHz and 91.83 mW at 1,350 MHz, 0.76 and 0.69 mW above
+release 2.0 on the same netlist, with 17.8% of its cells (spares left out) SLVT and +43.8 ps of setup
+slack at 1,500 MHz against the goal's +15 ps. Release 2.2 takes that margin back as power, by
+physical means alone, for both of the chip's instances. Its netlist, function, RTL (frozen at 2.0),
+synthesis settings, latency, outline, pins, macros, power grid, spare groups, scan chains, clocks,
+workload and SRAM figures are release 2.1's, and the layout up to the spare groups (``11_spares``)
+is release 2.1's byte for byte.
+
+Cause of the SLVT rise
+~~~~~~~~~~~~~~~~~~~~~~
+
+Run 032 compared the two releases' databases stage by stage. The routing stage's setup repair sized
+every cell of the design together, for slack and area, and not only the cells of failing paths: on
+release 2.1 it found 4 endpoints under its 20 ps margin and changed 8,169 cells, 4,404 of them to
+SLVT. Of the 5,738 cells that it made SLVT or larger, 99.5% lay on paths that already met the margin
+on global routes. The other candidates account for little. The global-route estimate's worst
+optimistic error against extraction is +11.7 ps (endpoints under 100 ps of slack), inside the margin,
+the balanced tree took no useful skew from these paths (within 1.2 ps at the 5th and 95th
+percentiles), and a smaller margin changed the SLVT share by under 0.2 points. Held to the failing
+paths' cells, the same call changed 18 cells and still met its margin.
+
+Power at TT
+~~~~~~~~~~~
+
+Sign-off's power check simulates the workload on the final netlist and computes power at TT. The flow
+loads SS and FF only, where leakage reads about seven times its TT value, so ideas are judged by
+``make power-report``: the stage's own netlist simulated with the workload test, the TT Liberty alone,
+and the stage's wires (the placement estimate at the clock-tree stage, the global-route estimate at
+the routing stage, the ECO stage's extraction on the final database). On release 2.1's final
+database it reads 99.95 mW at 1,500 MHz against sign-off's 98.99 mW. The whole difference is switching
+power on the flow extractor's 9.6% more wire capacitance, so differences between ideas hold while the
+absolute figure reads about 1% high.
+
+A finding of the report changed the plan. The kit's SLVT and LVT cells draw more internal energy per
+transition at TT than their RVT twins, not only more leakage. Every cell of release 2.1's final
+database that recovery could change, taken to a slower flavour on paths with room, read 2.07 mW less
+at 1,500 MHz (98.22 against 100.29 mW on global-route wires), of which only 0.06 mW was leakage. So
+the flavour itself, and not only downsizing, recovers switching-time power.
+
+Repair
+~~~~~~
+
+Every setup repair runs twice at most: first with SLVT cells barred, and only if paths still miss the
+margin again with SLVT allowed (``repair_setup`` in ``flow/setup.tcl``). The routing and ECO stages
+change the cells of failing paths alone. The detailed-placement and clock-tree stages keep sizing
+every cell, because the clock gates' enables come out of the tree up to 49 ps short, and the
+failing-path repair closed neither them nor, in the end, the multipliers' final adders (run 033).
+
+The margins stay, now written down against the measured error of each stage's estimate on release
+2.1 (run 032). The repair aims a little past its margin on estimated wires, 1 to 1.5% of the period on
+a placement and under 1% on global routes (7 to 10 ps at 666.65 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wires
+     - Margin
+     - What it covers
+   * - detailed placement
+     - placement estimate, ideal clocks
+     - 10 ps
+     - the placement estimate's worst optimistic error, +12.5 ps; the goal is left to the stages
+       behind the tree
+   * - clock tree
+     - placement estimate
+     - 20 ps
+     - the goal's 15 ps and the placement estimate's +12.5 ps
+   * - routing
+     - global-route estimate
+     - 20 ps
+     - the goal's 15 ps and the global-route estimate's +11.7 ps
+   * - ECO
+     - extracted
+     - 20 ps (target 15 ps)
+     - the goal and the extractors' difference: sign-off read the worst path 3.8 ps above the
+       stage on release 2.1
+
+Recovery
+~~~~~~~~
+
+The ECO stage recovers power by flavour on extracted wires, after the clock passes and before its
+timing repair (``flow/recover.tcl``). Each cell that is not a clock-tree cell, spare or fill takes the
+slowest flavour of its own footprint that keeps every path through it at +30 ps or more at 1,500 MHz
+SS (the goal's 15 ps and 15 ps for a later metal-only change, which can add a pin but resize
+nothing), its output slew within 200 ps at SS (so that one more pin stays under Liberty's 320 ps), and,
+for a register, its own inputs' hold at the stage's 10 ps target. Cells go in order of slack, most
+first. A later change can take slack from a path that an earlier one was judged on, through the load
+that it puts on a shared driver, so every changed cell is judged again until none falls under the
+floor. The timing repair then mends what the lighter loads took from hold on other paths, and the
+changed cells are judged once more after it.
+
+A flavour swap keeps the footprint, the pins and every wire, so a register changes with its clock leaf
+in place and no net is routed again. Fill is placed again for the new implants, and the design is
+extracted and timed again. The tree's cells are changed only by the clock stages, and the ECO stage's
+last clock check bounds clk_core's skew at 24 ps at SS and 19 ps at FF (the check's 25 and 20 less the
+1 ps agreement) beside the port-register and clk_axi targets.
+
+Recovery leaves alone the cones where metal-only changes land, found by query on the database: every
+cell of the register port, the assembler, the scrambler and the reset synchronizers, the logic ahead
+of their registers and ahead of every output port (which holds the port registers that releases 1.2
+and 1.4 loaded, ``sample_sf_start``'s among them), and the buffers and inverters of the reset and
+scan-enable trees. On the 2.2 layout that is 7,275 cells.
+
+Hold repair keeps its margin and counts and pads with RVT buffers, the cheapest cells that reach it.
+
+Tried and not kept (run 033): the failing-path repair at every stage (setup +4.1 ps after the ECO
+stage, the clock gates' enables and the multipliers' final adders left short); the layout tool's own
+power recovery on extracted wires (0.06 mW at TT); recovery with no timing repair behind it (hold
+fell to 9.6 ps, under the stage's 10 ps target).
+
+Targets
+~~~~~~~
+
+- Power at most 97.0 mW at 1,500 MHz and 90.05 mW at 1,350 MHz by sign-off's power check, as goals in
+  ``signoff/balsas_mod_1500.toml`` and ``signoff/balsas_mod.toml`` beside the locked 102.7 and 95 mW.
+  From 2.0 to 2.1 power moved 0.905 times as much at 1,350 MHz as at 1,500 MHz, so the 1.99 mW that
+  97.0 mW asks for is 1.80 mW at 1,350 MHz, or 90.03 mW, and the goal is 90.05 mW.
+- SLVT at most 12% of the cells without spares, in the own SLVT check (release 2.0: 12.5%).
+- Setup at least +15 ps and hold at least +6 ps at both grades.
+- Every port register within 15 ps of its clock's mean at SS and FF, clk_axi's mean within 15 ps of
+  clk_core's, clk_core skew at most 25 ps at SS and 20 ps at FF, in the clock check and in the ECO
+  stage's last clock check.
+- IR drop at most 3% per rail at the nine bump offsets, hold buffers within 300 on SRAM inputs and
+  1,600 in all, utilization, spare reach and sizing as in 2.1, slices 0, 16 chains with every
+  functional flop, pins unchanged against releases 1.4, 2.0 and 2.1.
+
+Release 2.1 kept
+~~~~~~~~~~~~~~~~
+
+``make release-rebuild RELEASE=2.1`` rebuilds release 2.1 from ``755fb24`` (``c532825`` with run
+030's recorded figures) at 6 threads and holds its final DEF to ``signoff/release-2.1.sha256``. It ran
+once before the mainline's layout moved (run 031).
