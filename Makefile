@@ -549,7 +549,7 @@ build/bumps/balsas_mod-bumps-x%.log: gds
 # figures with run 019's. Release 2.0's commit 64f69d7 has no recorded figures either; 8322748 adds
 # run 026's, with documents, the release targets and the frozen-pin configuration, and no file that
 # the layout reads. Release 2.1's commit c532825 has no recorded figures; 755fb24 adds run 030's, and
-# no file that the layout reads.
+# no file that the layout reads. Release 2.2's commit 22cebcb has none either; 0a455fb adds run 034's.
 RELEASE ?= 1.4
 RELEASE_COMMIT_1.4 := 5d02793
 RELEASE_CONFIGS_1.4 := balsas_mod balsas_mod_spectrum balsas_mod_spares balsas_mod_toggle
@@ -563,6 +563,10 @@ RELEASE_COMMIT_2.1 := 755fb24
 RELEASE_CONFIGS_2.1 := balsas_mod_1500 balsas_mod
 RELEASE_STATUS_2.1 := 0
 RELEASE_THREADS_2.1 := 6
+RELEASE_COMMIT_2.2 := 0a455fb
+RELEASE_CONFIGS_2.2 := balsas_mod_1500 balsas_mod
+RELEASE_STATUS_2.2 := 0
+RELEASE_THREADS_2.2 := 6
 RELEASE_TREE := build/releases/$(RELEASE)
 
 .PHONY: release-rebuild
