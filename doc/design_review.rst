@@ -619,3 +619,71 @@ plan.
      - The bound is measured by the check on release 2.0's final database at SS and FF.
      - clock check's targets (``CLOCKS_SKEW_BOUNDS`` in ``scripts/checks.mk``)
      - passed (run 027: 71.2 ps at SS, 41.7 ps at FF on release 2.0; run 030: 18.4 and 14.6 ps)
+
+Release 2.2
+-----------
+
+The plan's section "Release 2.2: power recovery at both grades" follows a review of the release 2.2
+plan by one reviewer, who read the requirements, the whole plan with its release 2.2 section, the
+released flow's setup, repair, detailed placement, clock-tree, routing and ECO stages, the synthesis
+and layout option files, runs 026 and 028 to 030, the sign-off configurations and the locked limits,
+and ran nothing. The quoted 2.1 figures, release 2.0's power by part, the repair margins of every
+stage and the room on hold buffers, IR, port registers and CI all held up. The findings below (Z1 to
+Z5) were fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - Z1
+     - Recovery spends the headroom that later metal-only changes need. Release 1.4's change added a
+       pin to the core reset's inverter (155 to 215 ps of slew at SS) and kept +15 ps only where
+       slack stood far above it; recovered to the goal, the same pin takes the reset paths under
+       +15 ps and a downsized inverter past Liberty's 320 ps.
+     - high
+     - Recovery keeps every path through a changed cell at +30 ps or more at 1,500 MHz SS and each
+       changed driver's slew within 200 ps at SS, and leaves the register port, the assembler, the
+       scrambler, the reset and scan-enable trees and the output ports' cones alone.
+     - the ECO stage's recovery (``flow/recover.tcl``), its closing figures and
+       ``reports/16_eco_recovered.csv``
+     - passed (run 034: 11,058 cells changed, worst setup through them +30.0 ps, worst slew
+       196.6 ps; 7,275 cells left alone)
+   * - Z2
+     - Register recovery reroutes clock leaves after the clock passes. The ECO stage reroutes every
+       net whose pins changed, master included, and a rerouted leaf moves up to 3 ps, so at FF
+       14.6 ps of skew can read 20.6 ps against 20.
+     - medium
+     - Registers change by flavour alone, which keeps their pins and wires, so no net is routed again;
+       the ECO stage's last clock check bounds clk_core's skew as well.
+     - the ECO stage's last clock check (24 / 19 ps), the clock check's skew bounds and their bad
+       input ``tests/cases/clock_register_late.tcl``
+     - passed (run 034: 18.3 / 17.4 ps at SS / FF; the bad input fails)
+   * - Z3
+     - The flow's power estimate is not at sign-off's corner: at SS leakage reads about seven times
+       its TT figure, so a flavour swap looks several times better than it is.
+     - medium
+     - Ideas are judged by a power report at TT with the stage's wires and the workload's activity,
+       beside sign-off's power check on the same database.
+     - ``make power-report`` and its bad inputs
+     - passed (run 033: on release 2.1 it reads 0.96 mW over sign-off, from the flow extractor's
+       wire capacitance, and every idea was judged by it)
+   * - Z4
+     - The SLVT target does not say which count: 12.1% and 17.4% include the 1,360 spare cells, and
+       without them releases 2.0 and 2.1 read 12.5% and 17.8%.
+     - low
+     - The target is 12% of the cells without spares.
+     - the SLVT check's target and its bad input ``tests/cases/vt_some_slvt.tcl``
+     - passed (run 034: 3.2% without spares, 3.1% with them; the bad input fails)
+   * - Z5
+     - The 1,350 MHz goal binds, not the 1,500 MHz one: power moved 0.905 times as much at 1,350 MHz
+       as at 1,500 MHz from 2.0 to 2.1, so a layout at 97.0 mW reads 90.03 mW against 90.0.
+     - low
+     - The 1,350 MHz goal is 90.05 mW.
+     - sign-off's goals in ``signoff/balsas_mod.toml``
+     - passed (run 034: 89.10 mW)

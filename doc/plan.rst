@@ -1384,7 +1384,9 @@ of their registers and ahead of every output port (which holds the port register
 and 1.4 loaded, ``sample_sf_start``'s among them), and the buffers and inverters of the reset and
 scan-enable trees. On the 2.2 layout that is 7,275 cells.
 
-Hold repair keeps its margin and counts and pads with RVT buffers, the cheapest cells that reach it.
+Hold repair keeps its margins and counts, and pads only the ends that miss them. It chose RVT buffers
+(BUFx2 and BUFx4), the cheapest cells that reach the margin, for all 680 hold buffers of release 2.2,
+against 786 on release 2.1.
 
 Tried and not kept (run 033): the failing-path repair at every stage (setup +4.1 ps after the ECO
 stage, the clock gates' enables and the multipliers' final adders left short); the layout tool's own

@@ -2,7 +2,7 @@ Release notes
 =============
 
 Every release of ``balsas_mod`` is the routed database that ``make signoff`` rebuilds in a checkout of
-the release's commit. Releases 1.0, 1.1, 2.0 and 2.1 are built from the RTL. Release 1.2 is a functional ECO
+the release's commit. Releases 1.0, 1.1, 2.0, 2.1 and 2.2 are built from the RTL. Release 1.2 is a functional ECO
 on the routed database of release 1.1, release 1.3 adds spare cells to that of release 1.2, and release
 1.4 rewires 14 of those spares in metal alone. So a checkout of ``141064c`` rebuilds and signs off
 releases 1.1 and 1.2, a checkout of ``98a97d7`` the first three, and a checkout of ``03043e1`` all four.
@@ -123,6 +123,79 @@ commits.
      - +8.4 ps
      - 786 (13)
      - the same layout
+   * - 2.2 at 1,500 MHz
+     - ``22cebcb``
+     - `034 <../runs/034-release-2.2.rst>`__
+     - PASS, 28 passed; release run 29
+     - 96.0 mW
+     - +32.5 ps
+     - +8.3 ps
+     - 680 (0)
+     - 49,633, 3.2% (and 1,360 spare and tie cells)
+   * - 2.2 at 1,350 MHz
+     - ``22cebcb``
+     - `034 <../runs/034-release-2.2.rst>`__
+     - PASS, 28 passed; release run 29
+     - 89.1 mW
+     - +106.6 ps
+     - +8.3 ps
+     - 680 (0)
+     - the same layout
+
+Release 2.2: power recovery at both grades
+------------------------------------------
+
+Commit ``22cebcb``, run `034 <../runs/034-release-2.2.rst>`__ (with runs `031 <../runs/031-release-2.1-rebuild.rst>`__ to
+`033 <../runs/033-power-recovery-trials.rst>`__ before it).
+
+Release 2.2 is release 2.1's netlist laid out anew from detailed placement on, for power. The
+function, RTL, outline, pins, SRAM places, power grid, spare groups, latency, slices, scan and clock
+targets are release 2.1's, and the layout up to the spare groups is release 2.1's byte for byte. The
+ports, pins, pin order and outline equal the rebuilt DEFs of releases 1.4, 2.0 and 2.1 under sign-off's
+frozen comparison (``make pins-against-release``). The plan, section "Release 2.2: power recovery at
+both grades", gives the cause and the method.
+
+Release 2.1's routing stage sized every cell for slack, paths that met included, and left 17.8% of the
+cells SLVT (run 032). In release 2.2 every setup repair tries LVT before SLVT, the routing and ECO
+stages change the failing paths' cells only, and the ECO stage takes 11,058 cells to a slower flavour
+on extracted wires where every path through them keeps +30 ps at SS. The kit's faster flavours draw
+more internal energy per transition at TT, so this recovers switching-time power and not only
+leakage. Registers change by flavour alone, with their clock wires in place, and the cones where later
+metal-only changes land are left alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1
+     - Release 2.2
+   * - power at 1,500 / 1,350 MHz (goals 97.0 / 90.05 mW)
+     - 98.99 / 91.83 mW
+     - 95.98 / 89.10 mW
+   * - SLVT without spares (target 12%)
+     - 17.8%
+     - 3.2%
+   * - setup / hold at 1,500 MHz, at 1,350 MHz
+     - +43.8 / +8.4 ps, +117.9 / +8.4 ps
+     - +32.5 / +8.3 ps, +106.6 / +8.3 ps
+   * - hold buffers (SRAM inputs)
+     - 786 (13)
+     - 680 (0)
+   * - clk_core skew, SS / FF (at most 25 / 20 ps)
+     - 18.4 / 14.6 ps
+     - 18.3 / 17.4 ps
+
+Run 034 gives the whole comparison. Release 2.1 is rebuilt by ``make release-rebuild RELEASE=2.1``
+from ``755fb24`` at 6 threads, and fails unless its final DEF equals ``signoff/release-2.1.sha256``
+(run 031 met it)::
+
+    1329eff58a5329bfb36c2c0b8eca803f58ad281708d309812a88085859ef5838  build/flow/final.def
+
+Release 2.2's final DEF, from run 034 and equal to that of run 033's build D, is in
+``signoff/release-2.2.sha256``, and ``make release-rebuild RELEASE=2.2`` rebuilds it from ``0a455fb``
+(``22cebcb`` with run 034's recorded figures) at 6 threads. The target has not yet been run for 2.2::
+
+    60429b796e79e0539bd603735569feba4a79493dc0137245f93a42db07ded86c  build/flow/final.def
 
 Release 2.1: the port registers' clock arrival, balanced in the tree
 --------------------------------------------------------------------

@@ -328,3 +328,43 @@ the working tree's, so the netlist is named by its cell count and the first digi
      - 17,338 (with spares)
      - 50,367 (and 1,360 spare and tie cells)
      - 44,598 cells, commit c532825
+   * - `031 <031-release-2.1-rebuild.rst>`_
+     - release 2.1 rebuilt by make release-rebuild RELEASE=2.1 (PASS at both grades, DEF checksum matched)
+     - +43.8 at 1,500 MHz, +117.9 at 1,350 MHz (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     - as run 028
+     - 0
+     - 17,338 (with spares)
+     - 50,367 (and 1,360 spare and tie cells)
+     - 44,598 cells, commit 755fb24
+   * - `032 <032-release-2.1-cause.rst>`_
+     - cause of release 2.1's SLVT rise, read from the 2.0 and 2.1 databases (no new layout)
+     - as runs 027 and 030
+     - 0
+     - as runs 027 and 030
+     - as run 028
+     - 0
+     - as run 030
+     - as run 030
+     - 44,598 cells, commit cbd4c7c
+   * - `033 <033-power-recovery-trials.rst>`_
+     - repair and recovery trials to the ECO stage and sign-off; build D kept
+     - +32.5 at 1,500 MHz (sign-off, build D)
+     - 0
+     - +8.3 (sign-off, build D)
+     - 1 edge over the adjusted capacity with free tracks
+     - 0
+     - 17,242 (with spares, ECO stage)
+     - 49,633 (and 1,360 spare and tie cells)
+     - 44,598 cells, working clone of 6a47e51
+   * - `034 <034-release-2.2.rst>`_
+     - release 2.2: clean make signoff at both grades (PASS), release runs, pins against releases 1.4, 2.0 and 2.1, nine bump offsets, CI
+     - +32.5 at 1,500 MHz, +106.6 at 1,350 MHz (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - 1 edge over the adjusted capacity with free tracks
+     - 0
+     - 17,242 (with spares, ECO stage)
+     - 49,633 (and 1,360 spare and tie cells)
+     - 44,598 cells, commit 22cebcb

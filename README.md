@@ -5,55 +5,62 @@ one flat ASAP7 block, `balsas_mod`. It takes mapped symbols on a 64-bit AXI4-Str
 in a frame buffer of eight 256x64 SRAMs, builds Annex E superframes around them, scrambles them and
 resamples them through a two-lane polyphase shaper (two 64x256 coefficient SRAMs) into two complex
 samples every clock cycle for the JESD204C transmit block, which sits in the outline's notch. An
-AXI4-Lite port on the half-rate clock configures it. Release 2.1 is one layout signed off at two
+AXI4-Lite port on the half-rate clock configures it. Release 2.2 is one layout signed off at two
 clocks: 1,500 MHz for the next chip's 3.0 GS/s DACs and 1,350 MHz for the current chip.
 
-![Routed balsas_mod of release 2.1, 302 x 101 um, notch at the top right](doc/images/balsas_mod_routed.png)
+![Routed balsas_mod of release 2.2, 302 x 101 um, notch at the top right](doc/images/balsas_mod_routed.png)
 
 ## Status
 
-Release 2.1 is signed off at both grades. In run [030](runs/030-release-2.1.rst), `make signoff
-SIGNOFF_FLAGS=--record` in a clean checkout of `c532825` gave `SIGNOFF PASS` for `balsas_mod_1500`
-(1,500 MHz) and `balsas_mod` (1,350 MHz) on the one layout, every goal met and every own check passing,
-release 2.1's clock targets among them, and `signoff run CONFIG --release` passed on both. Release 2.1
-is release 2.0's netlist with the clock tree balanced where it is built: every port register stands
-within 5.5 ps of its clock's mean arrival at SS and FF (release 2.0: 29.2 ps), by one measurement that
-the clock check and the flow share, whose figures agree to 0.00 ps. Release 2.0 (`64f69d7`) was rebuilt by
-`make release-rebuild RELEASE=2.0` with its DEF's checksum and `SIGNOFF PASS` on both grades (run
-[027](runs/027-release-2.0-rebuild-and-baseline.rst)), and release 1.4 (`03043e1`) stays the signed-off
-block of the current chip (run [022](runs/022-release-1.4-rebuild.rst)). The
-[release notes](doc/releases.rst) give every release in detail. Open points:
+Release 2.2 is signed off at both grades. In run [034](runs/034-release-2.2.rst), `make signoff
+SIGNOFF_FLAGS=--record` in a clean checkout of `22cebcb` gave `SIGNOFF PASS` for `balsas_mod_1500`
+(1,500 MHz, 95.98 mW against the release's 97.0 mW) and `balsas_mod` (1,350 MHz, 89.10 mW against
+90.05 mW) on the one layout, every goal met and every own check passing, and `signoff run CONFIG
+--release` passed on both. Release 2.2 is release 2.1's netlist laid out again for power: the setup
+repairs try LVT before SLVT and, from the routing stage on, change only the failing paths' cells, and
+the ECO stage takes 11,058 cells to a slower flavour where every path through them keeps +30 ps at SS.
+Run [032](runs/032-release-2.1-cause.rst) found the cause of release 2.1's SLVT rise (the routing
+repair sized every cell, paths that met included), and run [033](runs/033-power-recovery-trials.rst)
+the method, judged by a power report at TT (`make power-report`). Release 2.1 (`c532825`) was
+rebuilt by `make release-rebuild RELEASE=2.1` with its DEF's checksum and `SIGNOFF PASS` on both
+grades (run [031](runs/031-release-2.1-rebuild.rst)), as were releases 2.0 and 1.4 before it (runs
+[027](runs/027-release-2.0-rebuild-and-baseline.rst) and [022](runs/022-release-1.4-rebuild.rst)).
+The [release notes](doc/releases.rst) give every release in detail. Open points:
 
-- Two mutants survive the locked bench, the same two as in releases 1.2 to 2.0.
-- SLVT rose from 12.1% to 17.4% of the cells in the routing stage's repair, and power by 0.76 mW at
-  1,500 MHz (98.99 mW against 102.7); the cause was not pursued.
-- The register port's read clock gate stands 13.3 um from a spare group's centre against the zone's
-  12.5 um; it is listed with its reason (`flow/spares_beyond.csv`), not given a site.
+- Two mutants survive the locked bench, the same two as in releases 1.2 to 2.1.
+- Setup at 1,500 MHz fell from +43.8 ps to +32.5 ps, which recovery spent down to its +30 ps floor on
+  the recovered paths; the stock cells' DRC markers, which sign-off does not judge, rose from 61,871 to
+  63,657.
+- The flow's power report reads about 0.9 mW over sign-off, from its extractor's larger wire
+  capacitance; differences between layouts carry over.
+- The register port's read clock gate stands beyond a spare group's zone reach; it is listed with its
+  reason (`flow/spares_beyond.csv`), not given a site.
 - Figures on SRAM paths, power and IR drop are estimates (typical-only SRAM views with no power).
 
-Release 2.1's targets (the plan, sections "Release 2.0: a 1,500 MHz speed grade" and "Release 2.1: the
-port registers' clock arrival, balanced in the tree"), from run [030](runs/030-release-2.1.rst) on
-commit `c532825`. Cell figures are without spares.
+Release 2.2's targets (the plan, sections "Release 2.1: the port registers' clock arrival, balanced
+in the tree" and "Release 2.2: power recovery at both grades"), from run [034](runs/034-release-2.2.rst)
+on commit `22cebcb`. Cell figures are without spares.
 
 | Target | 1,500 MHz | 1,350 MHz | Source |
 |---|---|---|---|
 | two samples every clk_core cycle | 2.0 | 2.0 | sign-off bench |
-| power at most 102.7 mW (1,500 MHz) and 95 mW (1,350 MHz), workload at TT | 98.99 mW | 91.83 mW | sign-off goals |
-| setup at least +15 ps at func SS, hold at least +6 ps at FF, 5% OCV | +43.8 ps, +8.4 ps | +117.9 ps, +8.4 ps | sign-off goals |
-| every port register within 15 ps of its clock's mean, SS and FF | -4.2 ps and -5.5 ps at worst | the same layout | own clock check |
-| clk_axi's mean within 15 ps of clk_core's, SS and FF | -1.7 ps, -1.0 ps | the same layout | own clock check |
-| clk_core skew no worse than release 2.0's 71.2 ps (SS) and 41.7 ps (FF) | 18.4 ps, 14.6 ps | the same layout | own clock check |
-| reference registers within 1 ps of the mean; ECO stage and check within 1 ps | 0.06 ps; 0.00 ps | the same layout | own clock check |
+| power at most 97.0 mW (1,500 MHz) and 90.05 mW (1,350 MHz), workload at TT; locked 102.7 and 95 mW | 95.98 mW | 89.10 mW | sign-off goals |
+| setup at least +15 ps at func SS, hold at least +6 ps at FF, 5% OCV | +32.5 ps, +8.3 ps | +106.6 ps, +8.3 ps | sign-off goals |
+| every path through a recovered cell at least +30 ps at SS, its slew at most 200 ps | +30.0 ps, 196.6 ps over 11,058 cells | the same layout | ECO stage |
+| every port register within 15 ps of its clock's mean, SS and FF | +10.8 ps and +10.2 ps at worst | the same layout | own clock check |
+| clk_axi's mean within 15 ps of clk_core's, SS and FF | -2.4 ps, -0.5 ps | the same layout | own clock check |
+| clk_core skew at most 25 ps (SS) and 20 ps (FF) | 18.3 ps, 17.4 ps | the same layout | own clock check, ECO stage |
+| reference registers within 1 ps of the mean; ECO stage and check within 1 ps | 0.13 ps; 0.00 ps | the same layout | own clock check |
 | window-to-output latency exactly 6 cycles | 6 | 6 | own latency check |
-| outline, notch, SRAM places and pins of releases 1.4 and 2.0 | kept, 0 changes against each | the same layout | own floorplan check; sign-off frozen comparison |
+| outline, notch, SRAM places and pins of releases 1.4, 2.0 and 2.1 | kept, 0 changes against each | the same layout | own floorplan check; sign-off frozen comparison |
 | slice registers outside their slice | 0 | the same layout | own slice checks |
 | 16 balanced chains with every functional flop, spare flops in none | 620 to 621, 9,929 of 9,929, 80 spare flops tied | the same layout | own scan checks |
-| SLVT at most 28%, with and without spares | 17.4% and 17.8% | the same layout | own SLVT check |
-| static IR drop at most 3% per rail, over nine bump offsets | VDD 1.11% to 2.07%, VSS 1.07% to 1.94% | VDD 0.76% at the M9 pins | `make -j2 bumps-offsets` |
+| SLVT at most 12% without spares (specification: 28%) | 3.2% (3.1% with spares) | the same layout | own SLVT check |
+| static IR drop at most 3% per rail, over nine bump offsets | VDD 0.98% to 1.95%, VSS 0.99% to 1.75% | | `make -j3 bumps-offsets` |
 | spare reach on the final layout; sizing test, every cell of the patches of releases 1.2 and 1.4 | 23.9 um (25), zones 11.6 um (12.5) with one cell listed; 64 of 64 within 40 um | the same layout | spare report |
-| hold buffers at most 300 on SRAM inputs and 1,600 in all | 13 and 786 | the same layout | own hold-buffer check |
+| hold buffers at most 300 on SRAM inputs and 1,600 in all | 0 and 680 | the same layout | own hold-buffer check |
 | utilization of the notched core | 61.78%, 62.36% with 1,360 spare cells | the same layout | own floorplan check |
-| CI at most 30 minutes | 18 min 7 s | | `.ci/run` in a fresh clone of `755fb24` |
+| CI at most 30 minutes | 15 min 53 s | | `.ci/run` in a fresh clone of `0a455fb` |
 
 ## Releases
 
@@ -65,7 +72,8 @@ commit `c532825`. Cell figures are without spares.
 | 1.3 | `98a97d7` | spare cells in the base of release 1.2 | [018](runs/018-release-1.3.rst) | with 1.4 |
 | 1.4 | `03043e1` | `STATUS.SF_TOGGLE` and `ID` version 3 in metal alone on release 1.3's spares, the 1,350 MHz block of the current chip | [019](runs/019-release-1.4.rst), rebuilt in [022](runs/022-release-1.4-rebuild.rst) | `make release-rebuild RELEASE=1.4` (from `5d02793`, which adds run 019's recorded figures), which also rebuilds 1.1 to 1.3 and checks the four DEFs' SHA-256 |
 | 2.0 | `64f69d7` | release 1.4's function at 1,500 MHz and 1,350 MHz in release 1.4's outline and pins, spares in the base | [026](runs/026-release-2.0.rst), rebuilt in [027](runs/027-release-2.0-rebuild-and-baseline.rst) | `make release-rebuild RELEASE=2.0` (from `8322748`, which adds run 026's recorded figures), which checks its DEF's SHA-256 |
-| 2.1 | `c532825` | release 2.0's netlist with the port registers' clock balanced in the tree | [030](runs/030-release-2.1.rst) | `make signoff` in a checkout of its commit |
+| 2.1 | `c532825` | release 2.0's netlist with the port registers' clock balanced in the tree | [030](runs/030-release-2.1.rst), rebuilt in [031](runs/031-release-2.1-rebuild.rst) | `make release-rebuild RELEASE=2.1` (from `755fb24`, which adds run 030's recorded figures), which checks its DEF's SHA-256 |
+| 2.2 | `22cebcb` | release 2.1's netlist laid out for power: LVT before SLVT, repair of failing paths, recovery by flavour | [034](runs/034-release-2.2.rst) | `make signoff` in a checkout of its commit |
 
 ## Tools
 
@@ -85,7 +93,9 @@ off.
 | `make signoff` | GDS, the whole sign-off at 1,500 MHz and at 1,350 MHz, and the own checks (`SIGNOFF_FLAGS=--record` records the figures) |
 | `make own-checks` / `make own-checks-bad` | the project's own checks, and each on its bad input |
 | `make spare-report` / `make spare-patch-cells` | the spare groups' report and sizing test; the patch cells of releases 1.2 and 1.4 that it matches, written from a release 1.4 rebuild |
-| `make release-rebuild RELEASE=1.4` (or `2.0`) / `make pins-against-release` | a release rebuilt from its commit at its sign-off run's thread count; the layout's pins against releases 1.4's and 2.0's DEFs |
+| `make release-rebuild RELEASE=1.4` (or `2.0`, `2.1`) / `make pins-against-release` | a release rebuilt from its commit at its sign-off run's thread count; the layout's pins against the DEFs of releases 1.4, 2.0 and 2.1 |
+| `make power-report POWER_STAGE=final POWER_GRADE=1500` | power at TT on a stage's database (13_cts, 14_route, 15_final or final) with the workload simulated on its netlist, by part, at either grade |
+| `make repair-cause-report OTHER_FLOW=DIR` | the routing repair's cell changes, slacks and estimate errors against an earlier layout of the same netlist (run 032) |
 | `make clock-estimate-report` | the port registers' clock arrivals at the clock-tree stage's estimates and extracted, and the estimates' error |
 | `make class-report` / `make slice-rerun` / `make hold-report` / `make sram-clock-report` | worst path of each timing class; slices of a second netlist; hold buffers; SRAM clocks and slacks |
 | `make bumps` / `make -j3 bumps-offsets` / `make picture` | IR drop at the 1,500 MHz power from a 50 um bump grid, at nine offsets; the pictures in doc/images/ |
@@ -93,9 +103,9 @@ off.
 
 CI (`.ci/run`) installs what the checks use and runs `make ci`. It leaves the GDS, DRC, LVS, gate
 simulation, equivalence and RTL proofs of the sign-off command, power and IR, the bump offsets and the
-release rebuild to `make signoff` and the targets above. It passed in 18 min 7 s on `755fb24`, with the release runs of the sign-off command beside it (run [030](runs/030-release-2.1.rst)).
+release rebuild to `make signoff` and the targets above. It passed in 15 min 53 s on `0a455fb`, with the release runs of the sign-off command beside it (run [034](runs/034-release-2.2.rst)).
 
-The hand-off of release 2.1 is `build/flow/final.odb`, the views of `make views`, the spare list of
+The hand-off of release 2.2 is `build/flow/final.odb`, the views of `make views`, the spare list of
 `make spare-report` (`build/flow/reports/spares/spare_list.csv`), the slice placement script
 (`flow/slices.tcl`) and the sign-off record (`runs/`). The [integration notes](doc/integration.rst)
 give clocks, resets, pin map, port timing, scan, SRAM models, power and spares. `build/` holds every
