@@ -245,6 +245,9 @@ The power goals are sign-off's own goals check and were not tried on a bad input
 Not checked
 -----------
 
-The TT report was not run on this clone's databases (run 033's build D has the same final DEF). The
+The spare groups are release 2.1's and the DEF up to ``11_spares`` is byte for byte release 2.1's,
+but detailed placement, which now sees other cell flavours and sizes, moved some spare cells by
+hundredths to tenths of a micron (group g34's extent went from 32.37 to 32.75 um). The spare report's
+reach and sizing passed on the final layout. The TT report was not run on this clone's databases (run 033's build D has the same final DEF). The
 clock passes' worsening of the port registers was not examined. The hand-off views' arcs were checked
 by ``make check-views`` among the own checks; the integration notes take their figures from them.
