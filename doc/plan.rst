@@ -1148,7 +1148,8 @@ Power follows the clock. At 1,350 MHz release 1.1 read 89.7 mW at sign-off, of w
 SRAMs' fixed figures and about 1.35 mW leakage, so the same layout at 1,500 MHz would read about
 97.4 mW, under the grade's 102.7 mW. Static IR drop rises with the power by about 10%, from 1.79% at
 the worst of the nine bump offsets in release 1.4 to an estimated 2.0%, under the 3% limit. Both are
-estimates, since the SRAM views are typical only and carry no power.
+estimates, since the SRAM views are typical only and their power is only what their Liberty and the
+specification's per-macro figures give.
 
 Targets
 ~~~~~~~

@@ -35,7 +35,11 @@ The [release notes](doc/releases.rst) give every release in detail. Open points:
   capacitance; differences between layouts carry over.
 - The register port's read clock gate stands beyond a spare group's zone reach; it is listed with its
   reason (`flow/spares_beyond.csv`), not given a site.
-- Figures on SRAM paths, power and IR drop are estimates (typical-only SRAM views with no power).
+- The ECO stage's clock passes moved the worst port register from +8.6 ps to +10.8 ps of its clock's
+  mean (target 15 ps) while they brought clk_axi in, which took 3.8 ps from the stream inputs' hold
+  margin in the views; this was not examined.
+- Figures on SRAM paths, power and IR drop are estimates (typical-only SRAM views, whose power is what
+  their Liberty and the specification's per-macro figures give).
 
 Release 2.2's targets (the plan, sections "Release 2.1: the port registers' clock arrival, balanced
 in the tree" and "Release 2.2: power recovery at both grades"), from run [034](runs/034-release-2.2.rst)
