@@ -193,7 +193,8 @@ from ``755fb24`` at 6 threads, and fails unless its final DEF equals ``signoff/r
 
 Release 2.2's final DEF, from run 034 and equal to that of run 033's build D, is in
 ``signoff/release-2.2.sha256``, and ``make release-rebuild RELEASE=2.2`` rebuilds it from ``0a455fb``
-(``22cebcb`` with run 034's recorded figures) at 6 threads. The target has not yet been run for 2.2::
+(``22cebcb`` with run 034's recorded figures) at 6 threads, and its first run met the sum with
+SIGNOFF PASS at both grades (run 034)::
 
     60429b796e79e0539bd603735569feba4a79493dc0137245f93a42db07ded86c  build/flow/final.def
 

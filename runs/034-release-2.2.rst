@@ -201,6 +201,21 @@ the same clone, the record check among its items::
 rebuilt final DEFs of releases 1.4, 2.0 and 2.1 by sign-off's frozen comparison: 0 changes in each of
 the four items against each release.
 
+Release 2.2 rebuilt
+-------------------
+
+``make release-rebuild RELEASE=2.2`` (commit ``2e8df16``) unpacked ``0a455fb``, which is ``22cebcb``
+with this run's recorded figures, and ran its ``make signoff`` at 6 threads from 14:25 to 15:01,
+beside the bump-offset runs::
+
+    SIGNOFF PASS balsas_mod_1500: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    figures: ... power_mw=95.978 period_ns=0.66665 setup_slack_ns=0.032538 hold_slack_ns=0.008269
+    SIGNOFF PASS balsas_mod: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    figures: ... power_mw=89.104 period_ns=0.7407 setup_slack_ns=0.10659 hold_slack_ns=0.008269
+    own-checks: pass
+    make signoff: exit 0
+    build/flow/final.def: OK
+
 Bump offsets
 ------------
 

@@ -77,7 +77,7 @@ on commit `22cebcb`. Cell figures are without spares.
 | 1.4 | `03043e1` | `STATUS.SF_TOGGLE` and `ID` version 3 in metal alone on release 1.3's spares, the 1,350 MHz block of the current chip | [019](runs/019-release-1.4.rst), rebuilt in [022](runs/022-release-1.4-rebuild.rst) | `make release-rebuild RELEASE=1.4` (from `5d02793`, which adds run 019's recorded figures), which also rebuilds 1.1 to 1.3 and checks the four DEFs' SHA-256 |
 | 2.0 | `64f69d7` | release 1.4's function at 1,500 MHz and 1,350 MHz in release 1.4's outline and pins, spares in the base | [026](runs/026-release-2.0.rst), rebuilt in [027](runs/027-release-2.0-rebuild-and-baseline.rst) | `make release-rebuild RELEASE=2.0` (from `8322748`, which adds run 026's recorded figures), which checks its DEF's SHA-256 |
 | 2.1 | `c532825` | release 2.0's netlist with the port registers' clock balanced in the tree | [030](runs/030-release-2.1.rst), rebuilt in [031](runs/031-release-2.1-rebuild.rst) | `make release-rebuild RELEASE=2.1` (from `755fb24`, which adds run 030's recorded figures), which checks its DEF's SHA-256 |
-| 2.2 | `22cebcb` | release 2.1's netlist laid out for power: LVT before SLVT, repair of failing paths, recovery by flavour | [034](runs/034-release-2.2.rst) | `make signoff` in a checkout of its commit |
+| 2.2 | `22cebcb` | release 2.1's netlist laid out for power: LVT before SLVT, repair of failing paths, recovery by flavour | [034](runs/034-release-2.2.rst) | `make release-rebuild RELEASE=2.2` (from `0a455fb`, which adds run 034's recorded figures), which checks its DEF's SHA-256 |
 
 ## Tools
 
@@ -97,7 +97,7 @@ off.
 | `make signoff` | GDS, the whole sign-off at 1,500 MHz and at 1,350 MHz, and the own checks (`SIGNOFF_FLAGS=--record` records the figures) |
 | `make own-checks` / `make own-checks-bad` | the project's own checks, and each on its bad input |
 | `make spare-report` / `make spare-patch-cells` | the spare groups' report and sizing test; the patch cells of releases 1.2 and 1.4 that it matches, written from a release 1.4 rebuild |
-| `make release-rebuild RELEASE=1.4` (or `2.0`, `2.1`) / `make pins-against-release` | a release rebuilt from its commit at its sign-off run's thread count; the layout's pins against the DEFs of releases 1.4, 2.0 and 2.1 |
+| `make release-rebuild RELEASE=1.4` (or `2.0`, `2.1`, `2.2`) / `make pins-against-release` | a release rebuilt from its commit at its sign-off run's thread count; the layout's pins against the DEFs of releases 1.4, 2.0 and 2.1 |
 | `make power-report POWER_STAGE=final POWER_GRADE=1500` | power at TT on a stage's database (13_cts, 14_route, 15_final or final) with the workload simulated on its netlist, by part, at either grade |
 | `make repair-cause-report OTHER_FLOW=DIR` | the routing repair's cell changes, slacks and estimate errors against an earlier layout of the same netlist (run 032) |
 | `make clock-estimate-report` | the port registers' clock arrivals at the clock-tree stage's estimates and extracted, and the estimates' error |
