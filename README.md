@@ -16,7 +16,8 @@ Release 2.2 is signed off at both grades. In run [034](runs/034-release-2.2.rst)
 SIGNOFF_FLAGS=--record` in a clean checkout of `22cebcb` gave `SIGNOFF PASS` for `balsas_mod_1500`
 (1,500 MHz, 95.98 mW against the release's 97.0 mW) and `balsas_mod` (1,350 MHz, 89.10 mW against
 90.05 mW) on the one layout, every goal met and every own check passing, and `signoff run CONFIG
---release` passed on both. Release 2.2 is release 2.1's netlist laid out again for power: the setup
+--release` passed on both. `make release-rebuild RELEASE=2.2` then rebuilt it from its commit with the
+same DEF checksum and `SIGNOFF PASS`. Release 2.2 is release 2.1's netlist laid out again for power: the setup
 repairs try LVT before SLVT and, from the routing stage on, change only the failing paths' cells, and
 the ECO stage takes 11,058 cells to a slower flavour where every path through them keeps +30 ps at SS.
 Run [032](runs/032-release-2.1-cause.rst) found the cause of release 2.1's SLVT rise (the routing
