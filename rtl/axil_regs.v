@@ -1,9 +1,12 @@
 // Register port: the AXI4-Lite slave on clk_axi, with the shadow configuration and coefficient staging.
 // Every AXI input is registered at the pin, so a request is seen a cycle late and its ready is
-// raised for exactly one cycle, while the master must still hold it. Only bready and rready are
-// used as they arrive, by the response valid registers, so that a response is never given twice. The few
-// clk_core registers at the end turn a coefficient command into single clk_core pulses. The two
-// clocks are synchronous, so every crossing here is a timed single-cycle path.
+// raised for exactly one cycle, while the master must still hold it. The handshake takes place at the
+// edge that ends the ready cycle only if the valids are still high there, so the access is carried
+// out in the cycle after it, from the pin registers of that edge, and a request withdrawn in the
+// ready cycle does nothing. Only bready and rready are used as they arrive, by the response valid
+// registers, so that a response is never given twice. The few clk_core registers at the end turn a
+// coefficient command into single clk_core pulses. The two clocks are synchronous, so every crossing
+// here is a timed single-cycle path.
 module axil_regs #(
     parameter TAPS = 16
 ) (
@@ -107,7 +110,9 @@ module axil_regs #(
     end
 
     // The ready and valid registers also take the synchronizer's output, a cycle ahead of the reset
-    // copy, so that no handshake completes in a cycle in which this port is in reset.
+    // copy, so that no ready is raised in a cycle in which this port is in reset. A handshake at the
+    // end of a ready cycle in which the synchronizer's output had risen is not carried out, so an
+    // access is carried out only in a cycle in which the reset copy is low.
     wire in_reset = rst | rst_early;
 
     // Register state
@@ -129,8 +134,10 @@ module axil_regs #(
     wire running = enable_q | core_running;
     wire stopping = ~enable_q & core_running;
 
-    // Write handshake and decode
+    // Write handshake and decode. write_accept_q marks the cycle after a ready cycle outside reset,
+    // in which the pin registers hold the valids of the handshake edge.
     reg       write_ready_q;
+    reg       write_accept_q;
     reg       bvalid_q;
     reg [1:0] bresp_q;
     reg       command_busy_q;
@@ -139,7 +146,7 @@ module axil_regs #(
     reg       command_read_q;
     reg       command_select_q;
 
-    wire write_now = write_ready_q;
+    wire write_now = write_accept_q & aw_valid_q & w_valid_q;
     wire [9:0] write_index = aw_addr_q[11:2];
 
     wire [31:0] strobe_mask = {{8{w_strb_q[3]}}, {8{w_strb_q[2]}}, {8{w_strb_q[1]}}, {8{w_strb_q[0]}}};
@@ -197,16 +204,20 @@ module axil_regs #(
     wire commit_request = control_write & commit_bit & running & ~start;
     wire command_write = write_ok & (write_index == COEF_CMD) & w_strb_q[0] & (w_data_q[0] | w_data_q[1]);
 
-    // Command completion, from the clk_core side or from a core reset that cut it short
+    // Command completion, from the clk_core side or from a core reset that cut it short. A LOAD alone
+    // that a core reset meets answers OKAY exactly when its row went to the SRAMs, which the clk_core
+    // side reports in command_written; any other command that the reset cuts short answers SLVERR.
     wire command_done;
+    wire command_written;
     wire command_finish = command_busy_q & (command_done | core_rst);
     wire readback_load = command_finish & ~core_rst & command_read_q;
 
-    wire write_ready_next = aw_valid_q & w_valid_q & ~write_ready_q & ~bvalid_q & ~command_busy_q & ~in_reset;
+    wire write_ready_next = aw_valid_q & w_valid_q & ~write_ready_q & ~write_accept_q & ~bvalid_q & ~command_busy_q & ~in_reset;
     wire bvalid_next = ((bvalid_q & ~s_axil_bready) | (write_now & ~command_write) | command_finish) & ~in_reset;
 
     always @(posedge clk_axi) begin
         write_ready_q <= write_ready_next;
+        write_accept_q <= write_ready_q & ~in_reset;
         bvalid_q <= bvalid_next;
     end
 
@@ -222,7 +233,7 @@ module axil_regs #(
             if (write_now) begin
                 bresp_q <= write_response;
             end else if (command_finish) begin
-                bresp_q <= command_done ? OKAY : SLVERR;
+                bresp_q <= (command_done | (command_written & ~command_read_q)) ? OKAY : SLVERR;
             end
             command_busy_q <= command_write | (command_busy_q & ~command_finish);
             command_pulse_q <= command_write;
@@ -389,13 +400,16 @@ module axil_regs #(
         end
     endgenerate
 
-    // Read handshake and data
+    // Read handshake and data. The data is sampled in the ready cycle, the read's sampling cycle, and
+    // the response is raised in the cycle after it only if the handshake took place.
     reg        read_ready_q;
+    reg        read_accept_q;
     reg        rvalid_q;
     reg [31:0] rdata_q;
     reg [1:0]  rresp_q;
 
     wire       read_now = read_ready_q;
+    wire       read_taken = read_accept_q & ar_valid_q;
     wire [9:0] read_index = ar_addr_q[11:2];
     wire       read_counter = (read_index >= FRAMES) & (read_index <= DROPPED);
 
@@ -436,11 +450,12 @@ module axil_regs #(
 
     wire [1:0] read_response = ~read_mapped ? DECERR : ((read_counter & core_rst) ? SLVERR : OKAY);
 
-    wire read_ready_next = ar_valid_q & ~read_ready_q & ~rvalid_q & ~in_reset;
-    wire rvalid_next = ((rvalid_q & ~s_axil_rready) | read_now) & ~in_reset;
+    wire read_ready_next = ar_valid_q & ~read_ready_q & ~read_accept_q & ~rvalid_q & ~in_reset;
+    wire rvalid_next = ((rvalid_q & ~s_axil_rready) | read_taken) & ~in_reset;
 
     always @(posedge clk_axi) begin
         read_ready_q <= read_ready_next;
+        read_accept_q <= read_ready_q & ~in_reset;
         rvalid_q <= rvalid_next;
     end
 
@@ -568,6 +583,22 @@ module axil_regs #(
             core_row_q <= coef_row_q;
         end
     end
+
+    // The row went to the SRAMs once coef_we_q has been high at a clk_core edge. The record is cleared
+    // by the next command's first clk_core cycle, the core reset included, and is not reset, since the
+    // core reset must not clear it before the register port reads it at the command's end. It is read
+    // together with coef_we_q, whose SRAM edge may be the clk_axi edge at which the command ends.
+    reg row_written_q;
+
+    always @(posedge clk_core) begin
+        if (command_pulse_q & ~pulse_seen_q) begin
+            row_written_q <= 1'b0;
+        end else if (coef_we_q) begin
+            row_written_q <= 1'b1;
+        end
+    end
+
+    assign command_written = row_written_q | coef_we_q;
 
     assign coef_we = coef_we_q;
     assign coef_re = coef_re_q;

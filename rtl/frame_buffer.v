@@ -2,9 +2,11 @@
 // The write side stores a descriptor and then exactly 30 x S data words, and drops every word that
 // arrives while a descriptor is expected. The read side reads the word at the read pointer on a
 // registered request and returns it three cycles later. When both sides need one bank, the read
-// is served and the word waits. An abandon from the assembler, after an underrun, turns the rest
-// of the frame being written into dropped words and skips any of its words stored since the
-// underrun was decided.
+// is served and the word is still taken: it waits a cycle in its data register and goes to its bank
+// in the next cycle, beside the next word, which goes to the next bank. The read pointer moves on by
+// one bank at most in a cycle, so the bank is free then, and the write side keeps one word a cycle.
+// An abandon from the assembler, after an underrun, turns the rest of the frame being written into
+// dropped words and skips any of its words stored since the underrun was decided.
 module frame_buffer (
     input  wire        clk,
     input  wire        rst,
@@ -45,7 +47,9 @@ module frame_buffer (
     wire [2:0] write_bank = write_pointer_q[2:0];
     wire [2:0] read_bank = read_pointer_q[2:0];
     wire       bank_busy = read_request & (read_bank == write_bank);
-    wire       store_go = word_valid & store & ~bank_busy & ~abandon & ~rst;
+    wire       store_go = word_valid & store & ~abandon & ~rst;
+    wire       store_now = store_go & ~bank_busy;
+    wire       store_later = store_go & bank_busy;
     wire       drop_go = word_valid & ~store & ~abandon & ~rst;
 
     assign word_take = store_go | drop_go;
@@ -176,22 +180,53 @@ module frame_buffer (
     wire [63:0] descriptor_word = {word_tag[3:1], word_last, 35'd0, word_fields[16:8], 7'd0, word_fields[7], 1'b0, word_fields[6:0]};
     wire [63:0] data_word = {word_tag[3:1], word_last, word_symbols};
 
-    reg  [63:0] write_data_q;
-    wire        write_data_clock;
+    wire [63:0] store_word = is_descriptor ? descriptor_word : data_word;
 
-    clock_gate u_write_data_gate (
-        .clk         (clk),
-        .enable      (store_go | rst),
-        .test_enable (scan_en),
-        .gated_clk   (write_data_clock)
-    );
+    // Two data registers, one for the words of even addresses (even banks) and one for odd ones, so
+    // that a word that waits for its bank and the next word are held at once
+    wire [63:0] write_data [0:1];
 
-    always @(posedge write_data_clock) begin
-        if (rst) begin
-            write_data_q <= 64'd0;
-        end else begin
-            write_data_q <= is_descriptor ? descriptor_word : data_word;
+    genvar p;
+    generate
+        for (p = 0; p < 2; p = p + 1) begin : g_write_data
+            reg  [63:0] data_q;
+            wire        data_clock;
+
+            clock_gate u_write_data_gate (
+                .clk         (clk),
+                .enable      ((store_go & (write_pointer_q[0] == p)) | rst),
+                .test_enable (scan_en),
+                .gated_clk   (data_clock)
+            );
+
+            always @(posedge data_clock) begin
+                if (rst) begin
+                    data_q <= 64'd0;
+                end else begin
+                    data_q <= store_word;
+                end
+            end
+
+            assign write_data[p] = data_q;
         end
+    endgenerate
+
+    // The word that waits for its bank, written in the next cycle
+    reg       late_valid_q;
+    reg [2:0] late_bank_q;
+    reg [7:0] late_row_q;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            late_valid_q <= 1'b0;
+        end else begin
+            late_valid_q <= store_later;
+        end
+    end
+
+    always @(posedge clk) begin
+        late_bank_q <= write_bank;
+        late_row_q <= write_pointer_q[10:3];
     end
 
     // Banks, each with its own registered request
@@ -201,7 +236,8 @@ module frame_buffer (
     generate
         for (b = 0; b < 8; b = b + 1) begin : g_bank
             wire      read_here = read_request & (read_bank == b);
-            wire      write_here = store_go & (write_bank == b);
+            wire      write_late = late_valid_q & (late_bank_q == b);
+            wire      write_here = (store_now & (write_bank == b)) | write_late;
             reg       enable_q;
             reg       write_q;
             reg [7:0] address_q;
@@ -217,7 +253,7 @@ module frame_buffer (
             end
 
             always @(posedge clk) begin
-                address_q <= read_here ? read_pointer_q[10:3] : write_pointer_q[10:3];
+                address_q <= read_here ? read_pointer_q[10:3] : (write_late ? late_row_q : write_pointer_q[10:3]);
             end
 
             // The bank's clock runs only in the cycles in which its chip enable is asserted. The enable
@@ -239,7 +275,7 @@ module frame_buffer (
                 .enable     (enable_q),
                 .write      (write_q),
                 .address    (address_q),
-                .write_data (write_data_q),
+                .write_data (write_data[b % 2]),
                 .read_data  (bank_data[b])
             );
         end
@@ -292,6 +328,7 @@ module frame_buffer (
             assert (!(read_request && !not_empty_q));
             assert (!(abandon && read_request));
             assert (!(store_go && occupancy_q == 12'd2048));
+            assert (!(late_valid_q && read_request && read_bank == late_bank_q));
         end
     end
 
