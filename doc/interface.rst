@@ -9,7 +9,7 @@ from. It cites ETSI EN 302 307-1 (DVB-S2, "Digital Video Broadcasting; Second ge
 structure... Part 1") and ETSI EN 302 307-2 (DVB-S2X, "... Part 2: S2-Extensions"), Annex E
 (superframe structure), and types in only the figures that the tests need.
 
-The block has one size parameter, ``TAPS``, the taps per shaper lane (default 16, legal 8 to 18,
+The block has one size parameter, ``TAPS``, the taps per shaper lane (default 18, legal 8 to 18,
 even). All examples below use 16.
 
 This is revision 3 of the interface, built by releases 1.4 and 2.0. Release 2.0 is the same
@@ -164,11 +164,12 @@ follows the descriptor's length. A descriptor with S = 0 makes a frame of a PL h
 Write side
 ~~~~~~~~~~
 
-The frame buffer holds 2,048 words (6,144 symbols) in eight banks. A word is taken when
+The frame buffer holds 2,048 words (6,144 symbols) in eight banks, and the assembler holds the next
+frame's descriptor beside them, so a stopped modulator takes 2,049 words. A word is taken when
 ``s_axis_tvalid`` and ``s_axis_tready`` are both high. ``s_axis_tready`` is low while the core is in
-reset, while the buffer is full, and for one to three cycles when the read side uses the bank that
-the next write needs (the read wins, because the output never stalls). In steady state the port takes
-one word a cycle.
+reset and while the buffer is full. When the read side uses the bank that a word needs, the read is
+served first, because the output never stalls, and the word goes to its bank in the next cycle
+without stopping the port. The port takes one word a cycle while the buffer has room.
 
 The write side frames the stream itself. While it expects a descriptor, it drops every word whose
 tag is not ``0x8`` and counts it in ``DROPPED``. A descriptor is stored, and the next 30 x S words
@@ -301,9 +302,10 @@ once. A frame is never cut short, so the receiver keeps frame lock. The words of
 were not read are dropped at the write side as they arrive and counted in ``DROPPED``, so that the
 next word stored is the next frame's descriptor.
 
-Where the frame choice depends on a word that arrives within 64 clk_core cycles of the frame's
-start, or an underrun on a word that arrives within 64 cycles of its need, either outcome is
-correct.
+The assembler starts a frame, and reads a word, at most 64 symbols before lane 1's base reaches the
+frame's first symbol or the word's first symbol. Where the frame choice or an underrun depends on a
+word that arrives from 64 cycles before lane 1's base comes within 64 symbols of that symbol until 64
+cycles after the base reaches it, either outcome is correct.
 
 Scrambling
 ~~~~~~~~~~
@@ -355,7 +357,9 @@ without a gap.
 
 When ``ENABLE`` is cleared, the assembler starts no new data frame. The data frame in progress is
 finished, and dummy frames fill the capacity units up to the end of the first superframe that ends
-after it (the last dummy frame is cut at that end). Z zero symbols follow, Z = TAPS/2 + 2 rounded up
+after it, or after the stop when no data frame is in progress (the last dummy frame is cut at that
+end). A stop accepted within 64 symbols of a superframe's end may end the stream at that end or at
+the next. Z zero symbols follow, Z = TAPS/2 + 2 rounded up
 to an even number (10 for TAPS = 16), so that the last superframe symbol passes the window centre.
 The stream then ends, and E is its length including the Z zero symbols. E is even, and every
 superframe starts on an even index. A stop accepted while lane 1's base is at least 64 symbols
@@ -482,10 +486,12 @@ A read is taken in a cycle in which ``s_axil_arready`` is 1, one or more cycles 
 later cycle and are held until ``s_axil_bready`` or ``s_axil_rready``. Address bits 1 and 0 are
 ignored. Byte lanes whose ``s_axil_wstrb`` bit is 0 keep their old value, and a command bit acts only
 if its byte lane is written. The response is OKAY (``0b00``), SLVERR (``0b10``) for a refused access,
-which has no effect, or DECERR (``0b11``) for an address that maps nothing.
+which has no effect, or for a coefficient command that a core reset cut short, or DECERR (``0b11``)
+for an address that maps nothing.
 
 While the register port is in reset none of ``s_axil_awready``, ``s_axil_wready`` and
-``s_axil_arready`` is high, and no response is valid.
+``s_axil_arready`` is high, and no response is valid. A request that the master drops at the reset
+pin, before its handshake, has no effect and gets no response.
 
 Register map
 ~~~~~~~~~~~~
@@ -596,8 +602,8 @@ active copies of them, which are loaded at enable and, after a commit, at the ne
      - 0
      - i = 0 to 7, the row read by the last ``READ``
 
-Every other offset answers DECERR (``0x02C`` among them). A write to a read-only register answers
-SLVERR.
+Bits outside a register's fields read as 0, and writes to them are ignored. Every other offset
+answers DECERR (``0x02C`` among them). A write to a read-only register answers SLVERR.
 
 Refused accesses
 ~~~~~~~~~~~~~~~~
@@ -606,7 +612,8 @@ These answer SLVERR and have no effect.
 
 - A write to ``STEP`` below ``0x01000000``, to ``SF_BLOCKS`` of 0, or to a scrambler register of 0.
   A step below 2^24 (more than 256 samples a symbol) could keep a superframe from ending, and with it
-  a stop.
+  a stop. The value judged is the register's field after the byte strobes are applied, so a write of
+  ``0x200`` to ``SF_BLOCKS`` is refused.
 - A write to any configuration register while a commit is pending, so that the values sent are the
   values present at the commit.
 - ``COEF_CMD`` while the modulator runs (``RUNNING`` is 1) or while the core is in reset.
@@ -621,15 +628,23 @@ register into its active copy, without a commit, and clears a pending commit. Th
 then starts with its SOSF.
 
 While running, ``COMMIT`` = 1 requests that the configuration registers be copied at the next
-superframe start. ``COMMIT_PENDING`` then reads 1 until that start. The copy takes effect at the first
-superframe whose first symbol is at least 64 symbols ahead of lane 1's base when the commit is
-accepted. A commit accepted after the marked pair of a superframe takes effect at the following one
-at the latest, and in between either superframe is correct. The step then follows `Step change`_.
+superframe start. ``COMMIT_PENDING`` then reads 1 until that start. A commit accepted while lane 1's
+base is at least 64 symbols before a superframe's first symbol takes effect at that superframe, and
+one accepted after that superframe's marked pair at the next. In between, either is correct. Lane 1's
+base is that of the pair that leaves the port 12 clk_core cycles after the write is taken. The step
+then follows `Step change`_.
 While stopped, ``COMMIT`` has no effect, and a commit still pending when the modulator stops is
 cleared.
 
 Writing ``ENABLE`` = 0 stops the modulator as described under `Symbol stream and stop`_. ``RUNNING``
 stays 1 until the last pair has left the port, and ``STOPPING`` is 1 from the write until then.
+
+A ``STATUS`` read sees the cycle in which its sampling cycle begins. ``RUNNING`` rises, and
+``STOPPING`` changes, within 4 clk_core cycles after the write that starts or stops the modulator is
+taken. Both fall within 6 cycles after the last pair leaves the port. ``COMMIT_PENDING`` falls when
+the assembler starts the superframe, at most 64 symbols before lane 1's base reaches its first symbol
+and at the latest 4 cycles after its marked pair. ``CORE_RESET`` follows the core reset as it takes
+effect and ends.
 
 Superframe toggle
 ~~~~~~~~~~~~~~~~~
@@ -678,7 +693,7 @@ Collisions
    * - Requests that meet
      - Outcome
    * - a stream write and a frame-buffer read in the same bank
-     - the read is served; the write waits a cycle with ``s_axis_tready`` low
+     - the read is served, and the word is written in the next cycle; ``s_axis_tready`` stays high
    * - an AXI read and write of one register in the same cycle
      - the read returns the value from before the write
    * - a ``STATUS`` read whose sampling cycle meets a marked pair
@@ -697,7 +712,9 @@ Collisions
        response is lost
    * - a core reset during a coefficient command
      - the row is written in full or not at all; the response is OKAY only if the command was carried
-       out, and SLVERR if the core reset cut it short or the core was in reset when it was taken
+       out, and SLVERR if the core reset cut it short or the core was in reset when it was taken. A
+       ``LOAD`` alone answers OKAY exactly when its row was written. A ``LOAD`` with ``READ`` cut short
+       after its load answers SLVERR with the new row.
 
 Resets
 ------
@@ -729,15 +746,15 @@ The core stops at once. ``s_axis_tready`` is low, the samples are 0 and ``sample
 the reset, ``ENABLE`` is 0, the active configuration has its reset values (``INVERT`` is 0), the frame
 buffer is empty, the write side expects a descriptor, the counters are 0 and ``SF_TOGGLE`` is 0. The shadow registers keep their values,
 and a pending commit is cleared. The next enable copies the shadow registers as any start does, so
-what software reads back is what is sent. The coefficient SRAMs keep their contents. The register
-port goes on working, ``STATUS.CORE_RESET`` reads 1, and the accesses listed under `Refused accesses`_
-answer SLVERR.
+what software reads back is what is sent. The coefficient SRAMs keep their contents. ``COEF_ROW``,
+``COEF_STAGE`` and ``COEF_READBACK`` keep their values. The register port goes on working,
+``STATUS.CORE_RESET`` reads 1, and the accesses listed under `Refused accesses`_ answer SLVERR.
 
 Register-port reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The core keeps running with its active configuration, and the sample stream does not change. A
-pending commit is cleared. After the reset every configuration register reads its active value
+The core keeps running with its active configuration, and the sample stream does not change.
+``ENABLE`` keeps its value, since only the core reset clears it. A pending commit is cleared. After the reset every configuration register reads its active value
 (the reset loads the shadow registers from the active ones), so a later partial update and commit
 changes only what was written. ``COEF_STAGE``, ``COEF_READBACK`` and ``COEF_ROW`` are 0.
 ``SF_TOGGLE`` keeps its value and goes on toggling.
