@@ -492,6 +492,7 @@ ci:
 # The whole sign-off of the final layout and GDS at each grade, one after the other, then the project's
 # own checks. The sign-off command exits 0 on an open verdict too, so every run goes on either way.
 -include scripts/checks.mk
+-include tests/ports/ports.mk
 
 # SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=

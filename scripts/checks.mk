@@ -28,7 +28,7 @@ EQUIV_ENV = EQUIV_REFERENCE="$(EQUIV_REFERENCE)" EQUIV_PROVE="$(EQUIV_PROVE)" EQ
 export EQUIV_JOB_RTL EQUIV_JOB_LAYOUT
 
 OWN_CHECKS := check-unknowns check-scan check-latency check-vt check-clocks check-equivalence check-slices-final \
-    check-floorplan-final check-views check-hold-buffers spare-report
+    check-floorplan-final check-views check-hold-buffers spare-report bench-ports
 OWN_CHECKS_BAD = $(addsuffix -bad,$(OWN_CHECKS)) check-scan-flop-out-bad check-clocks-flop-out-bad \
     check-clocks-target-bad check-clocks-skew-bad check-clocks-reference-bad check-clocks-agreement-bad \
     check-vt-target-bad spare-report-listed-bad \
