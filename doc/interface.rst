@@ -701,7 +701,7 @@ Collisions
        counted by the next read (`Superframe toggle`_)
    * - ``LOAD`` and ``READ`` in one command
      - load, then readback of the new row
-   * - a commit and a superframe start in the same cycle
+   * - a commit taken in the clk_axi cycle in which the assembler starts a superframe
      - the commit takes effect at the following superframe, and so does a new ``INVERT``
    * - ``ENABLE`` = 1 and ``COMMIT`` = 1 in one write while stopped
      - the start copies the registers; the commit has no effect
