@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Port-level testbench of balsas_mod: withdrawn accesses, stream rate and commit timing
+// Port-level testbench of balsas_mod: withdrawn accesses, stream rate, commit timing and word conservation
 module balsas_mod_ports_tb;
 
     localparam logic [11:0] REG_ID            = 12'h000;
@@ -13,6 +13,7 @@ module balsas_mod_ports_tb;
     localparam logic [11:0] REG_FRAMES        = 12'h030;
     localparam logic [11:0] REG_DUMMIES       = 12'h034;
     localparam logic [11:0] REG_UNDERRUNS     = 12'h038;
+    localparam logic [11:0] REG_DROPPED       = 12'h03C;
     localparam logic [11:0] REG_COEF_ROW      = 12'h040;
     localparam logic [11:0] REG_COEF_CMD      = 12'h044;
     localparam logic [11:0] REG_COEF_STAGE    = 12'h080;
@@ -452,6 +453,28 @@ module balsas_mod_ports_tb;
         s_axis_tlast = 1'b0;
     end
 
+    // Queued frames go ahead of the random stream. The words from hold_from on wait for release_cycle.
+    logic [63:0] queued_words [$];
+    bit          queued_last [$];
+    int          queued_sent;
+    int          hold_from;
+    longint      release_cycle;
+
+    initial begin
+        queued_sent = 0;
+        hold_from = 0;
+        release_cycle = 0;
+    end
+
+    task automatic queue_frame(input int slots);
+        queued_words.push_back({4'h8, 35'd0, 9'(slots), 8'd0, 1'b0, 7'($urandom_range(0, 127))});
+        queued_last.push_back(1'b0);
+        for (int n = 0; n < 30 * slots; n++) begin
+            queued_words.push_back({4'h0, 28'($urandom()), 32'($urandom())});
+            queued_last.push_back(n == 30 * slots - 1);
+        end
+    endtask
+
     function automatic void next_word(output logic [63:0] word, output logic last);
         int slots;
         if (frame_left == 0) begin
@@ -480,7 +503,12 @@ module balsas_mod_ports_tb;
         logic [63:0] word;
         logic last;
         if (!s_axis_tvalid || word_taken) begin
-            if (stream_on && $urandom_range(0, 99) < stream_percent) begin
+            if (queued_words.size() != 0 && (queued_sent < hold_from || cycle >= release_cycle)) begin
+                s_axis_tvalid <= 1'b1;
+                s_axis_tdata <= queued_words.pop_front();
+                s_axis_tlast <= queued_last.pop_front();
+                queued_sent++;
+            end else if (stream_on && $urandom_range(0, 99) < stream_percent) begin
                 next_word(word, last);
                 s_axis_tvalid <= 1'b1;
                 s_axis_tdata <= word;
@@ -1048,6 +1076,210 @@ module balsas_mod_ports_tb;
                        trials[0] + trials[1], start_first[0] + start_first[1], start_second[0] + start_second[1]));
     endtask
 
+    // stream_conservation. Every trial stores the first head_words words of a data frame (its
+    // descriptor included) while stopped, enables, and sends the rest of that frame and two 5-slot
+    // frames from release_offset cycles after the enable, one word a cycle.
+    localparam int NEXT_SLOTS  = 5;
+    localparam int NEXT_FRAMES = 2;
+    localparam int SWEEP_SPAN  = 64;
+
+    bit         buffer_probe_on;
+    longint     buffer_reads;
+    int         buffer_abandons;
+    longint     abandon_cycle;
+    int         abandon_arrivals;
+    logic [3:0] abandon_tag;
+
+    initial begin
+        buffer_probe_on = 1'b0;
+    end
+
+    // The frame buffer's reads and abandons, which the ports do not show. An abandon moves the read
+    // pointer past the stored words of the frame that ran dry without read requests, and the RTL adds
+    // those words to DROPPED. A word offered in the abandon cycle is not taken by the buffer and must
+    // wait in the stream input's skid register.
+    always @(negedge tick_core) begin
+        if (buffer_probe_on) begin
+            if (dut.u_frame_buffer.read_request === 1'b1) begin
+                buffer_reads++;
+            end
+            if (dut.u_frame_buffer.abandon === 1'b1) begin
+                buffer_abandons++;
+                abandon_cycle = cycle;
+                if (dut.u_frame_buffer.word_valid === 1'b1) begin
+                    abandon_arrivals++;
+                    abandon_tag = dut.u_frame_buffer.word_tag;
+                end
+            end
+        end
+    end
+
+    task automatic conservation_trial(input int dry_slots, input int head_words, input longint release_offset,
+                                      output longint abandon_offset, output bit underrun, output bit arrival,
+                                      output bit descriptor_arrival);
+        string label;
+        longint first_taken;
+        longint enable_cycle;
+        longint taken;
+        longint stored;
+        longint lost;
+        logic [31:0] frames;
+        logic [31:0] dropped;
+        logic [31:0] underruns;
+        int tail_words;
+        int polls;
+        label = $sformatf("%0d slots, head %0d, release %0d", dry_slots, head_words, release_offset);
+        tail_words = 30 * dry_slots + 1 - head_words;
+        abandon_offset = -1;
+        underrun = 1'b0;
+        arrival = 1'b0;
+        descriptor_arrival = 1'b0;
+        reset_core();
+        write_okay(REG_STEP, 32'hF0000000);
+        write_okay(REG_SF_BLOCKS, 32'd2);
+
+        // Head stored while stopped
+        buffer_reads = 0;
+        buffer_abandons = 0;
+        abandon_arrivals = 0;
+        abandon_cycle = -1;
+        buffer_probe_on = 1'b1;
+        first_taken = words_taken;
+        queued_sent = 0;
+        hold_from = head_words;
+        release_cycle = 64'h7FFFFFFFFFFFFFFF;
+        queue_frame(dry_slots);
+        repeat (NEXT_FRAMES) queue_frame(NEXT_SLOTS);
+        wait (words_taken - first_taken >= head_words);
+        wait_core(16);
+
+        // Tail and the next frames after the enable
+        write_okay(REG_CONTROL, 32'd1);
+        enable_cycle = write_ready_cycle;
+        release_cycle = enable_cycle + release_offset;
+        if (cycle >= release_cycle) begin
+            fail($sformatf("%s: the release is too early to arrange", label));
+        end
+        wait (queued_words.size() == 0);
+        wait (s_axis_tvalid === 1'b0);
+
+        // Drain once every frame has started
+        polls = 0;
+        do begin
+            wait_core(200);
+            read_okay(REG_FRAMES, frames);
+            polls++;
+        end while (frames < 1 + NEXT_FRAMES && polls < 100);
+        write_okay(REG_CONTROL, 32'd0);
+        wait_stopped(4000);
+        wait_core(16);
+        buffer_probe_on = 1'b0;
+
+        read_okay(REG_FRAMES, frames);
+        read_okay(REG_DROPPED, dropped);
+        read_okay(REG_UNDERRUNS, underruns);
+        taken = words_taken - first_taken;
+        stored = dut.u_frame_buffer.occupancy;
+        lost = taken - buffer_reads - dropped - stored;
+        if (abandon_cycle >= 0) begin
+            abandon_offset = abandon_cycle - enable_cycle;
+        end
+        underrun = (underruns != 0);
+        arrival = (abandon_arrivals != 0);
+        descriptor_arrival = arrival && abandon_tag == 4'h8;
+        $display("trial %s: UNDERRUNS %0d, abandon at %0d%s, taken %0d, read %0d, DROPPED %0d, stored %0d, FRAMES %0d",
+                 label, underruns, abandon_offset,
+                 descriptor_arrival ? " with a descriptor arriving" : (arrival ? " with a data word arriving" : ""),
+                 taken, buffer_reads, dropped, stored, frames);
+
+        // Conservation, then the counters
+        if (lost > 0) begin
+            miss($sformatf("%s: %0d word%s taken at the port neither read nor dropped (taken %0d, read %0d, DROPPED %0d, stored %0d)",
+                           label, lost, lost == 1 ? "" : "s", taken, buffer_reads, dropped, stored));
+            return;
+        end
+        if (lost < 0) begin
+            miss($sformatf("%s: %0d more words read or dropped than taken at the port (taken %0d, read %0d, DROPPED %0d, stored %0d)",
+                           label, -lost, taken, buffer_reads, dropped, stored));
+            return;
+        end
+        if (stored != 0) begin
+            miss($sformatf("%s: %0d words still stored after the stop", label, stored));
+            return;
+        end
+        if (underruns > 1 || underruns != buffer_abandons) begin
+            miss($sformatf("%s: UNDERRUNS reads %0d with %0d abandons, expected one frame at most to run dry",
+                           label, underruns, buffer_abandons));
+            return;
+        end
+        if (underruns == 0 && dropped != 0) begin
+            miss($sformatf("%s: DROPPED reads %0d without an underrun", label, dropped));
+            return;
+        end
+        if (underruns != 0 && (dropped == 0 || dropped > tail_words)) begin
+            miss($sformatf("%s: DROPPED reads %0d after the underrun, expected 1 to the %0d words sent after the pause",
+                           label, dropped, tail_words));
+            return;
+        end
+        if (frames != 1 + NEXT_FRAMES) begin
+            miss($sformatf("%s: FRAMES reads %0d, expected %0d, so a frame after the underrun was not started",
+                           label, frames, 1 + NEXT_FRAMES));
+            return;
+        end
+    endtask
+
+    // One sweep of the release over the cycle at which the frame runs dry with its tail withheld
+    task automatic conservation_sweep(input int dry_slots, input int head_words, output int trials,
+                                      output int underrun_trials, output int arrival_trials, output int descriptor_trials);
+        longint dry_offset;
+        longint abandon_offset;
+        bit underrun;
+        bit arrival;
+        bit descriptor_arrival;
+        conservation_trial(dry_slots, head_words, 6000, dry_offset, underrun, arrival, descriptor_arrival);
+        if (!underrun) begin
+            fail($sformatf("%0d slots, head %0d: no underrun with the tail withheld for 6,000 cycles", dry_slots, head_words));
+        end
+        trials = 1;
+        underrun_trials = 1;
+        arrival_trials = arrival;
+        descriptor_trials = descriptor_arrival;
+        for (longint offset = dry_offset - SWEEP_SPAN; offset <= dry_offset + SWEEP_SPAN; offset++) begin
+            conservation_trial(dry_slots, head_words, offset, abandon_offset, underrun, arrival, descriptor_arrival);
+            trials++;
+            underrun_trials += underrun;
+            arrival_trials += arrival;
+            descriptor_trials += descriptor_arrival;
+        end
+        $display("note: %0d slots, head %0d: the frame runs dry %0d cycles after the enable with its tail withheld; %0d trials, %0d with an underrun, %0d with a word arriving in the abandon cycle (%0d of them a descriptor)",
+                 dry_slots, head_words, dry_offset, trials, underrun_trials, arrival_trials, descriptor_trials);
+        if (arrival_trials == 0) begin
+            miss($sformatf("%0d slots, head %0d: no trial had a word arriving in the abandon cycle", dry_slots, head_words));
+        end
+    endtask
+
+    // Two sweeps: a long tail, so that the abandon meets data words of the dry frame, and a tail of one
+    // word, so that it also meets the next frame's descriptor
+    task automatic stream_conservation_test();
+        int slots [2];
+        int heads [2];
+        int trials [2];
+        int underrun_trials [2];
+        int arrival_trials [2];
+        int descriptor_trials [2];
+        watchdog_cycles = cycle + 10000000;
+        slots[0] = 60;
+        heads[0] = 700;
+        slots[1] = 30;
+        heads[1] = 900;
+        for (int n = 0; n < 2; n++) begin
+            conservation_sweep(slots[n], heads[n], trials[n], underrun_trials[n], arrival_trials[n], descriptor_trials[n]);
+        end
+        pass_or_misses($sformatf("every word taken was read, dropped or stored in %0d + %0d trials, with an underrun in %0d + %0d and a word arriving in the abandon cycle in %0d + %0d (a descriptor in %0d of them)",
+                                 trials[0], trials[1], underrun_trials[0], underrun_trials[1], arrival_trials[0],
+                                 arrival_trials[1], descriptor_trials[0] + descriptor_trials[1]));
+    endtask
+
     // Test selection
     initial begin
         logic [31:0] data;
@@ -1080,6 +1312,7 @@ module balsas_mod_ports_tb;
             "stream_rate": stream_rate_test();
             "commit_stop": commit_stop_test();
             "commit_start": commit_start_test();
+            "stream_conservation": stream_conservation_test();
             default: fail("unknown test");
         endcase
     end

@@ -11,7 +11,7 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
 from simulation import edited_copies, model_files, simulate
 
-TESTS = ("withdrawn_write", "withdrawn_read", "stream_rate", "commit_stop", "commit_start")
+TESTS = ("withdrawn_write", "withdrawn_read", "stream_rate", "commit_stop", "commit_start", "stream_conservation")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--design", default="design.json", help="the design file that lists the RTL")
