@@ -551,6 +551,8 @@ build/bumps/balsas_mod-bumps-x%.log: gds
 # run 026's, with documents, the release targets and the frozen-pin configuration, and no file that
 # the layout reads. Release 2.1's commit c532825 has no recorded figures; 755fb24 adds run 030's, and
 # no file that the layout reads. Release 2.2's commit 22cebcb has none either; 0a455fb adds run 034's.
+Release 2.3's commit 8a9676b has none; 2557830 adds run 035's, after documents and the port-level
+testbench, which the layout does not read.
 RELEASE ?= 1.4
 RELEASE_COMMIT_1.4 := 5d02793
 RELEASE_CONFIGS_1.4 := balsas_mod balsas_mod_spectrum balsas_mod_spares balsas_mod_toggle
@@ -568,6 +570,10 @@ RELEASE_COMMIT_2.2 := 0a455fb
 RELEASE_CONFIGS_2.2 := balsas_mod_1500 balsas_mod
 RELEASE_STATUS_2.2 := 0
 RELEASE_THREADS_2.2 := 6
+RELEASE_COMMIT_2.3 := 2557830
+RELEASE_CONFIGS_2.3 := balsas_mod_1500 balsas_mod
+RELEASE_STATUS_2.3 := 0
+RELEASE_THREADS_2.3 := 6
 RELEASE_TREE := build/releases/$(RELEASE)
 
 .PHONY: release-rebuild
@@ -586,13 +592,15 @@ release-rebuild:
 	done
 	cd $(RELEASE_TREE) && sha256sum -c $(CURDIR)/signoff/release-$(RELEASE).sha256
 
-# The layout's ports, pins, pin order and outline against the rebuilt final DEFs of releases 1.4, 2.0 and
-# 2.1, by sign-off's frozen comparison (make release-rebuild RELEASE=1.4, 2.0 and 2.1 first)
+# The layout's ports, pins, pin order and outline against the rebuilt final DEFs of releases 1.4, 2.0,
+# 2.1 and 2.2, by sign-off's frozen comparison (make release-rebuild RELEASE=N for each first).
+# PINS_RELEASES picks some of them.
+PINS_RELEASES ?= 1.4 2.0 2.1 2.2
 .PHONY: pins-against-release
 pins-against-release: $(FLOW)/final.def
-	test -f build/releases/1.4/build/toggle/flow/final.def -a -f build/releases/2.0/build/flow/final.def \
-	    -a -f build/releases/2.1/build/flow/final.def
-	status=0; for release in 1.4 2.0 2.1; do \
+	status=0; for release in $(PINS_RELEASES); do \
+	    case $$release in 1.4) def=build/releases/1.4/build/toggle/flow/final.def;; *) def=build/releases/$$release/build/flow/final.def;; esac; \
+	    test -f $$def || { echo "pins-against-release: $$def is missing"; status=1; continue; }; \
 	    config=signoff/balsas_mod_1500-pins$$([ $$release = 1.4 ] || echo -$$release).toml; \
 	    signoff run $$config --only frozen -v -D synth=$(SYNTH) -D flow=$(FLOW) --out build/signoff/pins_release_$$release || status=1; \
 	done; exit $$status
