@@ -687,3 +687,48 @@ Z5) were fixed in the plan.
      - The 1,350 MHz goal is 90.05 mW.
      - sign-off's goals in ``signoff/balsas_mod.toml``
      - passed (run 034: 89.10 mW)
+
+Release 2.3
+-----------
+
+The RTL of releases 1.0 to 2.2 fails the three cases below, each of which runs at the ports. They were
+fixed in the RTL of release 2.3 (the plan, section "Release 2.3: register-port handshakes, coefficient
+responses and the write side's rate"), and each failing case is a test that fails on the RTL before
+the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - T1
+     - A write of ``ENABLE`` = 1 is presented while stopped, and ``rst_axi_n`` falls with the valids
+       after the first clk_axi edge that samples them. ``s_axil_awready`` rises with the valids low,
+       BVALID follows and the modulator starts. A withdrawn ``COEF_CMD`` loads the staged row, and a
+       withdrawn read gets RVALID.
+     - serious
+     - An access is carried out in the cycle after its ready cycle, only if the pin registers hold the
+       valids of the handshake edge.
+     - ``withdrawn_write`` and ``withdrawn_read`` of the port-level testbench; ``coef_resets``
+     - passed (run 035, and ``make bench-ports``)
+   * - T2
+     - ``rst_core_n`` falls one or two clk_core cycles before a ``LOAD`` alone is taken. The sequencer
+       starts before the core-reset copy rises, its write pulse reaches both SRAMs, and the response
+       is SLVERR.
+     - serious
+     - A ``LOAD`` alone that the core reset ends answers OKAY exactly when its write pulse was high.
+     - ``coef_resets`` (core reset trial 3)
+     - passed (run 035)
+   * - T3
+     - At ``STEP`` = 0xABAE2D49 with two-block superframes, frames of 300 to 500 slots and a word
+       offered every cycle, the port takes 114 to 190 of 256 words while the buffer is far from full.
+     - medium
+     - A word that meets a read of its bank waits a cycle in its own data register, even or odd, and
+       is written in the next cycle beside the next word, without lowering ``s_axis_tready``.
+     - ``stream_rate`` of the port-level testbench
+     - passed (``make bench-ports``: 256 of 256 words in every judged window)

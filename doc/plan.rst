@@ -1416,3 +1416,54 @@ Release 2.1 kept
 ``make release-rebuild RELEASE=2.1`` rebuilds release 2.1 from ``755fb24`` (``c532825`` with run
 030's recorded figures) at 6 threads and holds its final DEF to ``signoff/release-2.1.sha256``. It ran
 once before the mainline's layout moved (run 031).
+
+Release 2.3: register-port handshakes, coefficient responses and the write side's rate
+--------------------------------------------------------------------------------------
+
+Release 2.3 mends three faults of the RTL that releases 1.0 to 2.2 carry, and is laid out anew from
+synthesis with release 2.2's flow, outline, pins, macros, power grid, spare groups and goals. It adds
+no feature, and ``ID`` still gives version 3.
+
+Register-port handshakes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register port samples every input at the pin, so it sees a request a cycle late and raises its
+ready for one cycle while the master holds the request. Up to release 2.2 it carried the access out at
+the end of that ready cycle whatever the valids were then, so a write or read that the master dropped
+at a register-port reset (an AXI master is reset with the port) still acted and got a response. A
+withdrawn ``CONTROL`` write started or stopped the modulator, and a withdrawn ``COEF_CMD`` loaded the
+staged row. Now a register marks the cycle after a ready cycle outside reset (``write_accept_q``,
+``read_accept_q``), and the access is carried out there only if the pin registers still hold the
+valids of the handshake edge. A read's data is still sampled in its ready cycle, which is its sampling
+cycle. Every access, and every write response and read response, thus comes one clk_axi cycle later
+than before, and the figure by which a commit meets a superframe (the interface specification,
+section "Enable, commit and stop") is 12 clk_core cycles, against 10 before. Every input stays behind
+a pin register, so the port registers, their clock targets and the port budgets are unchanged.
+
+Coefficient responses at a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``COEF_CMD`` is refused on the core-reset copy, which rises three clk_core cycles after the pin. A
+``LOAD`` taken in those cycles starts the clk_core sequencer, whose single write pulse can reach both
+SRAMs before the copy stops it, and the command then ended with SLVERR. The sequencer now records that
+its write pulse was high (``row_written_q``, cleared by the next command and not by the core reset),
+and a ``LOAD`` alone that the core reset ends answers OKAY exactly when its row was written.
+
+Write side at one word a cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Reads and writes walk the eight banks in the same order. Up to release 2.2 a word whose bank the read
+side used was not taken, went to the stream input's skid register, and ``s_axis_tready`` fell for two
+or three cycles. During the stall the read moved on, and the write met its bank again at the next
+multiple of 8 words, so once it had caught up with the read it never passed it, and the port fell to
+the read side's rate (114 to 190 of 256 words). Now the word is taken anyway. It waits a cycle in its
+data register and goes to its bank in the next cycle beside the next word, which goes to the next bank.
+The one data register is split into one for even and one for odd word addresses, each wired to the
+four banks of its parity, so both words are held at once. The read pointer moves by one bank at most
+per cycle, so the waiting word always finds its bank free, and an RTL assertion states it. The port
+takes one word a cycle while the buffer has room.
+
+The three changes add 79 registers (64 of them the second data register) and about 400 cells at
+synthesis. Each is tested by a run that fails on the RTL before it: ``coef_resets`` of the top-level
+testbench for the coefficient response and the withdrawn ``COEF_CMD``, and the port-level testbench
+(``tests/ports/``) for the withdrawn accesses and the port's rate.
