@@ -551,8 +551,8 @@ build/bumps/balsas_mod-bumps-x%.log: gds
 # run 026's, with documents, the release targets and the frozen-pin configuration, and no file that
 # the layout reads. Release 2.1's commit c532825 has no recorded figures; 755fb24 adds run 030's, and
 # no file that the layout reads. Release 2.2's commit 22cebcb has none either; 0a455fb adds run 034's.
-Release 2.3's commit 8a9676b has none; 2557830 adds run 035's, after documents and the port-level
-testbench, which the layout does not read.
+# Release 2.3's commit 8a9676b has none; 2557830 adds run 035's, after documents and the port-level
+# testbench, which the layout does not read.
 RELEASE ?= 1.4
 RELEASE_COMMIT_1.4 := 5d02793
 RELEASE_CONFIGS_1.4 := balsas_mod balsas_mod_spectrum balsas_mod_spares balsas_mod_toggle
