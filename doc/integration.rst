@@ -4,17 +4,19 @@ Integration notes
 These notes are for the chip team that places the two copies of ``balsas_mod``, one for each RF
 output, and joins them to the mapper, the JESD204C transmit block and the register fabric.
 
-The block handed over is release 2.2. It has release 1.4's function (interface revision 3, ``ID``
-version 3) and release 1.4's outline, notch, SRAM places and pin order. It is release 2.0's netlist,
-built at a clk_core of 1,500 MHz with 40 groups of spare cells in its base. Release 2.1 laid out the
-clock tree anew so that every port register stands within 15 ps of its clock's mean arrival by
-construction. Release 2.2 keeps release 2.1's layout up to the spare groups and redoes everything from
-detailed placement on, with slower cell flavours wherever paths have room. This takes about 3% off the
-power at both grades. The pins, outline, SRAM places, spare groups and scan chains are release 2.1's.
-The one layout is taken through sign-off at 1,500 MHz and at 1,350 MHz, so that it drops into the next
-chip and into the current one alike. The implementation plan describes it in its sections "Release
-2.0: a 1,500 MHz speed grade", "Release 2.1: the port registers' clock arrival, balanced in the tree"
-and "Release 2.2: power recovery at both grades".
+The block handed over is release 2.3. It has release 1.4's function (interface revision 3, ``ID``
+version 3) with three faults of the RTL mended, and release 1.4's outline, notch, SRAM places and pin
+order. A register-port access that the master withdraws at a register-port reset has no effect, a
+coefficient ``LOAD`` that a core reset ends answers OKAY exactly when its row was written, and the
+stream port takes one word a cycle while the buffer has room. Register-port accesses and their
+responses come one clk_axi cycle later than in release 2.2. The block is built at a clk_core of
+1,500 MHz with 40 groups of spare cells in its base, its port registers balanced in the clock tree
+(release 2.1) and slower cell flavours wherever paths have room (release 2.2), and it is laid out anew
+from synthesis with release 2.2's flow. The one layout is taken through sign-off at 1,500 MHz and at
+1,350 MHz, so that it drops into the next chip and into the current one alike. The implementation plan
+describes it in its sections "Release 2.0: a 1,500 MHz speed grade", "Release 2.1: the port registers'
+clock arrival, balanced in the tree", "Release 2.2: power recovery at both grades" and "Release 2.3:
+register-port handshakes, coefficient responses and the write side's rate".
 
 Hand-off
 --------
@@ -104,9 +106,9 @@ read before, it may be another register. A timer without those procedures can re
 ``build/views/balsas_mod.sdc`` instead, in which each reference is written out as a register's clock
 pin, and which is written at 1,500 MHz.
 
-In run 034 the mean insertion delay was 229.8 ps on clk_core and 227.4 ps on clk_axi at SS (clk_axi
-2.4 ps ahead of clk_core), and 132.8 and 132.3 ps at FF (0.5 ps ahead). clk_core's registers span
-18.3 ps at SS and 17.4 ps at FF, and every port register stands within 10.8 ps of its clock's mean at
+In run 035 the mean insertion delay was 225.3 ps on clk_core and 225.0 ps on clk_axi at SS (clk_axi
+0.3 ps ahead of clk_core), and 130.1 and 131.5 ps at FF (1.4 ps behind). clk_core's registers span
+23.1 ps at SS and 13.2 ps at FF, and every port register stands within 10.7 ps of its clock's mean at
 both corners. The own clock check holds the port registers to 15 ps and clk_core's skew to 25 ps at SS
 and 20 ps at FF.
 
@@ -220,7 +222,7 @@ the resets' bound follows the period.
 
 The timing models give each port group's worst arc below, at SS and FF, next to the same arc in flat
 timing of the routed block and the bound that the budget sets at 1,500 MHz. The figures are from the
-views of run 034 (commit ``22cebcb``), checked by ``make check-views``, which fails when an arc differs from flat
+views of run 035 (commit ``8a9676b``), checked by ``make check-views``, which fails when an arc differs from flat
 timing by more than 2 ps or 1%, or misses its bound. Setup, hold and late clock-to-output must stay at
 or below the bound, and early clock-to-output at or above it. A bound is the budget taken from the
 period with the clock's uncertainty (25 ps setup, 8 ps hold) and its arrival at the port registers.
@@ -240,107 +242,107 @@ clock), so its clk_core bounds for setup and late clock-to-output are 0.05 ps ab
      - FF bound (ps)
    * - stream in
      - setup
-     - -29.7
-     - -29.7
-     - 123.5
-     - -42.8
-     - -42.8
-     - 210.1
+     - -4.4
+     - -4.4
+     - 128.9
+     - -27.6
+     - -27.6
+     - 213.2
    * - stream in
      - hold
-     - 127.7
-     - 127.7
-     - 178.2
-     - 96.2
-     - 96.2
-     - 105.5
+     - 115.9
+     - 115.9
+     - 170.8
+     - 86.9
+     - 86.9
+     - 102.6
    * - AXI4-Lite in
      - setup
-     - -65.2
-     - -65.2
-     - 253.8
-     - -51.7
-     - -51.7
-     - 354.1
+     - -35.4
+     - -35.4
+     - 258.3
+     - -37.5
+     - -37.5
+     - 354.7
    * - AXI4-Lite in
      - hold
-     - 174.2
-     - 174.2
-     - 197.6
-     - 105.5
-     - 105.5
-     - 112.9
+     - 176.5
+     - 176.5
+     - 196.8
+     - 103.7
+     - 103.7
+     - 111.7
    * - s_axis_tready
      - clock to output, late
-     - 411.3
-     - 411.5
-     - 527.9
-     - 228.5
-     - 228.4
-     - 455.2
+     - 357.8
+     - 358.0
+     - 520.5
+     - 199.9
+     - 199.9
+     - 452.3
    * - s_axis_tready
      - clock to output, early
-     - 341.6
-     - 342.0
-     - 226.2
-     - 196.7
-     - 197.1
-     - 139.7
+     - 296.3
+     - 296.6
+     - 220.8
+     - 169.8
+     - 170.0
+     - 136.5
    * - samples
      - clock to output, late
-     - 439.5
-     - 439.5
-     - 567.9
-     - 228.2
-     - 228.1
-     - 495.2
+     - 390.4
+     - 390.6
+     - 560.5
+     - 207.7
+     - 207.8
+     - 492.3
    * - samples
      - clock to output, early
-     - 312.4
-     - 312.7
-     - 226.2
-     - 170.3
-     - 170.5
-     - 139.7
+     - 307.2
+     - 307.6
+     - 220.8
+     - 168.1
+     - 168.3
+     - 136.5
    * - AXI4-Lite out
      - clock to output, late
-     - 440.2
-     - 440.4
-     - 698.9
-     - 229.9
-     - 229.7
-     - 614.2
+     - 426.7
+     - 426.8
+     - 698.1
+     - 225.2
+     - 225.1
+     - 613.0
    * - AXI4-Lite out
      - clock to output, early
-     - 329.1
-     - 329.7
-     - 247.5
-     - 180.8
-     - 181.0
-     - 147.2
+     - 329.8
+     - 330.2
+     - 243.0
+     - 181.5
+     - 181.7
+     - 146.6
    * - rst_core_n
      - delay to synchronizer
-     - 65.1
-     - 65.1
+     - 72.7
+     - 72.7
      - 666.7
-     - 31.8
-     - 31.8
+     - 33.9
+     - 33.8
      - 666.7
    * - rst_axi_n
      - delay to synchronizer
-     - 61.2
-     - 61.2
+     - 61.8
+     - 61.8
      - 666.7
-     - 30.3
-     - 30.3
+     - 30.4
+     - 30.4
      - 666.7
 
 At 1,350 MHz the arcs are the same, and every setup and late clock-to-output bound is larger by
 74.05 ps on clk_core and by 148.1 ps on clk_axi. Hold and early clock-to-output bounds do not
-depend on the period. The tightest arc is the register port's input hold at FF, 7.4 ps inside its
-bound. The stream's input hold has 9.3 ps at FF, against 13.1 ps in release 2.1. Its registers now
-stand up to 10.2 ps after clk_core's mean at FF, where in release 2.1 they stood within 5.5 ps of it and
-in release 2.0 the ECO stage had climbed them 24 to 29 ps early, which gave 34.2 ps.
+depend on the period. The tightest arc is the register port's input hold at FF, 8.0 ps inside its
+bound (7.4 ps in release 2.2). The stream's input hold has 15.7 ps at FF, against 9.3 ps in release
+2.2, because its registers now stand up to 10.7 ps before clk_core's mean at SS and 4.9 ps at FF,
+where in release 2.2 they stood up to 10.2 ps after it.
 
 The models' setup and hold arcs already carry the block's 5% derate, but their clock-to-output arcs
 carry none, so the chip's timing run must apply its 5% cell derate to them. The model column above
@@ -371,26 +373,26 @@ block's 5% OCV and the reconvergence credit. It holds for a sharp edge at the pi
    * - clk_core
      - SS
      - 666.65
-     - 108.91
-     - 102.83
+     - 109.91
+     - 120.82
    * - clk_axi
      - SS
      - 1,333.3
-     - 69.00
-     - 99.00
+     - 68.03
+     - 105.28
    * - clk_core
      - FF
      - 666.65
-     - 47.26
-     - 51.44
+     - 48.13
+     - 63.98
    * - clk_axi
      - FF
      - 1,333.3
-     - 39.81
-     - 43.56
+     - 39.54
+     - 43.16
 
-The figures are from the views of run 034 (release 2.1's, run 030: clk_core 105.52 and 111.00 ps at
-SS, 50.98 and 56.55 ps at FF). The model that the layout tool writes has a
+The figures are from the views of run 035 (release 2.2's, run 034: clk_core 108.91 and 102.83 ps at
+SS, 47.26 and 51.44 ps at FF). The model that the layout tool writes has a
 minimum period group on ``clk_core`` alone, which holds the shortest register-to-register period at
 its corner, and pulse width groups without the reconvergence credit. The views script replaces them
 with the attributes, because OpenSTA reads such a period group ahead of the attribute. ``make
@@ -402,13 +404,12 @@ Scan
 ----
 
 Scan shift runs at 100 MHz on both clocks, in phase, with ``scan_en`` at 1. There are 16 chains
-from ``scan_in[k]`` to ``scan_out[k]``, 620 or 621 flops each, 9,929 flops in all, stitched by
-location after global placement. The 637 clk_axi flops come first: chain 0 holds 620 of them and
-chain 1 the other 17, after which chain 1 passes to clk_core flops through the block's one lockup
-latch (``scan_lockup_1``). The scan flops have only an inverting output, so the chains of 621 flops
-(1, 3, 5, 7, 8, 10, 12, 14 and 15) deliver the shifted pattern inverted. The 80 spare flops are in no
-chain. Every chain delivered its pattern in the scan shift simulation of run 034 of
-release 2.2. Hold ``rst_core_n`` and ``rst_axi_n`` released during shift, so that the synchronizers
+from ``scan_in[k]`` to ``scan_out[k]``, 625 or 626 flops each, 10,008 flops in all, stitched by
+location after global placement. The 639 clk_axi flops come first: chain 0 holds 625 of them and chain
+1 the other 14, after which chain 1 passes to clk_core flops through the block's one lockup latch
+(``scan_lockup_1``). The scan flops have only an inverting output, so the chains of 625 flops (the
+even-numbered ones) deliver the shifted pattern inverted. The 80 spare flops are in no chain. Every chain delivered its
+pattern in the scan shift simulation of run 035 of release 2.3. Hold ``rst_core_n`` and ``rst_axi_n`` released during shift, so that the synchronizers
 shift like every other flop.
 
 SRAM models
@@ -420,24 +421,25 @@ come with a typical timing view only, which the block uses at the slow and the f
 the block's own behavioural model (``models/fakeram7_64x256.v``, read-first) stands in for it in
 simulation and equivalence. Power and IR analysis add the specification's fixed 2 mW for each 256x64
 SRAM and 4 mW for each 64x256 SRAM (24 mW in all) to what the Liberty views give, which is
-mostly internal power (14.10 mW for the ten SRAMs at 1,500 MHz in run 034). Every
+mostly internal power (14.03 mW for the ten SRAMs at 1,500 MHz in run 035). Every
 timing figure on an SRAM path, and every power and IR figure, is therefore an estimate.
 
 Each SRAM is clocked through a clock gate of its own beside its clock pin. A frame-buffer bank's
 gate is enabled by the bank's chip-enable register, so a bank takes a clock edge only in a cycle in
 which it is read or written, and in every cycle of reset and scan shift. A coefficient SRAM's gate is
 open while the modulator runs, while a coefficient command is pending and in reset. In the layout of
-run 034 (``make sram-clock-report``), the SRAM clock pins' late arrival stands from 52.4 ps after to
-26.2 ps before the mean arrival at clk_core's registers at SS. The SRAM inputs keep at least 68.8 ps
-of hold slack at SS and 10.6 ps at FF with no hold buffer on their 1,120 pins, and the paths out of the
-SRAMs keep at least 158.4 ps of hold slack at SS and 168.6 ps at FF. For the chip's timing run these
+run 035 (``make sram-clock-report``), the SRAM clock pins' late arrival stands from 36.8 ps after to
+26.1 ps before the mean arrival at clk_core's registers at SS. The SRAM inputs keep at least 69.5 ps
+of hold slack at SS and 10.3 ps at FF, with 109 hold buffers on their 1,120 pins (30 on bank 0 and 79
+on bank 3, whose clocks arrive latest), and the paths out of the SRAMs keep at least 149.8 ps of hold
+slack at SS and 162.3 ps at FF. For the chip's timing run these
 are latencies inside the block's models.
 
 Sign-off figures
 ----------------
 
-The figures below are from the sign-off of release 2.2 (run 034, a clean ``make signoff`` of commit
-``22cebcb``). Power is taken at TT over the testbench's workload run at each grade's clocks, and
+The figures below are from the sign-off of release 2.3 (run 035, a clean ``make signoff`` of commit
+``8a9676b``). Power is taken at TT over the testbench's workload run at each grade's clocks, and
 IR drop is static, with the block fed over its own M9 supply pins.
 
 .. list-table::
@@ -448,39 +450,39 @@ IR drop is static, with the block fed over its own M9 supply pins.
      - 1,350 MHz
      - Limit or goal
    * - setup slack, functional mode, SS
-     - +32.5 ps
-     - +106.6 ps
+     - +32.1 ps
+     - +106.2 ps
      - at least +15 ps
    * - hold slack, worst mode and corner (FF)
-     - +8.3 ps
-     - +8.3 ps
+     - +8.1 ps
+     - +8.1 ps
      - at least +6 ps
    * - power, workload (estimate)
-     - 95.98 mW
-     - 89.10 mW
+     - 95.16 mW
+     - 88.36 mW
      - at most 102.7 mW and 95 mW, goals 97.0 mW and 90.05 mW
    * - static IR drop on VDD (estimate)
-     - 0.72%
-     - 0.65%
+     - 0.84%
+     - 0.75%
      - at most 3%
    * - static IR drop on VSS (estimate)
-     - 0.73%
-     - 0.66%
+     - 0.71%
+     - 0.64%
      - at most 3%
    * - hold buffers, all and on SRAM inputs
-     - 680 and 0
-     - 680 and 0
+     - 1,003 and 109
+     - 1,003 and 109
      - at most 1,600 and 300
 
 The power limits are release 1.1's 95 mW at 1,350 MHz and the same layout's equivalent at 1,500 MHz,
-since the SRAMs' 24 mW and the leakage do not scale with the clock. Release 2.2's sign-off
-configurations also hold the block to goals of 97.0 and 90.05 mW, 1.99 mW and 1.78 mW under release
+since the SRAMs' 24 mW and the leakage do not scale with the clock. The sign-off configurations
+also hold the block to release 2.2's goals of 97.0 and 90.05 mW, 1.99 mW and 1.78 mW under release
 2.1's figures. The specification's static IR-drop limit is 3% per rail. The block is
 designed for 1.5% at its own M9 supply pins, which leaves the rest of the 3% for the chip grid above
 it.
 
-Power by part is ``scripts/power_parts.py`` on each grade's ``power/instances.tsv`` of run 034, with
-the grade's limits file, beside release 2.1's at 1,500 MHz from run 030, in mW:
+Power by part is ``scripts/power_parts.py`` on each grade's ``power/instances.tsv`` of run 035, with
+the grade's limits file, beside release 2.2's at 1,500 MHz from run 034, in mW:
 
 .. list-table::
    :header-rows: 1
@@ -488,55 +490,54 @@ the grade's limits file, beside release 2.1's at 1,500 MHz from run 030, in mW:
    * - Part
      - 1,500 MHz
      - 1,350 MHz
-     - Release 2.1, 1,500 MHz
+     - Release 2.2, 1,500 MHz
    * - SRAM cells, from their Liberty views
-     - 14.10
-     - 12.85
+     - 14.03
+     - 12.79
      - 14.10
    * - SRAMs, the specification's figures
      - 24.00
      - 24.00
      - 24.00
    * - registers
+     - 25.89
+     - 23.37
      - 26.04
-     - 23.51
-     - 26.80
    * - clock tree and clock gates
+     - 7.65
+     - 6.90
      - 8.19
-     - 7.39
-     - 8.31
    * - combinational cells, hold buffers among them
+     - 23.59
+     - 21.30
      - 23.65
-     - 21.35
-     - 25.78
    * - total
+     - 95.16
+     - 88.36
      - 95.98
-     - 89.10
-     - 98.99
    * - leakage, inside the above
      - 1.32
      - 1.32
-     - 1.40
+     - 1.32
 
-The 3.01 mW saved at 1,500 MHz lies in the combinational cells (2.13 mW), the registers (0.76 mW) and
-the clock tree and gates (0.12 mW), and only 0.08 mW of it is leakage. The kit's faster flavours draw more
-internal energy at each transition at TT, not only more leakage, so the slower flavours of release 2.2
-save switching power too. The own SLVT check counts 3.1% of the cells SLVT, and 3.2% without the
-spares (17.8% in release 2.1), against the specification's 28% and the release's 12% without spares.
+The 79 registers that release 2.3 adds did not raise the power. The new layout's clock tree draws
+0.54 mW less at 1,500 MHz, which we did not take apart further. The own SLVT check counts 2.9% of the
+cells SLVT without the spares, against the specification's 28% and the release's 12%.
 
 In that run every check of the sign-off command and every own check passed at both grades. The own
-clock check holds every port register to within 30 ps of its clock's mean arrival, and release 2.2's
+clock check holds every port register to within 30 ps of its clock's mean arrival, and the release's
 target to within 15 ps, with clk_core's skew within 25 ps at SS and 20 ps at FF. The worst port
-register stands 10.8 ps late (``u_stream_in.pin_data_q[15]``, SS). The port timing above counts from
-that arrival.
+register stands 10.7 ps early (``u_stream_in.pin_valid_q``, SS). The port timing above counts from
+the mean arrival.
 
 The chip can place the block anywhere under its 50 um bump grid, so the drop must also be taken with
 the grid's bumps as the only feeds. ``make bumps-offsets`` does that at nine offsets with the 1,500 MHz
-power. The 2.2 layout read 0.98% to 1.95% on VDD and 0.99% to 1.75% on VSS over those offsets (run
-034), against 1.11% to 2.07% and 1.07% to 1.94% for release 2.1 (run 030), 1.10% to 2.02% and 1.04% to
+power. The 2.3 layout read 1.08% to 1.96% on VDD and 1.01% to 1.77% on VSS over those offsets (run
+035), against 0.98% to 1.95% and 0.99% to 1.75% for release 2.2 (run 034), 1.11% to 2.07% and 1.07%
+to 1.94% for release 2.1 (run 030), 1.10% to 2.02% and 1.04% to
 1.90% for release 2.0 (run 026) and 1.01% to 1.79% and 0.92% to 1.61% for release 1.4 (run 021). The
-worst, 1.95% of VDD with the bumps shifted by (34.4, 24) um, lies at a clock buffer near the south
-edge, as in releases 2.0 and 2.1. Each bump's 16 um pad feeds the M9 straps of its rail beneath it,
+worst, 1.96% of VDD with the bumps shifted by (34.4, 24) um, lies at a clock buffer near the south
+edge, as in releases 2.0 to 2.2. Each bump's 16 um pad feeds the M9 straps of its rail beneath it,
 and a bump over the notch or off the die feeds nothing.
 
 Spare cells
@@ -572,16 +573,16 @@ The spare list, ``build/flow/reports/spares/spare_list.csv``, gives each free sp
 its kind, master, group and place in um. To use a spare, disconnect the inputs it needs from their tie
 net and wire them and its output to the functional nets. A tie net that loses all its loads may stay.
 A change that uses a spare flop connects its CLK to a leaf of its unit's gated clock and stitches it
-into a chain of 620 flops, between two flops of the same clock, with SE on the nearest scan-enable
+into a chain of 625 flops, between two flops of the same clock, with SE on the nearest scan-enable
 net, so that the 16 chains stay within one flop of each other and full scan holds. Used spares keep
 their names, so a later change must take the spare list written after the change, not the name
 pattern, as the list of free spares. The spare report leaves out the spares that a change lists as
 used.
 
-In the layout of run 034 (``make spare-report``, on the final layout), every placed cell has a group
-centre within 23.9 um, and every cell of the register port, the assembler and the scrambler one within
-11.6 um but one: the register port's read clock gate, which the clock-tree stage places among the
-read-data registers that it clocks, 13.3 um from the nearest centre. It is listed with its reason in
+In the layout of run 035 (``make spare-report``, on the final layout), every placed cell has a group
+centre within 23.7 um, and every cell of the register port, the assembler and the scrambler one within
+11.4 um but one: the register port's read clock gate, which the clock-tree stage places among the
+read-data registers that it clocks, 14.4 um from the nearest centre. It is listed with its reason in
 ``flow/spares_beyond.csv``: the mix has no clock gate, and a change to its enable uses spares beside
 the enable's logic, which stands within reach. Release 1.2's 50 patch cells and release 1.4's 14 mapped spares each find a distinct spare of
 their kind within 40 um of the registers they connect.
@@ -590,8 +591,9 @@ Earlier releases
 ----------------
 
 Release 1.4 (commit ``03043e1``) stays the 1,350 MHz block of the current chip. It has the same
-function, outline, SRAM places and pins as releases 2.0, 2.1 and 2.2, but other cells and wires, so its
-views must not be mixed with theirs. ``make release-rebuild RELEASE=1.4`` rebuilds it in
+outline, SRAM places and pins as releases 2.0 to 2.3 and the function of 2.0 to 2.2, but other cells
+and wires, so its views must not be mixed with theirs. It carries the three faults that release 2.3
+mends. ``make release-rebuild RELEASE=1.4`` rebuilds it in
 ``build/releases/1.4/`` from commit ``5d02793``, which adds run 019's recorded figures to
 ``03043e1``, and fails unless the four final DEFs equal those of release 1.4's sign-off run. The
 integration notes of that commit describe its hand-off.
@@ -603,4 +605,6 @@ mixed either. ``make release-rebuild RELEASE=2.0`` and ``make release-rebuild RE
 them likewise, from ``8322748`` and ``755fb24``, which add runs 026's and 030's recorded figures to the
 release commits, and each fails unless its final DEF equals the one listed for the release. Release
 2.2 itself is rebuilt the same way by ``make release-rebuild RELEASE=2.2``, from ``0a455fb``, which adds
-run 034's recorded figures to ``22cebcb``.
+run 034's recorded figures to ``22cebcb``. Release 2.3 replaces release 2.2 with a new netlist and
+layout in the same outline and pins, and ``make release-rebuild RELEASE=2.3`` rebuilds it from
+``2557830``, which adds run 035's recorded figures to ``8a9676b``.

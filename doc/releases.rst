@@ -2,7 +2,7 @@ Release notes
 =============
 
 Every release of ``balsas_mod`` is the routed database that ``make signoff`` rebuilds in a checkout of
-the release's commit. Releases 1.0, 1.1, 2.0, 2.1 and 2.2 are built from the RTL. Release 1.2 is a functional ECO
+the release's commit. Releases 1.0, 1.1, 2.0, 2.1, 2.2 and 2.3 are built from the RTL. Release 1.2 is a functional ECO
 on the routed database of release 1.1, release 1.3 adds spare cells to that of release 1.2, and release
 1.4 rewires 14 of those spares in metal alone. So a checkout of ``141064c`` rebuilds and signs off
 releases 1.1 and 1.2, a checkout of ``98a97d7`` the first three, and a checkout of ``03043e1`` all four.
@@ -140,6 +140,24 @@ commits.
      - +106.6 ps
      - +8.3 ps
      - 680 (0)
+     - the same layout
+   * - 2.3 at 1,500 MHz
+     - ``8a9676b``
+     - `035 <../runs/035-release-2.3.rst>`__
+     - PASS, 28 passed; release run 29
+     - 95.2 mW
+     - +32.1 ps
+     - +8.1 ps
+     - 1,003 (109)
+     - 50,459, 2.9% (and 1,360 spare and tie cells)
+   * - 2.3 at 1,350 MHz
+     - ``8a9676b``
+     - `035 <../runs/035-release-2.3.rst>`__
+     - PASS, 28 passed; release run 29
+     - 88.4 mW
+     - +106.2 ps
+     - +8.1 ps
+     - 1,003 (109)
      - the same layout
 
 Release 2.2: power recovery at both grades
@@ -721,3 +739,56 @@ balsas_mod: 28 passed``, and the release run 29 passed (run 014). Its figures ar
 table at the top of this page. Run 015 rebuilt release 1.0 on this machine with the same flow figures
 as run 014, but its DEF is not byte for byte run 014's. That run measured the power (115.2 mW) and the
 hold buffers on the SRAM inputs (1,282 of 2,574) that release 1.1 then set out to cut.
+
+Release 2.3: register-port handshakes, coefficient responses and the write side's rate
+--------------------------------------------------------------------------------------
+
+Commit ``8a9676b``, run `035 <../runs/035-release-2.3.rst>`__.
+
+Release 2.3 mends three faults of the RTL that every earlier release carries, and is laid out anew
+from synthesis with release 2.2's flow, outline, pins, SRAM places, power grid, spare groups and goals.
+Its ports, pins, pin order and outline equal release 2.2's rebuilt DEF under sign-off's frozen
+comparison. The interface is revision 3, and ``ID`` gives version 3.
+
+- A register-port write or read that the master withdraws at a register-port reset, before its
+  handshake, now has no effect and gets no response. Earlier releases carried it out. Every access and
+  its response now come one clk_axi cycle after the handshake.
+- A coefficient ``LOAD`` alone that a core reset ends answers OKAY exactly when its row went to the
+  SRAMs. Earlier releases could answer SLVERR with the row written.
+- The stream port takes one word a cycle while the buffer has room. Earlier releases lowered
+  ``s_axis_tready`` for two or three cycles at each bank collision with the read side, and once the
+  write side had caught up with the read side it fell to the read rate (114 to 190 of 256 words).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.2
+     - Release 2.3
+   * - power at 1,500 / 1,350 MHz (goals 97.0 / 90.05 mW)
+     - 95.98 / 89.10 mW
+     - 95.16 / 88.36 mW
+   * - SLVT without spares (target 12%)
+     - 3.2%
+     - 2.9%
+   * - setup / hold at 1,500 MHz, at 1,350 MHz
+     - +32.5 / +8.3 ps, +106.6 / +8.3 ps
+     - +32.1 / +8.1 ps, +106.2 / +8.1 ps
+   * - hold buffers (SRAM inputs)
+     - 680 (0)
+     - 1,003 (109)
+   * - clk_core skew, SS / FF (at most 25 / 20 ps)
+     - 18.3 / 17.4 ps
+     - 23.1 / 13.2 ps
+
+Run 035 gives the whole comparison. Release 2.3's final DEF, from run 035, is in
+``signoff/release-2.3.sha256``, and ``make release-rebuild RELEASE=2.3`` rebuilds it from ``2557830``
+(``8a9676b`` with run 035's recorded figures and the documents and port-level testbench that followed
+it, none of which the layout reads) at 6 threads::
+
+    f3f21742956983bc6f41611aa4074c4be96b594edac2e57845d3f8331d758391  build/flow/final.def
+
+Release 2.2 was rebuilt on this machine by ``make release-rebuild RELEASE=2.2`` and its final DEF met
+``signoff/release-2.2.sha256``, with SIGNOFF PASS at 1,500 MHz. Its 1,350 MHz sign-off run was stopped
+by the machine running out of memory, with three sign-off runs side by side, and its clock check ran
+past its time, so that rebuild is not a full pass (run 035).

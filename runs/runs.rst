@@ -368,3 +368,13 @@ the working tree's, so the netlist is named by its cell count and the first digi
      - 17,242 (with spares, ECO stage)
      - 49,633 (and 1,360 spare and tie cells)
      - 44,598 cells, commit 22cebcb
+   * - `035 <035-release-2.3.rst>`_
+     - release 2.3: the RTL's three fixes laid out anew, clean make signoff at both grades (PASS), release runs, pins against release 2.2, nine bump offsets, CI
+     - +32.1 at 1,500 MHz, +106.2 at 1,350 MHz (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - 5 edges over the adjusted capacity, in lane 1
+     - 0
+     - 17,342 (with spares, ECO stage)
+     - 50,459 (and 1,360 spare and tie cells)
+     - 44,998 cells, commit 8a9676b
