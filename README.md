@@ -15,9 +15,8 @@ clocks: 1,500 MHz for the next chip's 3.0 GS/s DACs and 1,350 MHz for the curren
 Release 2.3 is signed off at both grades. In run [035](runs/035-release-2.3.rst), `make signoff
 SIGNOFF_FLAGS=--record` in a clean checkout of `8a9676b` gave `SIGNOFF PASS` for `balsas_mod_1500`
 (1,500 MHz, 95.16 mW against the release's 97.0 mW) and `balsas_mod` (1,350 MHz, 88.36 mW against
-90.05 mW) on the one layout, every goal met and every own check passing, and `signoff run CONFIG --release` passed on both.
-Release 2.3 mends three faults
-of the RTL of every earlier release (the plan, section "Release 2.3: register-port handshakes,
+90.05 mW) on the one layout, every goal met and every own check passing, and `signoff run CONFIG
+--release` passed on both. Release 2.3 mends three faults of the RTL of every earlier release (the plan, section "Release 2.3: register-port handshakes,
 coefficient responses and the write side's rate"): a register-port access that the master withdrew at
 a register-port reset was still carried out, a coefficient `LOAD` that a core reset ended could answer
 SLVERR with its row written, and the stream port fell to the read side's rate after bank collisions.
@@ -43,6 +42,9 @@ flow, outline, pins and goals, and its pins equal release 2.2's. The
 - The port-level testbench's `commit_start` and `stream_conservation` probe internal signals (the
   assembler's superframe start, and the frame buffer's read requests, abandon and occupancy), and its
   90% run of `stream_rate` does not tell the old write side from the new one.
+- A write is now carried out one clk_axi cycle after its handshake, so the interface specification
+  gives 12 clk_core cycles from a commit's handshake to the pair whose lane 1 base decides its
+  superframe. That figure is the 10 cycles of the earlier RTL plus this shift; it was not measured.
 - Figures on SRAM paths, power and IR drop are estimates (typical-only SRAM views, whose power is what
   their Liberty and the specification's per-macro figures give).
 - On this machine release 2.2 was rebuilt with its DEF's checksum and `SIGNOFF PASS` at 1,500 MHz, but
