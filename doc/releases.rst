@@ -784,7 +784,8 @@ comparison. The interface is revision 3, and ``ID`` gives version 3.
 Run 035 gives the whole comparison. Release 2.3's final DEF, from run 035, is in
 ``signoff/release-2.3.sha256``, and ``make release-rebuild RELEASE=2.3`` rebuilds it from ``2557830``
 (``8a9676b`` with run 035's recorded figures and the documents and port-level testbench that followed
-it, none of which the layout reads) at 6 threads::
+it, none of which the layout reads) at 6 threads. Its first run met the sum with SIGNOFF PASS at both
+grades (run 035), and CI's layout at 8 threads gave the same DEF::
 
     f3f21742956983bc6f41611aa4074c4be96b594edac2e57845d3f8331d758391  build/flow/final.def
 

@@ -256,5 +256,17 @@ Not checked
 -----------
 
 The flow's TT power report (``make power-report``), the class report and the clock-estimate report
-were not run on this layout. Release 2.3 was rebuilt by ``make release-rebuild RELEASE=2.3`` after
-this record's first commit; the releases notes and the README give its outcome.
+were not run on this layout.
+
+Release 2.3 rebuilt
+-------------------
+
+``make release-rebuild RELEASE=2.3`` (commit ``27fb700``) unpacked ``2557830``, which is ``8a9676b``
+with this run's recorded figures, the documents and the port-level testbench, and ran its ``make
+signoff`` at 6 threads in 53 min 21 s, beside the last bump-offset runs::
+
+    SIGNOFF PASS balsas_mod_1500: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS balsas_mod: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    own-checks: pass
+    make signoff: exit 0
+    build/flow/final.def: OK

@@ -16,7 +16,8 @@ Release 2.3 is signed off at both grades. In run [035](runs/035-release-2.3.rst)
 SIGNOFF_FLAGS=--record` in a clean checkout of `8a9676b` gave `SIGNOFF PASS` for `balsas_mod_1500`
 (1,500 MHz, 95.16 mW against the release's 97.0 mW) and `balsas_mod` (1,350 MHz, 88.36 mW against
 90.05 mW) on the one layout, every goal met and every own check passing, and `signoff run CONFIG
---release` passed on both. Release 2.3 mends three faults of the RTL of every earlier release (the plan, section "Release 2.3: register-port handshakes,
+--release` passed on both. `make release-rebuild RELEASE=2.3` then rebuilt it from its commit with the
+same DEF checksum and `SIGNOFF PASS`. Release 2.3 mends three faults of the RTL of every earlier release (the plan, section "Release 2.3: register-port handshakes,
 coefficient responses and the write side's rate"): a register-port access that the master withdrew at
 a register-port reset was still carried out, a coefficient `LOAD` that a core reset ended could answer
 SLVERR with its row written, and the stream port fell to the read side's rate after bank collisions.
