@@ -261,7 +261,7 @@ were not run on this layout.
 Release 2.3 rebuilt
 -------------------
 
-``make release-rebuild RELEASE=2.3`` (commit ``27fb700``) unpacked ``2557830``, which is ``8a9676b``
+``make release-rebuild RELEASE=2.3`` (commit ``8c4a825``) unpacked ``2557830``, which is ``8a9676b``
 with this run's recorded figures, the documents and the port-level testbench, and ran its ``make
 signoff`` at 6 threads in 53 min 21 s, beside the last bump-offset runs::
 
