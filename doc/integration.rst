@@ -9,14 +9,16 @@ version 3) with three faults of the RTL mended, and release 1.4's outline, notch
 order. A register-port access that the master withdraws at a register-port reset has no effect, a
 coefficient ``LOAD`` that a core reset ends answers OKAY exactly when its row was written, and the
 stream port takes one word a cycle while the buffer has room. Register-port accesses and their
-responses come one clk_axi cycle later than in release 2.2. The block is built at a clk_core of
-1,500 MHz with 40 groups of spare cells in its base, its port registers balanced in the clock tree
-(release 2.1) and slower cell flavours wherever paths have room (release 2.2), and it is laid out anew
-from synthesis with release 2.2's flow. The one layout is taken through sign-off at 1,500 MHz and at
-1,350 MHz, so that it drops into the next chip and into the current one alike. The implementation plan
-describes it in its sections "Release 2.0: a 1,500 MHz speed grade", "Release 2.1: the port registers'
-clock arrival, balanced in the tree", "Release 2.2: power recovery at both grades" and "Release 2.3:
-register-port handshakes, coefficient responses and the write side's rate".
+responses come one clk_axi cycle later than in release 2.2: a write is carried out, and judged by the
+refusal rules, in the clk_axi cycle after it is taken (interface specification, section "AXI4-Lite").
+The block is built at a clk_core of 1,500 MHz with 40 groups of spare cells in its base, its port
+registers balanced in the clock tree (release 2.1) and slower cell flavours wherever paths have room
+(release 2.2), and it is laid out anew from synthesis with release 2.2's flow. The one layout is taken
+through sign-off at 1,500 MHz and at 1,350 MHz, so that it drops into the next chip and into the
+current one alike. The implementation plan describes it in its sections "Release 2.0: a 1,500 MHz
+speed grade", "Release 2.1: the port registers' clock arrival, balanced in the tree", "Release 2.2:
+power recovery at both grades" and "Release 2.3: register-port handshakes, coefficient responses and
+the write side's rate".
 
 Hand-off
 --------

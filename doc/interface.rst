@@ -12,13 +12,14 @@ structure... Part 1") and ETSI EN 302 307-2 (DVB-S2X, "... Part 2: S2-Extensions
 The block has one size parameter, ``TAPS``, the taps per shaper lane (default 18, legal 8 to 18,
 even). All examples below use 16.
 
-This is revision 3 of the interface, built by releases 1.4 and 2.0. Release 2.0 is the same
-interface at either clock below, with the same latency. Revision 3 adds the superframe toggle
-(``STATUS.SF_TOGGLE`` and `Superframe toggle`_), and ``ID`` gives version 3. Revision 2 (releases 1.2
-and 1.3) added spectral inversion (the register ``SPECTRUM`` and `Spectral inversion`_); in it
-``STATUS`` bit 4 reads 0 and ``ID`` gives version 2. Revision 1 (releases 1.0 and 1.1) has no
-``SPECTRUM``: its offset ``0x028`` answers DECERR, and ``ID`` gives version 1. Everything else is the
-same in all three, and software tells them apart by ``ID``.
+This is revision 3 of the interface, built by releases 1.4, 2.0 and 2.3. Release 2.0 is the same
+interface at either clock below, with the same latency. Release 2.3 carries out each write, and
+raises each response, one clk_axi cycle later than the releases before it. Revision 3 adds the
+superframe toggle (``STATUS.SF_TOGGLE`` and `Superframe toggle`_), and ``ID`` gives version 3.
+Revision 2 (releases 1.2 and 1.3) added spectral inversion (the register ``SPECTRUM`` and
+`Spectral inversion`_); in it ``STATUS`` bit 4 reads 0 and ``ID`` gives version 2. Revision 1
+(releases 1.0 and 1.1) has no ``SPECTRUM``: its offset ``0x028`` answers DECERR, and ``ID`` gives
+version 1. Everything else is the same in all three, and software tells them apart by ``ID``.
 
 Ports
 -----
@@ -481,6 +482,8 @@ AXI4-Lite
 The register port is a 32-bit AXI4-Lite slave on ``clk_axi`` with one transfer outstanding in each
 direction. A write is taken when ``s_axil_awvalid`` and ``s_axil_wvalid`` are both high and no write
 response is waiting; ``s_axil_awready`` and ``s_axil_wready`` are then high together for that cycle.
+The write is carried out, and judged by the rules under `Refused accesses`_, in the next clk_axi
+cycle, so a read taken in either cycle returns the value from before the write.
 A read is taken in a cycle in which ``s_axil_arready`` is 1, one or more cycles after
 ``s_axil_arvalid`` rises, while no read response is waiting. Responses follow in a
 later cycle and are held until ``s_axil_bready`` or ``s_axil_rready``. Address bits 1 and 0 are
@@ -673,7 +676,8 @@ one clk_core period later.
   A start does not clear it.
 
 Apart from ``ID`` and ``STATUS`` bit 4, every pair, marker, count, response and register read is the
-same as in revision 2, and the latency, throughput and port timing do not change.
+same as in revision 2, and the latency, throughput and port timing do not change, apart from the
+register port's extra clk_axi cycle in release 2.3.
 
 Coefficients
 ~~~~~~~~~~~~
@@ -694,7 +698,7 @@ Collisions
      - Outcome
    * - a stream write and a frame-buffer read in the same bank
      - the read is served, and the word is written in the next cycle; ``s_axis_tready`` stays high
-   * - an AXI read and write of one register in the same cycle
+   * - a read taken in the cycle in which a write of the same register is taken, or in the next
      - the read returns the value from before the write
    * - a ``STATUS`` read whose sampling cycle meets a marked pair
      - a marked pair in the sampling cycle's first clk_core cycle is counted; one in its second is

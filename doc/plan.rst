@@ -1436,9 +1436,11 @@ staged row. Now a register marks the cycle after a ready cycle outside reset (``
 ``read_accept_q``), and the access is carried out there only if the pin registers still hold the
 valids of the handshake edge. A read's data is still sampled in its ready cycle, which is its sampling
 cycle. Every access, and every write response and read response, thus comes one clk_axi cycle later
-than before, and the figure by which a commit meets a superframe (the interface specification,
-section "Enable, commit and stop") is 12 clk_core cycles, against 10 before. Every input stays behind
-a pin register, so the port registers, their clock targets and the port budgets are unchanged.
+than before. A write is judged against the refused accesses on the state of that later cycle, a read
+taken in the write's ready cycle or the next returns the value from before the write, and the figure
+by which a commit meets a superframe (the interface specification, section "Enable, commit and stop")
+is 12 clk_core cycles, against 10 before. Every input stays behind a pin register, so the port
+registers, their clock targets and the port budgets are unchanged.
 
 Coefficient responses at a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
